@@ -18,6 +18,7 @@
     "rtl/lane_start.sv",
     "rtl/lane_tx.sv",
     "rtl/reseq.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/router.sv",
     "rtl/sfr_lane.sv",

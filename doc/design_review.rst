@@ -218,43 +218,65 @@ results of these runs are not recorded in this review.
        The free space that ``distributor`` reads trails the writes by two words, and only one
        word of margin is kept.
      - Serious
-     - Open. The margin must cover the two words in flight, or the count must include them.
-       Not changed yet, because the layout run of the same RTL was under way.
-     - None in the repository yet (found by a draft edge-case bench run)
+     - ``distributor`` counts the words that it writes to a lane in the cycle of its space check
+       and in the next one, which the lane's space does not show yet, and takes a frame only if
+       the payload, its header and these words fit.
+     - Edge-case bench ``+test=replay`` (phases 5 and 6, frames taken back to back into a full
+       buffer and into one a word short)
    * - B2
      - A frame that fits the free replay space exactly is held back when ``distributor``
        takes it on its own, although room for its payload and one word is all that is
        required.
      - Minor
-     - Open. It costs throughput only at a full buffer.
-     - None in the repository yet (found by the same run)
+     - Fixed by the B1 change. The space check allows for the word that the lane keeps spare,
+       so an exact fit is taken.
+     - Edge-case bench ``+test=replay`` (phases 3 and 4, frames taken one at a time into a full
+       buffer and into one a word short)
    * - B3
      - The replay timer compares for equality, so a timer value lowered below the time
        already counted waits for the 8-bit counter to wrap (about 82 us). The skip timer
        compares with ``>=``.
      - Minor
-     - Open. Seen once on the bench, and no check is written yet.
-     - None yet
+     - The replay timer expires when its count reaches the value or passes it. The interface
+       specification (Timers) states that a lowered value ends the wait within one unit.
+     - None yet. No bench run lowers TIMERS.replay while the timer runs.
    * - B4
      - The specification gives no lowest core clock frequency, although the SPI read and the
        receive word crossing rely on one. It leaves open the ACK range with nothing
        outstanding (the RTL treats it as empty) and an IDLE inside a frame (the RTL closes the
        frame as bad).
      - Minor
-     - Open. To be settled in the interface specification.
-     - None yet
+     - Settled in the interface specification as the RTL behaves. ``core_clk`` runs from 75 MHz
+       to 118 MHz (Clocks), because a received word is held for 80 ns and the core takes it
+       within five core cycles plus the crossing path. With nothing outstanding the ACK range
+       is empty (Replay), and an IDLE inside a frame makes the frame bad (Frames).
+     - Edge-case bench ``+test=frames`` (phase 4, NACK(last sent + 1) accepted and
+       ACK(last sent + 1) ignored on a drained lane). An ACK of an older number on a drained
+       lane, an IDLE inside a frame and a slow core clock are not tested.
    * - B5
      - A second bad copy of a frame that was already answered by NACK draws a second NACK.
        The interface specification (Replay) asks for no further NACK until a good frame of
        that number arrives. ``close_bad`` in ``lane_rx`` requests a NACK without looking at
        ``nacked``.
      - Minor
-     - Open. Costs one extra resend per repeated error.
-     - None in the repository yet (seen in a scratch bench run)
+     - ``close_bad`` requests a NACK only while ``nacked`` is clear, and ``nacked`` is now
+       cleared by a good frame instead of by the SDF of the next copy. The bad copy is still
+       counted.
+     - None in the repository yet
    * - B6
      - A control word cut short by a K symbol is counted as a code error but not as an
        ignored control word (LANE_ERR[23:16] stays 0), against the interface specification
        (Alignment).
      - Minor
-     - Open. A counter reads low.
-     - None in the repository yet (seen in a scratch bench run)
+     - ``lane_rx`` counts a control word cut short by a K symbol as an ignored control word.
+     - None in the repository yet
+   * - B7
+     - In ``shift`` mode the loss-of-signal inputs reached the reset pins of the receive
+       reset synchronizers in timing, with removal missed by 3.37 ns in the first whole
+       sign-off run. The test-mode mask was written as logic, and synthesis merged it into
+       gates whose constant output case analysis cannot see. The SPI reset had the same form.
+     - Minor
+     - Each receive reset and the SPI reset pass a ``reset_mux`` cell whose select is
+       ``test_mode``, so that the mask is visible to timing in ``shift``.
+     - ``tests/unit/run_clock_ctrl.sh`` (function unchanged); the shift-mode removal checks of
+       the next whole sign-off run

@@ -136,9 +136,12 @@ period (5 ns) after the transmit clock.
      - Duty cycle
      - Notes
    * - ``core_clk``
-     - 118 MHz (8.47 ns) at most
+     - 75 MHz to 118 MHz (13.3 ns to 8.47 ns)
      - 45 % to 55 %
      - Core logic and the SRAM ports on the core side. 25 MHz scan clock in shift mode.
+       The lower limit comes from the receive crossing. A received word is held for four
+       lane cycles (80 ns), and the core takes it within five core cycles plus the path
+       delay of the crossing.
    * - ``ref_clk``
      - 100 MHz (10 ns)
      - 45 % to 55 %
@@ -329,8 +332,8 @@ inside a frame.
 
 A received frame is bad when any of its symbols has a code or disparity error, its CRC-16 is
 wrong, the EDF length differs from the number of payload words received, the payload passes 64
-words without an EDF, or an SDF arrives inside it. A received control word with a code error,
-a disparity error, a bad CRC-8 or an unknown K code is dropped and counted as an ignored
+words without an EDF, or an SDF or IDLE arrives inside it. A received control word with a code
+error, a disparity error, a bad CRC-8 or an unknown K code is dropped and counted as an ignored
 control word.
 
 Alignment
@@ -456,6 +459,9 @@ SDF has been sent.
 * NACK(e) frees the frames before e and sends e again with all frames after it. It is valid
   only if e lies in [oldest unacknowledged, last sent + 1].
 * An ACK or NACK outside these ranges is ignored and counted as an ignored control word.
+
+While no frame is outstanding, the ACK range is empty, so every ACK is ignored and counted. The
+NACK range then holds only last sent + 1, and such a NACK is accepted without a resend.
 
 The replay timer runs while a frame whose EDF has been sent is unacknowledged. It restarts at
 each valid ACK or NACK and whenever a resend starts. When it expires, the oldest unacknowledged
@@ -753,7 +759,8 @@ Each TIMERS field counts units. A field value of 0 counts as 1.
 
 The replay and skip timers expire exactly n units after they start when set to n. The hold
 limit counts ticks of a free-running prescaler, so it expires between n - 1 and n units after
-the lane leaves RUN. A new value applies from the next comparison.
+the lane leaves RUN. A new value applies from the next comparison, so a value lowered below
+the time already counted ends the wait within one unit.
 
 Error counters
 --------------

@@ -11,7 +11,7 @@ mkdir -p "$work"
 echo "run_clock_ctrl: building in $work"
 verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --top-module clock_ctrl_tb -Mdir "$work/obj" \
-  "$here/clock_ctrl_tb.sv" "$rtl/clock_ctrl.sv" "$rtl/clock_mux.sv" "$rtl/reset_sync.sv" \
+  "$here/clock_ctrl_tb.sv" "$rtl/clock_ctrl.sv" "$rtl/clock_mux.sv" "$rtl/reset_mux.sv" "$rtl/reset_sync.sv" \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" > "$work/build.log" 2>&1 \
   || { cat "$work/build.log"; echo "run_clock_ctrl: FAIL, build failed"; exit 1; }
 

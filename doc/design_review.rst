@@ -280,3 +280,12 @@ results of these runs are not recorded in this review.
        ``test_mode``, so that the mask is visible to timing in ``shift``.
      - ``tests/unit/run_clock_ctrl.sh`` (function unchanged); the shift-mode removal checks of
        the next whole sign-off run
+   * - B8
+     - The lane's run and off flags left the core domain as decodes of the two lane state
+       bits, into the receive run synchronizer and through the receive reset to its reset
+       synchronizer. A decode of two flops can glitch, and nothing kept synthesis from an
+       encoding in which it does. The crossings check of the sign-off found 24 such crossings.
+     - Minor
+     - ``lane_start`` holds ``running`` and ``rx_off`` in flops of their own, loaded from the
+       next state, so they follow the state exactly, one flop per crossing.
+     - Chip bench (function unchanged); the crossings check of the next whole sign-off run

@@ -3,7 +3,7 @@ Integration notes
 =================
 
 Dulnain-SFR is delivered as a complete pad-ring chip for an 80-lead ceramic quad flat pack,
-with 76 pads on a square die of 2,383 um in the current floorplan. It needs a core clock, a
+with 76 pads on a square die of 2,422 um, fixed at RTL freeze. It needs a core clock, a
 lane reference clock, an SPI master and four external serializers, and it runs from a 1.2 V
 core supply and a 3.3 V pad ring supply. The pins, registers and board timing are specified in
 the Dulnain-SFR interface specification, and the floorplan and budgets in the Dulnain-SFR

@@ -350,27 +350,26 @@ Floorplan
 Die and core
 ------------
 
-The die is square, and its size comes from the core. The eight macros take 878,900 um\ :sup:`2`
-(six 256x32 at 96,270 um\ :sup:`2` and two 512x32 at 150,650 um\ :sup:`2`). The standard cells
-take 586,700 um\ :sup:`2`. That is the 473,000 um\ :sup:`2` of the synthesized netlist after
-its buffers are removed, 28,000 um\ :sup:`2` of tie cells (one per tied pin) and an allowance of
-15 um\ :sup:`2` per flop for the scan flops (85,500 um\ :sup:`2` for 5,699 flops). At 53 %
-utilization this needs a core of 2,765,000 um\ :sup:`2`, so the side is rounded up to
-1,663 um and the core is just under 53 % utilized. Around the core, each side has a 40 um core
-ring, 180 um pad cells, 70 um bond pads and the 70 um seal-ring offset, 360 um in all, so the
-die is 1,663 + 2 x 360 = 2,383 um square. The earlier estimate of 650,000 um\ :sup:`2` of cells gave
-a core of 1,700 um and a die of 2,420 um. The floorplan script repeats this derivation from
-the netlist, and the outline never grows after RTL freeze.
+The die is square, and its size comes from the core. It was fixed at RTL freeze from the
+synthesized netlist of that RTL. The eight macros take 878,900 um\ :sup:`2` (six 256x32 at
+96,270 um\ :sup:`2` and two 512x32 at 150,650 um\ :sup:`2`). The standard cells take
+655,052 um\ :sup:`2`. That is the 559,517 um\ :sup:`2` of the synthesized netlist after its
+6,667 buffers are removed, and an allowance of 15 um\ :sup:`2` per flop for the scan flops
+(95,535 um\ :sup:`2` for 6,369 flops). At 53 % utilization this needs a core of
+sqrt((878,900 + 655,052) / 0.53) = 1,701.2 um, so the side is rounded up to 1,702 um. Around the
+core, each side has a 40 um core ring, 180 um pad cells, 70 um bond pads and the 70 um seal-ring
+offset, 360 um in all, so the die is 1,702 + 2 x 360 = 2,422 um square, or 5.87 mm\ :sup:`2`.
 
-Note that the floorplan was built from the netlist with a window of 32 (5,699 flops). With the
-chosen window of 64 the synthesized cells take about 57,000 um\ :sup:`2` more and the netlist
-holds 6,407 flops, which gives a core of about 1,700 um by the same derivation. The outline
-is therefore fixed only once the floorplan has been run on the netlist at window 64.
+The floorplan script repeats this derivation, and ``CELL_AREA_UM2`` in ``flow/pnr.mk`` holds the
+frozen 655,052 um\ :sup:`2`, so that the outline does not follow later netlist changes. The outline never
+grows after RTL freeze. The one change after freeze, which gives the lane's run and off flags
+flops of their own for their crossing, synthesizes to 557,496 um\ :sup:`2` and 6,377 flops
+(653,151 um\ :sup:`2` with the scan allowance), inside the frozen figure.
 
 Pad ring
 --------
 
-At a die of 2,383 um each pad row is 2,383 - 2 x (70 + 70) - 2 x 180 = 1,743 um long between
+At a die of 2,422 um each pad row is 2,422 - 2 x (70 + 70) - 2 x 180 = 1,782 um long between
 the corner cells. The ring alone would need a die of 2,300 um (20 pads at an 83 um pitch, which
 leaves 3 um of filler beside each 80 um pad, on the longest side), so the core sets the die.
 
@@ -409,7 +408,7 @@ Strips and bands
 
 Port A takes the west half of the core and port B the east half, as mirror images. Each half
 holds four SRAM strips flush with its outer core edge. A half is one macro width plus one
-halo wide (702.83 + 20 = 723 um), which leaves a spine of 1,663 - 2 x 723 = 217 um in the
+halo wide (702.83 + 20 = 723 um), which leaves a spine of 1,702 - 2 x 723 = 256 um in the
 middle for the router, the core clock trunk and the links between bands.
 
 The lane 1 receive groups sit on the north part of the west and east sides, and each of their
@@ -459,9 +458,9 @@ the router).
      - 1,177 to 1,659
      - ``lane_rx`` of lane 1 at the outer end, ``spi_regs`` in the middle under the SPI pads
 
-The script sizes the bands at 82, 160, 20, 124 and 482 um of rows from south to north, and
+The script sizes the bands at 91, 179, 20, 138 and 478 um of rows from south to north, and
 the strips are then snapped to the row grid, which moves the band edges by up to 1 um. The
-core rows end at 1,659 um, below the 1,663 um side, for the same reason. The south, transmit
+core rows end at 1,697 um, below the 1,702 um side, for the same reason. The south, transmit
 and switch bands rely on spreading into the spine, while the north band is mostly empty. The
 global route estimate after placement shows no overflow on any layer, and detailed routing
 has not been run yet.

@@ -27,9 +27,10 @@ IO_FILLER_CELLS = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 \
                   sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 
 # Floorplan
-# The core is sized from the netlist's cell area. CELL_AREA_UM2 overrides it for a
-# netlist that still lacks modules (the architecture's estimate is 650000).
-CELL_AREA_UM2 ?=
+# The core is sized from the cell area, with the scan allowance, of the netlist
+# synthesized at RTL freeze. It is held here so that the outline stays at 2,422 um
+# whatever later netlists measure.
+CELL_AREA_UM2 ?= 655052
 
 # Routing
 MIN_ROUTING_LAYER = Metal2
@@ -78,7 +79,7 @@ $(BUILD_DIR)/2_floorplan.odb: $(NETLIST) flow/floorplan.tcl flow/libs.tcl $(SCAN
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl
 	$(call run_stage,3_pdn,pdn)
 
-$(BUILD_DIR)/4_place_global.odb: $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/libs.tcl $(PNR_SDC) $(SCAN_SCRIPT)
+$(BUILD_DIR)/4_place_global.odb: $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/libs.tcl flow/rc.tcl flow/repair.tcl $(PNR_SDC) $(SCAN_SCRIPT)
 	$(call run_stage,4_place_global,place,global)
 
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_place_global.odb

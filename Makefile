@@ -37,9 +37,9 @@ bench:
 model:
 	model/murphi/run.sh
 
-# Lock, design, bench and mutants through signoff
+# Lock, design, bench, mutants and coverage through signoff
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # Constraints and taps on the placed database
 early: $(BUILD_DIR)/4_place_global.odb

@@ -16,6 +16,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Hold rst_n high, as the tester does through every shift
+set_case_analysis 1 [get_ports rst_n]
+
 # Tester drive and load
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
@@ -32,3 +35,18 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+
+# Functional data pins during shift
+# With scan_en high every scan flop takes SCD (its Liberty function) and every clock
+# gate passes its clock through SCE, so a flop's D pin and a gate's GATE pin capture
+# nothing while shifting, and neither do the memories, which are not on the chains.
+# The crossings between domains that the scan clock merges are never captured in this
+# mode either. Hold to these pins is not checked here; the chains through SCD and the
+# lockup latches stay timed. The scan shift simulation changes the lane,
+# loss-of-signal and SPI inputs at random in every cycle and checks every chain.
+set functional_data [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -to $functional_data
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name == sg13g2_slgcp_1"] -filter "lib_pin_name == GATE"]
+set_false_path -hold -to $gate_enables
+set memory_inputs [get_pins {*u_mem/?_ADDR* *u_mem/?_DIN* *u_mem/?_BM* *u_mem/?_MEN *u_mem/?_WEN *u_mem/?_REN}]
+set_false_path -hold -to $memory_inputs

@@ -4,7 +4,8 @@ set build $::env(BUILD_DIR)
 set reports $::env(REPORT_DIR)
 read_db $build/5_place.odb
 source [file join [file dirname [info script]] corners.tcl]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
@@ -79,7 +80,69 @@ proc clear_of_halos {x y halos core} {
 }
 
 # Clone clock inverters next to their flops
+# The clones stay where the shared inverter was placed, which left the forwarded
+# clock dividers on either side of the die behind one inverter in the middle (829 ps
+# of slew). Each clone that drives flops alone is moved beside them, so that the
+# tree reaches it instead of a long wire.
 repair_clock_inverters
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set clocks_only 1
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      if {[[$load getMTerm] getName] ne "CLK"} {
+        set clocks_only 0
+      }
+      set box [$load getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+  }
+  if {!$clocks_only || ![llength $xs] || [llength $xs] > 8} {
+    continue
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($old_x - $x) + abs($old_y - $y) > 50 * $dbu} {
+    $inst setLocation $x $y
+    puts [format "cts: %s moved %.0f um to its flops" [$inst getName] \
+      [expr {(abs($old_x - $x) + abs($old_y - $y)) / double($dbu)}]]
+  }
+}
+
+# Buffer the scan links off the divider outputs
+# A divider's output is the source of a generated clock, which repair leaves alone,
+# so its scan link across the die (435 fF in run 006) gets a buffer beside the flop.
+foreach inst [$block getInsts] {
+  if {![string match u_core.u_clock_ctrl.*_divider_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Q] getNet]
+  set links {}
+  foreach load [$output getITerms] {
+    set pin [[$load getMTerm] getName]
+    set cell [$load getInst]
+    if {[$load isInputSignal] && ($pin eq "SCD" || [string match *u_scan_out* [$cell getName]])} {
+      lappend links [get_pins [$cell getName]/$pin]
+    }
+  }
+  if {[llength $links]} {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$output getName]] -load_pins $links \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name [string map {. _ $ _} [$inst getName]]_scan
+    puts "cts: [llength $links] scan links of [$inst getName] buffered"
+  }
+}
 
 # Split each clock gate into one copy per group of nearby registers
 # Synthesis gives one gate to each enable, and some gates drive registers up to
@@ -261,6 +324,8 @@ lappend trunk_nets $tap_net
 puts "cts: [expr {$stages + 1}] trunk buffers, sg13g2_buf_16 every [format %.0f [expr {$step / $dbu}]] um"
 
 # Give the trunk twice the width and spacing on Metal2 to Metal5
+# The short net from the pad keeps the default rule. With the wide rule, the antenna
+# reroute of run 006 left it open between the pad pin and the first buffer.
 set widths {}
 set spacings {}
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
@@ -269,7 +334,7 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
   lappend spacings $layer [expr {2.0 * [$tech_layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
-foreach net $trunk_nets {
+foreach net [lrange $trunk_nets 1 end] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
@@ -318,14 +383,18 @@ clock_tree_synthesis \
 
 # Hang a held pin on its tree
 # The pin joins the nearest leaf net with spare fanout, so that it arrives with the
-# flops of that leaf.
-proc hang_on_tree {block iterm root_net} {
+# flops of that leaf. With upper set, it joins the nearest net of the tree's top
+# levels instead: a scan clock mux input hung on a leaf put the other domains 2.4 ns
+# behind the core in shift mode.
+proc hang_on_tree {block iterm root_net {upper 0}} {
   set box [$iterm getBBox]
   set x [$box xCenter]
   set y [$box yCenter]
   set leaves {}
   set nets [list $root_net]
-  while {[llength $nets]} {
+  set depth 0
+  while {[llength $nets] && ($upper == 0 || $depth < $upper)} {
+    incr depth
     set next {}
     foreach net $nets {
       foreach load [$net getITerms] {
@@ -345,7 +414,7 @@ proc hang_on_tree {block iterm root_net} {
             set drives_flops 1
           }
         }
-        if {$drives_flops && [llength [$output getITerms]] - 1 < 8} {
+        if {($drives_flops || $upper > 0) && [llength [$output getITerms]] - 1 < 8} {
           set location [[$inst findITerm X] getBBox]
           set distance [expr {abs([$location xCenter] - $x) + abs([$location yCenter] - $y)}]
           lappend leaves [list $distance $output]
@@ -411,6 +480,9 @@ foreach held $held_pins {
       $read ne "NULL" && [$read getNet] ne "NULL" && [llength [[$read getNet] getITerms]] > 1} {
     set leaf [hang_read_clock $block $iterm]
     puts "cts: [$inst getName]/[[$iterm getMTerm] getName] hung beside leaf $leaf of its capture flops"
+  } elseif {[$inst getMaster] ne "NULL" && [string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+    set where [hang_on_tree $block $iterm $net 3]
+    puts "cts: [$inst getName]/[[$iterm getMTerm] getName] hung on [$net getName], upper level $where um away"
   } else {
     set where [hang_on_tree $block $iterm $net]
     puts "cts: [$inst getName]/[[$iterm getMTerm] getName] hung on [$net getName], leaf $where um away"
@@ -788,13 +860,15 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Repair slew and capacitance, setup, then hold with the scan enable free
+# Leaving scan_en free lets hold repair see the shift paths too. The read data nets
+# are held only for hold repair, so that their load is still repaired.
+repair_design_free_scan_outs
+repair_timing -setup -repair_tns 100
 foreach net $read_nets {
   set_dont_touch $net
 }
-
-# Repair setup, then hold with the scan enable free
-# Leaving scan_en free lets hold repair see the shift paths too.
-repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports scan_en]

@@ -9,7 +9,8 @@ if {$step eq "global"} {
   read_db $build/4_place_global.odb
 }
 source [file join [file dirname [info script]] libs.tcl]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 read_sdc $::env(SDC_FILE)
 
 # Route signals on Metal2 to Metal5
@@ -130,7 +131,7 @@ if {$step eq "global"} {
   # so the enable is freed while repairing to give its 6,000 loads a buffer tree.
   estimate_parasitics -placement
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design_free_scan_outs
   set_case_analysis 0 [get_ports scan_en]
 
   # Legalize, then repair setup at the slow corner

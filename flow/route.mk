@@ -9,19 +9,23 @@ route_global: $(BUILD_DIR)/7_route_global.odb
 route: $(BUILD_DIR)/8_route.odb
 finish: $(BUILD_DIR)/final.gds
 
-$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/corners.tcl flow/txd_window.tcl $(PNR_SDC)
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/corners.tcl flow/rc.tcl flow/repair.tcl flow/txd_window.tcl $(PNR_SDC)
 	$(call run_stage,6_cts,cts)
 
 $(BUILD_DIR)/7_route_global.odb: export ROUTE_STEP = global
-$(BUILD_DIR)/7_route_global.odb: $(BUILD_DIR)/6_cts.odb flow/route.tcl
+$(BUILD_DIR)/7_route_global.odb: $(BUILD_DIR)/6_cts.odb flow/route.tcl flow/rc.tcl flow/repair.tcl
 	$(call run_stage,7_route_global,route)
 
 $(BUILD_DIR)/8_1_route_detail.odb: export ROUTE_STEP = detail
 $(BUILD_DIR)/8_1_route_detail.odb: $(BUILD_DIR)/7_route_global.odb
 	$(call run_stage,8_1_route_detail,route)
 
-$(BUILD_DIR)/8_route.odb: export ROUTE_STEP = antenna
-$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_1_route_detail.odb
+$(BUILD_DIR)/8_2_antenna.odb: export ROUTE_STEP = antenna
+$(BUILD_DIR)/8_2_antenna.odb: $(BUILD_DIR)/8_1_route_detail.odb
+	$(call run_stage,8_2_antenna,route)
+
+$(BUILD_DIR)/8_route.odb: export ROUTE_STEP = eco
+$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_2_antenna.odb flow/scale_spef.py
 	$(call run_stage,8_route,route)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/8_route.odb flow/finish.tcl flow/stream.py

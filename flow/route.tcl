@@ -7,11 +7,14 @@ if {$step eq "global"} {
   read_db $build/6_cts.odb
 } elseif {$step eq "detail"} {
   read_db $build/7_route_global.odb
-} else {
+} elseif {$step eq "antenna"} {
   read_db $build/8_1_route_detail.odb
+} else {
+  read_db $build/8_2_antenna.odb
 }
 source [file join [file dirname [info script]] corners.tcl]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
@@ -100,17 +103,18 @@ if {$step eq "global"} {
       }
     }
   }
-  foreach net $read_nets {
-    set_dont_touch $net
-  }
 
   # Repair slew, setup and hold on the global routes
   # The SRAM inputs need 0.9 ns of hold at the slow corner, and the routed clock
   # wires to the SRAM pins add up to 0.4 ns, so hold is repaired again here.
-  # Diodes and jumpers load some weak gates, so slew is repaired first.
+  # Diodes and jumpers load some weak gates, so slew is repaired first. The read
+  # data nets are held only for hold repair.
   estimate_parasitics -global_routing
-  repair_design
+  repair_design_free_scan_outs
   repair_timing -setup -repair_tns 100
+  foreach net $read_nets {
+    set_dont_touch $net
+  }
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05
   set_case_analysis 0 [get_ports scan_en]
@@ -119,9 +123,12 @@ if {$step eq "global"} {
   }
 
   # Legalize and route the repaired nets
+  # After the repair the router stopped on one overflowing gcell at an SRAM edge
+  # (GRT-0232, capacity 0, one clock leaf net), so overflow is allowed here and its
+  # report is kept. Detailed routing must then end with no violation.
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/7_congestion_repair.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_congestion_repair.rpt
 
   # Check the rerouted nets for antennas
   repair_antennas sg13g2_antennanp -iterations 2 -ratio_margin 30
@@ -159,7 +166,7 @@ if {$step eq "global"} {
   detailed_route -output_drc $reports/8_route_drc.rpt -droute_end_iter 64 -verbose 1
   write_db $build/8_1_route_detail.odb
 
-} else {
+} elseif {$step eq "antenna"} {
 
   # Repair the antennas left on the routed wires
   # Each round adds diodes and routes the changed nets again; two rounds are allowed.
@@ -173,5 +180,147 @@ if {$step eq "global"} {
   }
   set violations [check_antennas -report_file $reports/8_antenna.rpt]
   puts "route: $violations nets still break the antenna rules"
+  write_db $build/8_2_antenna.odb
+
+} else {
+
+  # Extract the routed wires with the kit's rules
+  # The slow and fast corners scale the nominal capacitance by 1.12 and 0.88, as
+  # the kit's rules give only the nominal one.
+  set_thread_count $::env(NUM_CORES)
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef $build/8_eco_nominal.spef
+  foreach corner $corner_names {
+    set scale [expr {$corner eq "fast" ? 0.88 : 1.12}]
+    exec python3 [file join [file dirname [info script]] scale_spef.py] $build/8_eco_nominal.spef \
+      $scale $build/8_eco_$corner.spef
+    read_spef -corner $corner $build/8_eco_$corner.spef
+  }
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -violators > $reports/8_eco_before.rpt
+
+  # Note each net's pins and their places before the repair
+  proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return [lsort $pins]
+  }
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set before [$net getName] [net_pins $net]
+    }
+  }
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend unchanged $inst
+    }
+  }
+
+  # Repair slew, capacitance, setup and hold on the extracted wires
+  # The read data nets are held for hold repair, as at global routing.
+  global_route -start_incremental
+  set_false_path -to [get_ports *_txd*]
+  repair_design_free_scan_outs
+  repair_timing -setup -repair_tns 100
+  set read_nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      foreach iterm [$inst getITerms] {
+        if {[string match ?_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+          lappend read_nets [get_nets [[$iterm getNet] getName]]
+        }
+      }
+    }
+  }
+  foreach net $read_nets {
+    set_dont_touch $net
+  }
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin 0.05
+  set_case_analysis 0 [get_ports scan_en]
+  foreach net $read_nets {
+    unset_dont_touch $net
+  }
+
+  # Legalize the new cells around the fixed old ones
+  foreach inst $unchanged {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Unroute every net whose pins changed or moved
+  set touched 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  puts "route: $touched nets changed by the repair"
+
+  # Route the changed nets and check their antennas
+  # The incremental router cannot rip up the routed nets around it, so a single
+  # overflowing gcell is left to the detailed router, which reports any violation.
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_eco_congestion.rpt
+  detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  for {set round 1} {$round <= 2} {incr round} {
+    if {![check_antennas -report_file $reports/8_eco_antenna_$round.rpt]} {
+      break
+    }
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route -output_drc $reports/8_eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  }
+  set violations [check_antennas -report_file $reports/8_eco_antenna.rpt]
+  puts "route: $violations nets still break the antenna rules after the repair"
+
+  # Report timing on the extracted wires
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef $build/8_eco_nominal.spef
+  foreach corner $corner_names {
+    set scale [expr {$corner eq "fast" ? 0.88 : 1.12}]
+    exec python3 [file join [file dirname [info script]] scale_spef.py] $build/8_eco_nominal.spef \
+      $scale $build/8_eco_$corner.spef
+    read_spef -corner $corner $build/8_eco_$corner.spef
+  }
+  set summary $reports/8_route_timing.rpt
+  set channel [open $summary w]
+  puts $channel [format "%-10s %-6s %9s %9s" clock corner setup hold]
+  foreach corner $corner_names {
+    foreach clock [all_clocks] {
+      set name [get_name $clock]
+      set row [list $name $corner]
+      foreach delay {max min} {
+        set path [lindex [find_timing_paths -path_delay $delay -corner $corner -path_group $name] 0]
+        lappend row [expr {$path eq "" ? "-" : [format %.3f [get_property $path slack]]}]
+      }
+      puts $channel [format "%-10s %-6s %9s %9s" {*}$row]
+    }
+  }
+  close $channel
+  puts [exec cat $summary]
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -violators > $reports/8_eco_after.rpt
+  report_checks -path_delay max -group_path_count 5 -format end > $reports/8_route_paths.rpt
   write_db $build/8_route.odb
 }

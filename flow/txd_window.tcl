@@ -2,7 +2,7 @@
 
 read_db $::env(WINDOW_DB)
 source [file join [file dirname [info script]] corners.tcl]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 if {[info exists ::env(WINDOW_SPEF)] && $::env(WINDOW_SPEF) ne ""} {

@@ -15,6 +15,10 @@ module scan_shift_tb;
   reg [4:0] a1_rxd = 5'b0;
   reg [4:0] b0_rxd = 5'b0;
   reg [4:0] b1_rxd = 5'b0;
+  reg [3:0] los = 4'b0;
+  reg spi_cs_n = 1'b1;
+  reg spi_mosi = 1'b0;
+  integer seed = 1;
   wire [4:0] a0_txd;
   wire [4:0] a1_txd;
   wire [4:0] b0_txd;
@@ -36,18 +40,18 @@ module scan_shift_tb;
     .test_mode(test_mode),
     .scan_en(scan_en),
     .spi_sclk(1'b0),
-    .spi_cs_n(1'b1),
-    .spi_mosi(1'b0),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
     .spi_miso(spi_miso),
     .irq(irq),
     .a0_rxclk(1'b0),
     .a1_rxclk(1'b0),
     .b0_rxclk(1'b0),
     .b1_rxclk(1'b0),
-    .a0_los(1'b0),
-    .a1_los(1'b0),
-    .b0_los(1'b0),
-    .b1_los(1'b0),
+    .a0_los(los[0]),
+    .a1_los(los[1]),
+    .b0_los(los[2]),
+    .b1_los(los[3]),
     .a0_rxd(a0_rxd),
     .a1_rxd(a1_rxd),
     .b0_rxd(b0_rxd),
@@ -73,8 +77,17 @@ module scan_shift_tb;
 
     // Shift, with the tester's input change 10 ns after each rising edge and its strobe
     // 2 ns before the next
+    // The functional inputs change at random on every cycle: with scan_en high no scan
+    // flop may take them, which the shift constraints rely on.
     for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
       #10.0;
+      a0_rxd[4:1] = $random(seed);
+      a1_rxd[4:1] = $random(seed);
+      b0_rxd[4:1] = $random(seed);
+      b1_rxd[4:1] = $random(seed);
+      los = $random(seed);
+      spi_cs_n = $random(seed);
+      spi_mosi = $random(seed);
       a0_rxd[0] = patterns[cycle][0];
       a1_rxd[0] = patterns[cycle][1];
       b0_rxd[0] = patterns[cycle][2];

@@ -80,69 +80,7 @@ proc clear_of_halos {x y halos core} {
 }
 
 # Clone clock inverters next to their flops
-# The clones stay where the shared inverter was placed, which left the forwarded
-# clock dividers on either side of the die behind one inverter in the middle (829 ps
-# of slew). Each clone that drives flops alone is moved beside them, so that the
-# tree reaches it instead of a long wire.
 repair_clock_inverters
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [[$inst findITerm Y] getNet]
-  if {$output eq "NULL"} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  set clocks_only 1
-  foreach load [$output getITerms] {
-    if {[$load isInputSignal]} {
-      if {[[$load getMTerm] getName] ne "CLK"} {
-        set clocks_only 0
-      }
-      set box [$load getBBox]
-      lappend xs [$box xCenter]
-      lappend ys [$box yCenter]
-    }
-  }
-  if {!$clocks_only || ![llength $xs] || [llength $xs] > 8} {
-    continue
-  }
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  lassign [$inst getLocation] old_x old_y
-  if {abs($old_x - $x) + abs($old_y - $y) > 50 * $dbu} {
-    $inst setLocation $x $y
-    puts [format "cts: %s moved %.0f um to its flops" [$inst getName] \
-      [expr {(abs($old_x - $x) + abs($old_y - $y)) / double($dbu)}]]
-  }
-}
-
-# Buffer the scan links off the divider outputs
-# A divider's output is the source of a generated clock, which repair leaves alone,
-# so its scan link across the die (435 fF in run 006) gets a buffer beside the flop.
-foreach inst [$block getInsts] {
-  if {![string match u_core.u_clock_ctrl.*_divider_* [$inst getName]]} {
-    continue
-  }
-  set output [[$inst findITerm Q] getNet]
-  set links {}
-  foreach load [$output getITerms] {
-    set pin [[$load getMTerm] getName]
-    set cell [$load getInst]
-    if {[$load isInputSignal] && ($pin eq "SCD" || [string match *u_scan_out* [$cell getName]])} {
-      lappend links [get_pins [$cell getName]/$pin]
-    }
-  }
-  if {[llength $links]} {
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$output getName]] -load_pins $links \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name [string map {. _ $ _} [$inst getName]]_scan
-    puts "cts: [llength $links] scan links of [$inst getName] buffered"
-  }
-}
 
 # Split each clock gate into one copy per group of nearby registers
 # Synthesis gives one gate to each enable, and some gates drive registers up to
@@ -255,6 +193,79 @@ foreach port {a b} {
     error "port $port has $moved divider and clock mux cells, expected 4 or more"
   }
 }
+
+# Move the clock inverters beside their flops
+# The clones of repair_clock_inverters stay where the shared inverter was placed,
+# which left the forwarded clock dividers on either side of the die behind one
+# inverter in the middle (829 ps of slew). Each inverter that drives flops alone is
+# moved beside them, so that the tree reaches it instead of a long wire.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set clocks_only 1
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      if {[[$load getMTerm] getName] ne "CLK"} {
+        set clocks_only 0
+      }
+      set box [$load getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+  }
+  if {!$clocks_only || ![llength $xs] || [llength $xs] > 8} {
+    continue
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($old_x - $x) + abs($old_y - $y) > 50 * $dbu} {
+    $inst setLocation $x $y
+    puts [format "cts: %s moved %.0f um to its flops" [$inst getName] \
+      [expr {(abs($old_x - $x) + abs($old_y - $y)) / double($dbu)}]]
+  }
+}
+
+# Buffer the scan links off the divider outputs
+# A divider's output is the source of a generated clock, which repair leaves alone,
+# so its scan link across the die (435 fF in run 006) gets a buffer beside the flop.
+foreach inst [$block getInsts] {
+  if {![string match u_core.u_clock_ctrl.*_divider_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Q] getNet]
+  set links {}
+  set held {}
+  foreach load [$output getITerms] {
+    set pin [[$load getMTerm] getName]
+    set cell [$load getInst]
+    if {[$load isInputSignal] && ($pin eq "SCD" || [string match *u_scan_out* [$cell getName]])} {
+      lappend links [sta::find_pin [$cell getName]/$pin]
+      if {[$cell isDoNotTouch]} {
+        $cell setDoNotTouch 0
+        lappend held $cell
+      }
+    }
+  }
+  if {[llength $links]} {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$output getName]] -load_pins $links \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name [string map {. _ $ _} [$inst getName]]_scan
+    foreach cell $held {
+      $cell setDoNotTouch 1
+    }
+    puts "cts: [llength $links] scan links of [$inst getName] buffered"
+  }
+}
+
 
 # Find the core clock's sinks
 set clock_pin [pad_pin $block core_clk]

@@ -43,9 +43,14 @@ exec {*}$klayout_env klayout -n sg13g2 -zz -r $scripts/sealring.py \
 
 # Fill the metals
 # The kit's Activ and GatPoly fill runs for far too long at this die size, so
-# it is left out here.
+# it is left out here and drawn by fill.py below.
+file delete -force $build/final_metal.gds $build/final.gds
 exec {*}$klayout_env klayout -n sg13g2 -zz -r $scripts/filler.py -rd no_activ \
-  -rd output_file=$build/final.gds $build/final_sealed.gds >@stdout 2>@stderr
+  -rd output_file=$build/final_metal.gds $build/final_sealed.gds >@stdout 2>@stderr
+
+# Fill Activ, GatPoly and the sparse metal tiles
+exec $::env(PYTHON_EXE) [file join [file dirname [info script]] fill.py] \
+  $build/final_metal.gds $build/final.gds >@stdout 2>@stderr
 if {![file exists $build/final.gds]} {
   error "no GDS written"
 }

@@ -28,7 +28,7 @@ $(BUILD_DIR)/8_route.odb: export ROUTE_STEP = eco
 $(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_2_antenna.odb flow/scale_spef.py
 	$(call run_stage,8_route,route)
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/8_route.odb flow/finish.tcl flow/stream.py
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/8_route.odb flow/finish.tcl flow/stream.py flow/fill.py
 	$(call run_stage,final,finish)
 
 # Report insertion, skew and hold buffers of every clock at both corners

@@ -197,6 +197,18 @@ module dulnain_tb;
     #1.0;
     if ({a0_txd, a1_txd, b0_txd, b1_txd, a_txclk, b_txclk, spi_miso, irq} !== '0)
       fail("reset_outputs_low", "outputs not low 1 ns after rst_n fell");
+    far(0).chip_reset_acted();
+    far(1).chip_reset_acted();
+  end
+
+  // Judge the pins from 1 ns into the first chip reset, because a netlist starts from any state
+  initial begin
+    #1.0;
+    if ({a0_txd, a1_txd, b0_txd, b1_txd, a_txclk, b_txclk, spi_miso, irq} !== '0)
+      fail("reset_outputs_low", "outputs not low 1 ns into the first chip reset");
+    far(0).chip_reset_acted();
+    far(1).chip_reset_acted();
+    spi.judge_miso = 1;
   end
 
   // Far-end helpers
@@ -714,6 +726,36 @@ module dulnain_tb;
       note($sformatf("LANE_ERR %s: ignored %0d of %0d sent", lane_name(lane), lane_counts.ignored, ignored[lane]));
       expect_range("lane_err_ignored_together", $sformatf("ignored control words on %s", lane_name(lane)),
                    lane_counts.ignored, ignored[lane], ignored[lane] + far_lane(lane).duplicates_in - duplicates_before);
+    end
+    clear_counters();
+
+    // A control word cut short is dropped at the K symbol that cuts it, one to three lane cycles after
+    // its own K, so the drop can meet the range check of the ACK or NACK before it in one core cycle
+    note("phase 5b: ignored ACK or NACK followed by a control word cut short after one to three symbols");
+    for (int lane = 0; lane < 4; lane++) begin
+      int duplicates_before;
+      duplicates_before = far_lane(lane).duplicates_in;
+      ignored[lane] = 0;
+      for (int step = 0; step < 10; step++)
+        for (int symbols = 1; symbols <= 3; symbols++) begin
+          if (symbols == 1)
+            rx_stretch[lane] = 2.0;
+          far_lane(lane).queue_word(control_word(step % 2 ? K_NACK : K_ACK, far_lane(lane).rx_expected + 8'd100,
+                                                 8'h00));
+          far_lane(lane).queue_word(far_lane(lane).fct_word(far(lane / 2).release_point), symbols);
+          far_lane(lane).queue_word(far_lane(lane).fct_word(far(lane / 2).release_point));
+          ignored[lane] += 2;
+          while (far_lane(lane).inject.size() > 0)
+            #20.0;
+          #($urandom_range(300, 100));
+        end
+      #1000.0;
+      read_lane_counts(lane, lane_counts);
+      note($sformatf("LANE_ERR %s: ignored %0d of %0d sent", lane_name(lane), lane_counts.ignored, ignored[lane]));
+      expect_range("lane_err_ignored_cut", $sformatf("ignored control words on %s", lane_name(lane)),
+                   lane_counts.ignored, ignored[lane], ignored[lane] + far_lane(lane).duplicates_in - duplicates_before);
+      expect_range("lane_err_restarts", $sformatf("restarts on %s after cut control words", lane_name(lane)),
+                   lane_counts.restarts, 0, 0);
     end
     clear_counters();
 
@@ -1955,7 +1997,7 @@ module dulnain_tb;
                                                 release_before));
       wait (partner_b.los[0] == 1'b0);
       lane_b0 = far_lane(2);
-      lane_b0.inject.delete();
+      lane_b0.drop_injected();
       far(1).lane_allowed[0] = 1;
       wait_running(4'hF, 20000.0, "lane_restart_after_los");
     end

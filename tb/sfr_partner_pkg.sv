@@ -98,8 +98,10 @@ package sfr_partner_pkg;
     int fct_slots;
     bit [7:0] fct_last;
 
-    // Words queued by the test
+    // Words queued by the test, each with the number of symbols to send of it
     word_t inject[$];
+    int inject_symbols[$];
+    int tx_length;
 
     // Receiver
     bit [9:0] rx_shift;
@@ -254,7 +256,8 @@ package sfr_partner_pkg;
       reply_pending = 0;
       fct_slots = 0;
       fct_last = 0;
-      inject.delete();
+      drop_injected();
+      tx_length = 4;
       rx_aligned = 0;
       rx_shift = 0;
       rx_bit_count = 0;
@@ -266,6 +269,13 @@ package sfr_partner_pkg;
       rx_nacked = 0;
       far_pattern = 0;
       far_idles = 0;
+    endfunction
+
+    // Drop the bit stream and the alignment taken from it
+    function void restart_receiver();
+      rx_shift = 0;
+      rx_aligned = 0;
+      rx_position = -1;
     endfunction
 
     // Lane start states
@@ -341,8 +351,16 @@ package sfr_partner_pkg;
       current = null;
     endfunction
 
-    function void queue_word(word_t word);
+    // A word of fewer than four symbols is cut short by the K symbol of the next word, so queue a
+    // control word after it
+    function void queue_word(word_t word, int symbols = 4);
       inject.push_back(word);
+      inject_symbols.push_back(symbols);
+    endfunction
+
+    function void drop_injected();
+      inject.delete();
+      inject_symbols.delete();
     endfunction
 
     function bit [7:0] next_lane_seq();
@@ -385,7 +403,14 @@ package sfr_partner_pkg;
       // Pick a word at each word boundary
       if (tx_symbol == 0) begin
         tx_tag = 0;
+        tx_length = 4;
         tx_word = choose_word();
+
+        // A word cut short inside a frame spoils the frame
+        if (tx_length < 4 && current != null) begin
+          current_clean = 0;
+          corrupted_seq = current_seq;
+        end
         if (running && run_since_mark && !(tx_word.k && tx_word.bytes[0] == K_IDLE))
           port.watch_chip_flag = 0;
         if (trace && tx_word.k && tx_word.bytes[0] != K_IDLE)
@@ -440,6 +465,8 @@ package sfr_partner_pkg;
       end
       last_code = code;
       tx_symbol = (tx_symbol + 1) % 4;
+      if (tx_symbol == tx_length)
+        tx_symbol = 0;
     endfunction
 
     // A wrong y = 7 form can make a comma with the symbol before or after it, which moves the far
@@ -572,8 +599,10 @@ package sfr_partner_pkg;
       end
 
       // Send words queued by the test
-      if (inject.size() > 0)
+      if (inject.size() > 0) begin
+        tx_length = inject_symbols.pop_front();
         return inject.pop_front();
+      end
 
       // Answer an INIT in RUN
       if (init_reply && !withhold_init) begin
@@ -1282,6 +1311,13 @@ package sfr_partner_pkg;
         note($sformatf("%s accepts link-reset requests again on %s from lane %0d", name, cause, lane));
       link_armed = 1;
       rearm_cause = cause;
+    endfunction
+
+    // The chip's transmit pins are defined only once its reset has acted, so the far receivers start
+    // over from there and take their alignment from the first comma after it
+    function void chip_reset_acted();
+      lanes[0].restart_receiver();
+      lanes[1].restart_receiver();
     endfunction
 
     // Chip reset released: the chip's link-reset flag is set until it hears from a far lane in RUN

@@ -15,18 +15,20 @@ module spi_master
 
   real last_rise;
   bit busy;
+  bit judge_miso;
 
   initial begin
     sclk = 1'b0;
     cs_n = 1'b1;
     mosi = 1'b0;
     busy = 0;
+    judge_miso = 0;
     last_rise = 0.0;
   end
 
-  // MISO stays low while the chip is not selected
-  always @(miso)
-    if (miso === 1'b1 && cs_n)
+  // MISO stays low while the chip is not selected, judged once the first chip reset has acted
+  always @(miso or judge_miso)
+    if (judge_miso && miso === 1'b1 && cs_n)
       fail("spi_miso_idle", "spi_miso high while spi_cs_n is high");
 
   // One transfer that stops after the given number of rising edges

@@ -218,16 +218,15 @@ if {$step eq "global"} {
       dict set before [$net getName] [net_pins $net]
     }
   }
-  set unchanged {}
+  set masters [dict create]
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend unchanged $inst
-    }
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
   # Repair slew, capacitance, setup and hold on the extracted wires
   # The read data nets are held for hold repair, as at global routing.
   global_route -start_incremental
+
   set_false_path -to [get_ports *_txd*]
   repair_design_free_scan_outs
   repair_timing -setup -repair_tns 100
@@ -251,7 +250,15 @@ if {$step eq "global"} {
     unset_dont_touch $net
   }
 
-  # Legalize the new cells around the fixed old ones
+  # Legalize the new and resized cells around the fixed old ones
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName]) {
+      lappend unchanged $inst
+    }
+  }
   foreach inst $unchanged {
     $inst setPlacementStatus LOCKED
   }

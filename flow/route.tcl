@@ -255,7 +255,7 @@ if {$step eq "global"} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-        [dict get $masters $name] eq [[$inst getMaster] getName]) {
+        [dict get $masters $name] eq [[$inst getMaster] getName]} {
       lappend unchanged $inst
     }
   }

@@ -40,13 +40,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# Scan data pins
-# With scan_en low every scan flop takes D (its Liberty function), so an SCD pin
-# captures nothing in this mode. The equivalence check proves the final netlist with
-# scan_en low equal to the synthesized one. Setup on the chains is timed in shift mode;
-# hold stays timed here, so that the flow repairs it.
-set scan_data [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SCD"]
-set_false_path -setup -to $scan_data
+# Scan links into the dividers
+# The lockup latch ahead of a divider's scan input opens on the falling edge of a
+# transmit clock, which the dividers make, so in this mode the link is timed from
+# tx_clk to ref_clk across the divider's own latency. With scan_en low the divider
+# takes D (its Liberty function) and the link captures nothing. The equivalence check
+# proves the final netlist with scan_en low, and shift mode times the link.
+set lockups [get_cells -quiet scan_lockup_*]
+if {[llength $lockups]} {
+  set_false_path -setup -from $lockups -to [get_pins u_core.u_clock_ctrl.*_divider_*/SCD]
+}
 
 # Cut the scan clock input of every clock mux. Case analysis alone leaves core_clk on
 # the deselected input in the clock network, and check_setup then reports every

@@ -25,7 +25,7 @@ $(BUILD_DIR)/8_2_antenna.odb: $(BUILD_DIR)/8_1_route_detail.odb
 	$(call run_stage,8_2_antenna,route)
 
 $(BUILD_DIR)/8_route.odb: export ROUTE_STEP = eco
-$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_2_antenna.odb flow/scale_spef.py
+$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_2_antenna.odb flow/scale_spef.py flow/extract.tcl
 	$(call run_stage,8_route,route)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/8_route.odb flow/finish.tcl flow/stream.py flow/fill.py

@@ -188,9 +188,10 @@ if {$step eq "global"} {
   # The slow and fast corners scale the nominal capacitance by 1.12 and 0.88, as
   # the kit's rules give only the nominal one.
   set_thread_count $::env(NUM_CORES)
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  write_spef $build/8_eco_nominal.spef
+  set ::env(EXTRACT_DB) $build/8_2_antenna.odb
+  set ::env(EXTRACT_SPEF) $build/8_eco_nominal.spef
+  exec openroad -no_init -threads $::env(NUM_CORES) -exit \
+    [file join [file dirname [info script]] extract.tcl] >@stdout 2>@stderr
   foreach corner $corner_names {
     set scale [expr {$corner eq "fast" ? 0.88 : 1.12}]
     exec python3 [file join [file dirname [info script]] scale_spef.py] $build/8_eco_nominal.spef \
@@ -268,14 +269,32 @@ if {$step eq "global"} {
   }
   check_placement -verbose
 
-  # Unroute every net whose pins changed or moved
+  # Unroute every net whose pins changed or moved, and every net of a cell that was free
+  # to move. Without the second group the router met wires left askew at moved pins
+  # (DRT-1010).
+  set held [dict create]
+  foreach inst $unchanged {
+    dict set held [$inst getName] 1
+  }
+  set free_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $held [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set free_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
   set touched 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
     set name [$net getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net] ||
+        [dict exists $free_nets $name]} {
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -300,7 +319,10 @@ if {$step eq "global"} {
   set violations [check_antennas -report_file $reports/8_eco_antenna.rpt]
   puts "route: $violations nets still break the antenna rules after the repair"
 
+  write_db $build/8_route.odb
+
   # Report timing on the extracted wires
+  define_process_corner -ext_model_index 0 nominal
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   write_spef $build/8_eco_nominal.spef
   foreach corner $corner_names {
@@ -329,5 +351,4 @@ if {$step eq "global"} {
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -violators > $reports/8_eco_after.rpt
   report_checks -path_delay max -group_path_count 5 -format end > $reports/8_route_paths.rpt
-  write_db $build/8_route.odb
 }

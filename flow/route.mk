@@ -2,7 +2,7 @@
 
 CLOCK_DB ?= $(BUILD_DIR)/6_cts.odb
 
-.PHONY: cts route_global route finish clock_report clock_report_bad
+.PHONY: cts route_global route eco finish clock_report clock_report_bad
 
 cts: $(BUILD_DIR)/6_cts.odb
 route_global: $(BUILD_DIR)/7_route_global.odb
@@ -24,9 +24,17 @@ $(BUILD_DIR)/8_2_antenna.odb: export ROUTE_STEP = antenna
 $(BUILD_DIR)/8_2_antenna.odb: $(BUILD_DIR)/8_1_route_detail.odb
 	$(call run_stage,8_2_antenna,route)
 
-$(BUILD_DIR)/8_route.odb: export ROUTE_STEP = eco
-$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_2_antenna.odb flow/scale_spef.py flow/extract.tcl
-	$(call run_stage,8_route,route)
+# The routed database goes to the finish stage as the antenna stage left it
+$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_2_antenna.odb
+	cp $< $@
+
+# Repair on the extracted wires, outside the chain: its detailed route breaks the
+# connectivity of a core trunk net (DRT-0206) and does not finish
+eco: $(BUILD_DIR)/8_3_eco.odb
+
+$(BUILD_DIR)/8_3_eco.odb: export ROUTE_STEP = eco
+$(BUILD_DIR)/8_3_eco.odb: $(BUILD_DIR)/8_2_antenna.odb flow/scale_spef.py flow/extract.tcl
+	$(call run_stage,8_3_eco,route)
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/8_route.odb flow/finish.tcl flow/stream.py flow/fill.py
 	$(call run_stage,final,finish)

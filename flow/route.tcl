@@ -203,6 +203,16 @@ if {$step eq "global"} {
   report_tns -digits 3
   report_check_types -max_slew -max_capacitance -violators > $reports/8_eco_before.rpt
 
+  # Take the trunk's wide rule off its routed nets
+  # The detailed router broke the connectivity of a wide-rule trunk net that it ripped
+  # up beside the repaired nets (DRT-0206). The trunk keeps its wide wires; only a net
+  # routed again here gets the default rule.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+
   # Note each net's pins and their places before the repair
   proc net_pins {net} {
     set pins {}
@@ -319,7 +329,7 @@ if {$step eq "global"} {
   set violations [check_antennas -report_file $reports/8_eco_antenna.rpt]
   puts "route: $violations nets still break the antenna rules after the repair"
 
-  write_db $build/8_route.odb
+  write_db $build/8_3_eco.odb
 
   # Report timing on the extracted wires
   define_process_corner -ext_model_index 0 nominal

@@ -8,7 +8,7 @@ about 29,000 logic cells and eight two-port SRAMs in a 76-pad ring for an 80-lea
 quad flat pack. It is built flat as one sign-off level, `dulnain`, with the modes `func` and
 `shift`.
 
-![Routed chip, run 006](doc/images/routed.png)
+![Routed chip, run 007](doc/images/routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) (units, floorplan, clocks, budgets) and
 [doc/interface.rst](doc/interface.rst) (pads, link protocol, registers). Integration notes are
@@ -17,78 +17,79 @@ in [doc/integration.rst](doc/integration.rst), and the design review table in
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes its bench. The
-layout has been routed to a GDS with seal ring and metal fill (run 006), and a first whole
-`signoff run` on it lists many misses, each in `signoff/pending`. RTL freeze has not been
-declared. Figures below come from commit 7e4a7cf (layout) and commit 8d4149d (RTL and
-bench), each from the run named.
+The design is **not signed off**. RTL freeze is declared: the RTL of commit 5e435da is frozen,
+and from now on an RTL change needs a reason from a report, a review finding or a failing
+test. The die is fixed at 2,422 x 2,422 um (5.87 mm2, core 1,702 um) from the synthesized
+area at 53% utilization. Run 007 took the frozen RTL from synthesis to a GDS with the flow of
+commit 29bf704, and a second whole `signoff run --record` on it lists the misses below, each
+in `signoff/pending`. Figures come from run 007 unless another run is named.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | Payload rate, lowest port direction | at least 740 Mbit/s | 746 Mbit/s | bench `+test=workload` |
 | ACK latency, to the end of the last symbol | at most 15 lane cycles | 11.88 cycles in RTL, about 12.2 with pad delays (estimate) | bench, every ACK |
-| Bench runs | all pass | 10 of 10 | `signoff run --only lock,design,bench` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 25 of 30 (open), 19 of 20 | `signoff run --only mutants` on the bench of this commit |
-| Logic cells (planned 31,000) | at most 93,000 (1.5 x the locked 62,000) | 29,159 | synthesis, `RESEQ_WINDOW` 64 |
-| Core utilization at the floorplan | 53% | 53.0% | run 003 |
-| Die | square, set at RTL freeze | 2,420 x 2,420 um (core 1,700 um) | run 003 |
-| Core clock setup at placement, slow corner | slack no worse than -0.42 ns | +0.97 ns | run 003 |
-| Transmit outputs against the forwarded clock | 2.0 ns setup, 1.0 ns hold, 0.5 ns skew | window met, worst side +1.06 ns (estimate, placement parasitics) | run 005 |
-| Global route estimate at placement | no overflow | 0 | run 003 |
-| Scan chains | four, balanced | 1,593 / 1,592 / 1,592 / 1,592 flops, 18 lockup latches | run 003 |
-| Receive capture flops | within 100 um of their pads | 79.6 um at most | run 003 |
-| Core insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.333 ns, 0.590 ns (estimate, placement parasitics) | run 005 |
-| Reorder buffer read clocks | no later than their capture flops | 0.059 and 0.061 ns ahead | run 005 |
-| Receive tree after the pad, and receive-lane skew | 2.0 ns, 0.5 ns | 1.719 ns, 0.375 ns at worst | run 005 |
-| Hold buffers | under 8% of cell area | 1.58% | run 005 |
-| Global route | no overflow | 0, 15.6% use | run 006 |
-| Detailed route and antennas | clean | 0 violations; 0 antenna nets after two rounds | run 006 |
-| Setup and hold, extracted, every corner | slack not negative | func setup -2.74 ns (split clock gate enables), func hold -0.18 ns, shift-mode misses (open) | whole `signoff run`, run 006 |
-| Slew and capacitance | within Liberty's and the SDC's limits | 275 slew and 48 capacitance misses (open) | whole `signoff run`, run 006 |
-| Static IR drop, ideal supplies at the pad pins | at most 3% per rail | 0.34% on VDD, 0.37% on VSS | whole `signoff run`, run 006 |
-| Line and branch coverage | 90% each | pass | whole `signoff run`, run 006 |
-| Routing opens and top layer | none | core clock pad to the first trunk buffer open; pad to bond pad nets on TopMetal2 (open) | whole `signoff run`, run 006 |
-| Gate-level bench, equivalence | pass | fail (bench judges spi_miso before reset; scan not declared as inserted), open | whole `signoff run`, run 006 |
-| LVS | clean | 23 of 24 items pass; the core clock trunk net is in two pieces (open) | whole `signoff run`, run 006 |
-| DRC | clean | not finished when this commit was made | whole `signoff run`, run 006 |
-| Scan shift through every chain, final netlist | all four chains | pass | `make scan_shift`, run 006 |
-| No unknown output pad after reset, four-state | none | pass on RTL and netlist | `make reset_xsim`, run 006 |
-| Pad ring against the pad list | 76 pads in order | pass | `make pad_check`, run 006 |
-| DC current density | within the technology's limits | two Via1 to Via4 stacks at 2.0 and 2.2 times (estimate, open) | `make current_density`, run 006 |
+| Bench runs | all pass | 10 of 10, and 6 of 6 in the edge-case bench | whole `signoff run`, run 007 |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 19 of 20 | `make function`, commit 0e50ae2 |
+| Line and branch coverage | 90% each | 99.7% and 99.5% | `make function`, commit 0e50ae2 |
+| Logic cells (planned 31,000) | at most 93,000 (1.5 x the locked 62,000) | 29,208 | whole `signoff run`, run 007 |
+| Core utilization at the floorplan | 53% | 52.8% | `make utilization`, run 007 |
+| Die | square, set at RTL freeze | 2,422 x 2,422 um (core 1,702 um) | floorplan, run 007 |
+| Core insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.336 ns, 0.474 ns (estimate, placement parasitics) | `make clock_report`, run 007 |
+| Reorder buffer read clocks | no later than their capture flops | 0.015 ns late for port B at the fast corner (estimate, open) | `make clock_report`, run 007 |
+| Hold buffers | under 8% of cell area | 1.92% | `make clock_report`, run 007 |
+| Global route | no overflow | 0, 15.9% use | run 007 |
+| Detailed route and antennas | clean | 0 violations; 0 antenna nets | run 007 |
+| Setup, extracted, every corner and mode | slack not negative | func -0.160 ns on one endpoint; txd outputs -1.66 ns (func) and -1.54 ns (shift) | whole `signoff run`, run 007 |
+| Hold, extracted, every corner and mode | slack not negative | func -0.040 ns (30 endpoints, fast); shift -3.06 ns from the lane data inputs | whole `signoff run`, run 007 |
+| Clock slew at typical, port-register skew | 150 ps, 1.2 ns | 264 ps (53 pins); shift 1.44 ns (16 of 85 registers) | whole `signoff run`, run 007 |
+| Slew and capacitance | within Liberty's and the SDC's limits | 229 slew and 9 capacitance misses at the slow corner | whole `signoff run`, run 007 |
+| Clock-domain crossings, equivalence, structure | pass | pass | whole `signoff run`, run 007 |
+| Routing opens | none | `core_clk_trunk_4` and `core_clk_core` broken by the antenna reroute (open) | whole `signoff run`, run 007 |
+| Scan shift through every chain, final netlist | all four chains | pass (1,594 flops a chain at most) | `make scan_shift`, run 007 |
+| No unknown output pad after reset, four-state | none | pass on RTL and netlist | `make reset_xsim`, run 007 |
+| Pad ring against the pad list | 76 pads in order | pass | `make pad_check`, run 007 |
+| DC current density | within the technology's limits | Via1 to Via4 stacks up to 3.6 times (estimate, open) | `make current_density`, run 007 |
+
+The whole run of run 007 passed design, size, structure, placement, antenna, grid,
+crossings, equivalence with the synthesized netlist and with the RTL, the gate-level bench
+on both netlists, corners, macros, bench, coverage, mutants, constraints, SDC, exceptions,
+power, IR drop (0.36% on VDD, 0.37% on VSS, ideal supplies at the pad pins) and density.
+DRC had not finished when this commit was made. It lists as open, each with its row in `signoff/pending`: routing and LVS (two
+open clock nets), parasitics, slack, electrical and clocks, with the figures in the table.
+The project's own checks are run by `make signoff_checks`; the clock report and the current
+density check fail as shown.
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface and review table, including the cases of a second review of the
-  plan and the protocol model's findings.
+- Specification, interface and review table, with the review's cases and the project's own
+  findings B1 to B8 fixed.
 - Protocol model checks in Murphi (`make model`, outside CI) and a Python reference model.
-- Full-size RTL of every unit with the eight SRAMs, pads and clock control behind wrappers.
-- The self-checking chip bench (ten runs) and unit benches for every block.
+- Full-size RTL of every unit with the eight SRAMs, pads and clock control behind wrappers,
+  frozen.
+- The chip bench (ten runs), the edge-case bench (six runs) and unit benches; mutants and
+  coverage run in CI (`make function`).
 - Synthesis with clock gating, SDC for `func` and `shift`, scan insertion, floorplan, pad
-  ring, macro strips, power grid and placement.
+  ring, macro strips, power grid, placement, clock trees, routing, fill, seal ring and GDS,
+  with a wire model fitted to the extraction (`flow/rc.tcl`).
+- Clock-domain crossings, equivalence with the synthesized netlist and the RTL, and the
+  project's scan, reset, pad and utilization checks.
 
-- Clock trees for every domain (`make cts`), with the core trunk, split clock gates, SRAM
-  pins on the register tree, buffered receive roots, a balancing pass and the forwarded
-  clocks delayed against their data. Record: [runs/004_clock_tree.rst](runs/004_clock_tree.rst).
-
-- Routing, antenna repair, fill cells, seal ring, metal fill and the GDS (`make route`,
-  `make finish`), run 006. Record: [runs/006_route.rst](runs/006_route.rst).
-- The project's own checks (`make signoff_checks`, in `flow/signoff.mk`): scan shift, the
-  four-state reset simulation, the clock report, current density, the pad list against the
-  layout and utilization, each with a `_bad` target that shows it failing.
-
-Open:
-- Mutants: 25 of 30 caught where 26 are needed (listed in `signoff/pending` with the reason
-  for each survivor). A draft edge-case bench, not in the repository, found a replay buffer
-  overflow that stalls a lane (B1 in the review table), which is not fixed, and the bench
-  work found two smaller RTL faults (B5 and B6).
-- The misses of the first whole `signoff run`, each listed in `signoff/pending`: clock-domain
-  crossings not yet listed, one trunk net without parasitics, slew and capacitance on the
-  SRAM read data, setup on the enables of the split clock gates, and shift-mode budgets.
-- Core skew on the finished layout reads 0.605 ns against 0.6 (placement parasitics), two
-  via stacks over their current limit (estimate), and no Activ or GatPoly fill.
-- Coverage in CI and RTL freeze. The die stays 2,420 x 2,420 um (core 1,700 um) from run
-  003 and is not frozen.
+Open (each with its row in `signoff/pending`, and the record in
+[runs/007_signoff.rst](runs/007_signoff.rst)):
+- Two clock nets left broken by the antenna stage's reroute (`core_clk_trunk_4`,
+  `core_clk_core`), which also fail LVS and the parasitics check. The repair stage on
+  extracted wires (`make eco`) is written but its detailed route fails on the same net, so it
+  is outside the chain.
+- Setup on one core path (-0.16 ns) and on the transmit outputs in both modes, hold inside
+  0.05 ns in `func` and from the lane data inputs in `shift`.
+- Slew on the test-mode net and 228 other pins, clock slew at 53 pins, port-register skew in
+  `shift`, the reorder buffer read clock of port B (0.015 ns late, estimate).
+- Current density of some Via1 to Via4 stacks (estimate), and the locked `top_layer` limit,
+  which counts the bond-pad ports on TopMetal2.
+- Four mutants survive: a D.14.7 form that the comma it holds hides, two synchronizer first
+  stages without reset, and the test input of one reset multiplexer; mutant 102 of the
+  control draw is visible at the pins and has no test yet.
 
 ## Building
 
@@ -99,14 +100,15 @@ IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and ORFS from `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,mutants`, synthesis, floorplan to global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, floorplan to global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make bench` | the chip bench outside signoff |
 | `make unit` | the unit benches |
 | `make model` | the Murphi protocol models |
 | `make synth` | ORFS synthesis into `build/synth` |
 | `make place` | floorplan, power grid, global and detailed placement into `build/pnr` |
 | `make cts` | clock trees, forwarded clock delays, setup and hold repair |
-| `make route`, `make finish` | global and detailed routing with antenna repair, then fill, seal ring and GDS |
+| `make route`, `make finish` | global and detailed routing with antenna repair, then fill cells, seal ring, metal, Activ and GatPoly fill and GDS |
+| `make eco` | repair on the extracted wires of the routed database (open: its detailed route fails) |
 | `make clock_report` | insertion, skew, SRAM read clocks and hold-buffer share of every clock at both corners |
 | `make signoff` | rebuilds the chip to GDS, runs the whole `signoff run` and every check of the project's own |
 

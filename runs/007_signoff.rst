@@ -75,6 +75,14 @@ Stages
      - 453
      - fill cells, seal ring, kit metal fill, own fill (164 s), GDS
 
+Global route usage after repair, from ``logs/7_route_global.log``::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Metal2          270911         81957           30.25%             0 /  0 /  0
+   Metal3          498459        130163           26.11%             0 /  0 /  0
+   Metal4          662523         79313           11.97%             0 /  0 /  0
+   Metal5          860282         72946            8.48%             0 /  0 /  0
+
 Worst slack at global routing, from ``reports/7_route_global_timing.rpt`` (fitted wire
 model, estimate)::
 

@@ -156,7 +156,7 @@ whose misses are gone failed only on those stale rows, which are now removed.
      - 0.36% VDD, 0.37% VSS
    * - DRC
      - Activ, GatPoly and Metal2 to Metal4 density
-     - density 0 markers; the other decks had not finished when this record was written
+     - six Metal3 minimum-area errors (M3.d) at the two broken clock nets; no other marker
 
 The worst func path, from ``timing/func/slow_1p08V_125C/setup.rpt``, is a weak gate left on a
 long wire (the repair stage on extracted wires found it and would buffer it)::

@@ -45,6 +45,9 @@ in `signoff/pending`. Figures come from run 007 unless another run is named.
 | Slew and capacitance | within Liberty's and the SDC's limits | 229 slew and 9 capacitance misses at the slow corner | whole `signoff run`, run 007 |
 | Clock-domain crossings, equivalence, structure | pass | pass | whole `signoff run`, run 007 |
 | Routing opens | none | `core_clk_trunk_4` and `core_clk_core` broken by the antenna reroute (open) | whole `signoff run`, run 007 |
+| DRC | clean | six Metal3 minimum-area errors at those two nets; density, fill and every other rule pass | whole `signoff run`, run 007 |
+| LVS | clean | 23 of 24 items pass; the two clock nets are each in two pieces | whole `signoff run`, run 007 |
+| Static IR drop, ideal supplies at the pad pins | at most 3% per rail | 0.36% on VDD, 0.37% on VSS | whole `signoff run`, run 007 |
 | Scan shift through every chain, final netlist | all four chains | pass (1,594 flops a chain at most) | `make scan_shift`, run 007 |
 | No unknown output pad after reset, four-state | none | pass on RTL and netlist | `make reset_xsim`, run 007 |
 | Pad ring against the pad list | 76 pads in order | pass | `make pad_check`, run 007 |
@@ -54,8 +57,13 @@ The whole run of run 007 passed design, size, structure, placement, antenna, gri
 crossings, equivalence with the synthesized netlist and with the RTL, the gate-level bench
 on both netlists, corners, macros, bench, coverage, mutants, constraints, SDC, exceptions,
 power, IR drop (0.36% on VDD, 0.37% on VSS, ideal supplies at the pad pins) and density.
-DRC had not finished when this commit was made. It lists as open, each with its row in `signoff/pending`: routing and LVS (two
-open clock nets), parasitics, slack, electrical and clocks, with the figures in the table.
+DRC passes every rule but six Metal3 minimum-area errors at the two broken clock nets. The
+run lists as open, each with its row in `signoff/pending`: routing, LVS and DRC (two open
+clock nets), parasitics, slack, electrical and clocks, with the figures in the table. Its
+main figures are in `runs/signoff.csv`, written by `signoff run --record`. Its verdict was
+SIGNOFF FAIL, because the pending list it read was that of run 006, whose rows for crossings,
+equivalence and the gate-level bench no longer had anything failing under them; those rows
+are removed.
 The project's own checks are run by `make signoff_checks`; the clock report and the current
 density check fail as shown.
 

@@ -86,7 +86,8 @@ Closed:
 Open (each with its row in `signoff/pending`, and the record in
 [runs/007_signoff.rst](runs/007_signoff.rst)):
 - Two clock nets left broken by the antenna stage's reroute (`core_clk_trunk_4`,
-  `core_clk_core`), which also fail LVS and the parasitics check. The repair stage on
+  `core_clk_core`), which also fail LVS, DRC (six Metal3 minimum-area errors) and the
+  parasitics check. The repair stage on
   extracted wires (`make eco`) is written but its detailed route fails on the same net, so it
   is outside the chain.
 - Setup on one core path (-0.16 ns) and on the transmit outputs in both modes, hold inside

@@ -22,3 +22,100 @@ proc repair_design_free_scan_outs {args} {
     $inst setDoNotTouch 1
   }
 }
+
+# Size up the drivers that the extraction still shows over their limits
+# Weak gates on long wires (sg13g2_xor2_1 at 2.98 ns in run 008) stay over their slew
+# limit after repair_design, so each driver of a pin that the extraction reports over
+# its slew or capacitance limit takes the next drive strength of its cell, or a
+# sg13g2_buf_4 beside it where the kit has no larger size. An SRAM input gets a
+# buffer of its own at the pin. Pads are left as they are.
+# The report of the limits goes to LIMITS; new buffers and nets are named PREFIX_buf_N and
+# PREFIX_net_N. Returns the number of drivers and SRAM pins sized up or buffered.
+proc size_up_over_limits {limits prefix} {
+  set block [ord::get_db_block]
+  report_check_types -max_slew -max_capacitance -violators > $limits
+  set channel [open $limits]
+  set sized [dict create]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] || [string match u_pad_* $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [dict exists $sized $name]} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$cell getMaster] getName]
+    if {[dict exists $sized [$cell getName]]} {
+      continue
+    }
+
+    # Give an SRAM input over its limit a buffer of its own beside the pin
+    # Synthesis shares the write data of both ports' queues, so one driver can reach two
+    # SRAMs a millimetre apart (run 009: A_DIN[12] at 0.613 ns against 0.595 on a net
+    # from an sg13g2_buf_8 beside port B's SRAM to port A's). A larger driver does not
+    # mend the far end; a buffer at the pin takes it off the long net.
+    set load [sta::sta_to_db_pin $pin]
+    if {[[[$load getInst] getMaster] getType] eq "BLOCK" && [$load isInputSignal]} {
+      set index 0
+      while {[$block findInst ${prefix}_buf_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${prefix}_buf_$index]
+      set box [$load getBBox]
+      $buffer setLocation [$box xCenter] [$box yCenter]
+      $buffer setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block ${prefix}_net_$index]
+      [$buffer findITerm A] connect [$load getNet]
+      [$buffer findITerm X] connect $new_net
+      $load disconnect
+      $load connect $new_net
+      dict set sized $name sg13g2_buf_4
+      continue
+    }
+    if {[regexp {^(sg13g2_\w+)_(\d+)$} $master -> family size]} {
+      foreach larger {2 4 8 16} {
+        set bigger [[ord::get_db] findMaster ${family}_$larger]
+        if {$larger > $size && $bigger ne "NULL"} {
+          $cell swapMaster $bigger
+          dict set sized [$cell getName] ${family}_$larger
+          break
+        }
+      }
+    }
+
+    # Buffer a driver that has no larger size, an SRAM output among them, beside it
+    if {![dict exists $sized [$cell getName]]} {
+      set output [sta::sta_to_db_pin $driver]
+      set net [$output getNet]
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      set index 0
+      while {[$block findInst ${prefix}_buf_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${prefix}_buf_$index]
+      set box [$output getBBox]
+      $buffer setLocation [$box xCenter] [$box yCenter]
+      $buffer setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block ${prefix}_net_$index]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $new_net
+      foreach load $loads {
+        $load disconnect
+        $load connect $new_net
+      }
+      dict set sized [$cell getName] sg13g2_buf_4
+    }
+  }
+  close $channel
+  return [dict size $sized]
+}

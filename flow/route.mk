@@ -45,7 +45,8 @@ $(BUILD_DIR)/8_3_touchup.odb: $(BUILD_DIR)/8_2_eco.odb flow/touchup.tcl flow/ext
 	$(call check_routing,8_3_touchup)
 
 # Setup and hold repair on the final wires, routed incrementally
-$(BUILD_DIR)/8_4_timing.odb: $(BUILD_DIR)/8_3_touchup.odb flow/timing_eco.tcl flow/extract.tcl flow/scale_spef.py
+$(BUILD_DIR)/8_4_timing.odb: $(BUILD_DIR)/8_3_touchup.odb flow/timing_eco.tcl flow/extract.tcl flow/scale_spef.py \
+  flow/repair.tcl
 	$(call run_stage,8_4_timing,timing_eco)
 	$(call check_routing,8_4_timing)
 

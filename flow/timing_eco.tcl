@@ -15,6 +15,7 @@ set source_spef [expr {[info exists ::env(HOLD_ECO_SPEF)] ? $::env(HOLD_ECO_SPEF
 read_db $build/$source_db.odb
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
@@ -64,6 +65,14 @@ foreach inst [$block getInsts] {
   }
 }
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+# Size up the drivers that the final extraction shows over their slew or capacitance
+# limits, and buffer SRAM inputs over theirs at the pin
+# Run 009 left one SRAM data input over its slew limit at each corner after the full
+# route of the previous stage.
+set sized_count [size_up_over_limits $reports/8_4_limits.rpt timing_eco]
+puts "timing_eco: $sized_count drivers and SRAM pins over their limits on the extraction sized up or buffered"
+
 foreach net $read_nets {
   set_dont_touch $net
 }

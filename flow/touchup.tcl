@@ -96,72 +96,8 @@ foreach net $read_nets {
 }
 
 # Size up the drivers that the extraction still shows over their limits
-# Weak gates on long wires (sg13g2_xor2_1 at 2.98 ns in run 008) stay over their slew
-# limit after repair_design, so each driver of a pin that the extraction reports over
-# its slew or capacitance limit takes the next drive strength of its cell, or a
-# sg13g2_buf_4 beside it where the kit has no larger size. Pads are left as they are.
-set limits $reports/8_3_limits.rpt
-report_check_types -max_slew -max_capacitance -violators > $limits
-set channel [open $limits]
-set sized [dict create]
-foreach line [split [read $channel] "\n"] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] || [string match u_pad_* $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    continue
-  }
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {$driver eq ""} {
-    continue
-  }
-  set cell [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  set master [[$cell getMaster] getName]
-  if {[dict exists $sized [$cell getName]]} {
-    continue
-  }
-  if {[regexp {^(sg13g2_\w+)_(\d+)$} $master -> family size]} {
-    foreach larger {2 4 8 16} {
-      set bigger [[ord::get_db] findMaster ${family}_$larger]
-      if {$larger > $size && $bigger ne "NULL"} {
-        $cell swapMaster $bigger
-        dict set sized [$cell getName] ${family}_$larger
-        break
-      }
-    }
-  }
-
-  # Buffer a driver that has no larger size, an SRAM output among them, beside it
-  if {![dict exists $sized [$cell getName]]} {
-    set output [sta::sta_to_db_pin $driver]
-    set net [$output getNet]
-    set loads {}
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        lappend loads $load
-      }
-    }
-    set index 0
-    while {[$block findInst touchup_buf_$index] ne "NULL" || [$block findNet touchup_net_$index] ne "NULL"} {
-      incr index
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] touchup_buf_$index]
-    set box [$output getBBox]
-    $buffer setLocation [$box xCenter] [$box yCenter]
-    $buffer setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block touchup_net_$index]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $new_net
-    foreach load $loads {
-      $load disconnect
-      $load connect $new_net
-    }
-    dict set sized [$cell getName] sg13g2_buf_4
-  }
-}
-close $channel
-puts "touchup: [dict size $sized] drivers over their limits on the extraction sized up or buffered"
+set sized_count [size_up_over_limits $reports/8_3_limits.rpt touchup]
+puts "touchup: $sized_count drivers over their limits on the extraction sized up or buffered"
 
 # Legalize the new and resized cells around the fixed old ones
 set unchanged {}

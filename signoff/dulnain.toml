@@ -96,7 +96,8 @@ reason = "Reset synchronizer: a high los pin resets the lane's receive side at o
 scheme = "synchroniser"
 from = ["a0_los", "a1_los", "b0_los", "b1_los"]
 to = ["u_core.u_spi_regs.u_los_sync.meta"]
-reason = "Two-flop synchronizer (sync_2ff) on core_clk for the status register and lane start. Synthesis merged the equal u_los_sync of each lane_start into this one."
+gated_by = ["scan_en"]
+reason = "Two-flop synchronizer (sync_2ff) on core_clk for the status register and lane start. Synthesis merged the equal u_los_sync of each lane_start into this one. The pins are held low while scan_en is high, so that they carry a constant during scan shift; scan_en is static in func."
 
 # Lane state into the receive clock
 [[crossing]]

@@ -493,7 +493,7 @@ ending in ``_bad`` that shows it failing on a broken input.
    * - ``make cts``
      - Clock trees, forwarded clock delays, setup and hold repair
    * - ``make route``
-     - Global and detailed routing with antenna and timing repair, and the three repair
+     - Global and detailed routing with antenna and timing repair, and the four repair
        stages below; the routing check runs after each detailed route
    * - ``make finish``
      - Fill cells, seal ring, metal, Activ and GatPoly fill, and the GDS
@@ -502,9 +502,13 @@ ending in ``_bad`` that shows it failing on a broken input.
        routed again
    * - ``make touchup``
      - Repair on the final wires, and the whole design routed again
+   * - ``make balance``
+     - Clock skew balancing on the final wires: delay cells ahead of the early leaves of
+       the core and receive trees, with only the changed nets and the clock trunk routed
+       again
    * - ``make timing_eco``
-     - Setup and hold repair on the final wires, with only the changed nets and the clock
-       trunk routed again
+     - Setup and hold repair on the final wires in up to two rounds, each with only the
+       changed nets and the clock trunk routed again
    * - ``make views``
      - The hand-off views above, each read back. ``make views_check`` reads back the views
        already written.

@@ -525,6 +525,14 @@ macro's internal clock path is part of its clock-to-output time, so the tree bal
 itself. The capture flops of the reorder buffer read data sit at the macro pins and are never
 gated.
 
+The tree builder balances on placement estimates, and the repairs and routes after it move
+each branch again, so skew is balanced once more on the extraction of the final wires
+(``make balance``). Each leaf whose sinks arrive before a window ending at its clock's latest
+sink takes a delay cell ahead of its driver; a leaf that also drives other loads gives its
+early sinks a buffer of their own first. The window is the skew cap less 0.07 ns, so the
+latest sinks and the insertion stay as they were. A reorder buffer read clock stays at
+least 0.12 ns ahead of its capture flops at the slow corner, whose window rises with it.
+
 Each receive tree stays within its band. The ``ref_clk``
 pad is on the north side, and ``ref_clk`` is routed to the dividers of both ports, where each
 transmit tree covers the transmit band, the middle band and the two replay read clock pins.

@@ -13,7 +13,7 @@ define check_routing
 	  --config $(SIGNOFF_CONFIG) || { mv $(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1).open.odb; exit 1; }
 endef
 
-.PHONY: cts route_global route eco touchup timing_eco finish clock_report clock_report_bad
+.PHONY: cts route_global route eco touchup balance timing_eco finish clock_report clock_report_bad
 
 cts: $(BUILD_DIR)/6_cts.odb
 route_global: $(BUILD_DIR)/7_route_global.odb
@@ -44,9 +44,17 @@ $(BUILD_DIR)/8_3_touchup.odb: $(BUILD_DIR)/8_2_eco.odb flow/touchup.tcl flow/ext
 	$(call run_stage,8_3_touchup,touchup)
 	$(call check_routing,8_3_touchup)
 
+# Clock skew balancing on the final wires, routed incrementally
+$(BUILD_DIR)/8_3_balance.odb: $(BUILD_DIR)/8_3_touchup.odb flow/clock_balance.tcl flow/eco.tcl flow/extract.tcl \
+  flow/scale_spef.py
+	$(call run_stage,8_3_balance,clock_balance)
+	$(call check_routing,8_3_balance)
+
+balance: $(BUILD_DIR)/8_3_balance.odb
+
 # Setup and hold repair on the final wires, routed incrementally
-$(BUILD_DIR)/8_4_timing.odb: $(BUILD_DIR)/8_3_touchup.odb flow/timing_eco.tcl flow/extract.tcl flow/scale_spef.py \
-  flow/repair.tcl
+$(BUILD_DIR)/8_4_timing.odb: $(BUILD_DIR)/8_3_balance.odb flow/timing_eco.tcl flow/eco.tcl flow/extract.tcl \
+  flow/scale_spef.py flow/repair.tcl
 	$(call run_stage,8_4_timing,timing_eco)
 	$(call check_routing,8_4_timing)
 

@@ -1,7 +1,8 @@
 # Clock skew balancing on the final wires, routed incrementally
 
 # The tree builder balances on placement estimates, and the stages after it (the slew
-# repairs of the tree and the full routes) move each branch again. Run 009's final
+# repairs of the tree and the full routes) move each branch again, and leave chains of
+# slew buffers, which this stage removes first. Run 009's final
 # wires left the core clock with 0.805 ns of skew against the 0.6 ns cap, and receive
 # lanes a0 and b1 with 0.802 and 0.683 ns against 0.5 ns: the leaves spread evenly
 # between their earliest and latest, and each leaf's own sinks lie within 0.01 ns. This
@@ -285,6 +286,70 @@ proc balance_leaves {name sinks least most} {
 balance_report before
 global_route -start_incremental
 set snapshot [eco_snapshot]
+
+# Remove the clock slew buffers that only drive another buffer beside them
+# The clock slew repair puts a buffer beside the slow pins of a strong driver, and each
+# later round can put another beside that one: run 009's final wires had chains of two
+# and three sg13g2_buf_16 within 60 um of each other, each adding about 0.11 ns, on the
+# latest core branch and at the head of receive tree a0 (2.090 ns after its pad against
+# 2.0). Such a buffer's input wire already reaches the next one, which takes its place.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match clock_slew_buf_* [$inst getName]]} {
+    continue
+  }
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  if {$input_net eq "NULL" || $output_net eq "NULL" || [$input_net getNonDefaultRule] ne "NULL" ||
+      [$output_net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set loads {}
+  set diodes {}
+  foreach load [$output_net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    if {[[[$load getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      lappend diodes $load
+    } else {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set next [[lindex $loads 0] getInst]
+  lassign [$inst getLocation] x y
+  lassign [$next getLocation] next_x next_y
+  if {abs($x - $next_x) + abs($y - $next_y) > 60 * $dbu} {
+    continue
+  }
+  foreach load [concat $loads $diodes] {
+    $load disconnect
+    $load connect $input_net
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm X] disconnect
+  puts "balance: [$inst getName] removed, [$next getName] takes its place"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+  incr removed
+}
+puts "balance: $removed clock slew buffers in chains removed"
+
+# Route and extract the removals before the window is set
+# The timer's estimate after a removal is not the wire's: on run 009's database it put
+# receive tree b1's latest sink 0.086 ns earlier than the extraction after the route did.
+if {$removed > 0} {
+  eco_route $snapshot 8_3_balance_removals "balance: removals"
+  write_db $build/8_3_balance.odb
+  eco_extract $build/8_3_balance.odb $build/8_balance
+  balance_report "extracted after the removals"
+  global_route -start_incremental
+  set snapshot [eco_snapshot]
+}
 set inserted 0
 set delayed_sinks 0
 

@@ -53,7 +53,13 @@ foreach inst [$block getInsts] {
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   set snapshot [eco_snapshot]
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100
+  # The resizer can stop on a net whose global route does not reach every pin (run 011:
+  # RSZ-0074 on a net of the balanced database, 58 s into the stage). The edits made
+  # until then stand, the stop is logged, and the round goes on; the extraction after its
+  # route judges the result, and a miss takes the second round.
+  if {[catch {repair_timing -setup -setup_margin 0.15 -repair_tns 100} message]} {
+    puts "timing_eco: round $round, setup repair stopped: $message"
+  }
 
   # Size up the drivers that the final extraction shows over their slew or capacitance
   # limits, and buffer SRAM inputs over theirs at the pin
@@ -66,7 +72,9 @@ for {set round 1} {$round <= 2} {incr round} {
     set_dont_touch $net
   }
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 0.04
+  if {[catch {repair_timing -hold -hold_margin 0.04} message]} {
+    puts "timing_eco: round $round, hold repair stopped: $message"
+  }
   set_case_analysis 0 [get_ports scan_en]
   foreach net $read_nets {
     unset_dont_touch $net

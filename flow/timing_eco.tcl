@@ -54,11 +54,15 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   set snapshot [eco_snapshot]
   # The resizer can stop on a net whose global route does not reach every pin (run 011:
-  # RSZ-0074 on a net of the balanced database, 58 s into the stage). The edits made
-  # until then stand, the stop is logged, and the round goes on; the extraction after its
-  # route judges the result, and a miss takes the second round.
+  # RSZ-0074 on a net of the balanced database, 58 s into the stage, in its rebuffering,
+  # which left clock gate enable paths at -0.301 ns). The stop is logged, and the repair
+  # runs again without buffering (sizing, pin swaps, cloning); the round goes on, the
+  # extraction after its route judges the result, and a miss takes the second round.
   if {[catch {repair_timing -setup -setup_margin 0.15 -repair_tns 100} message]} {
-    puts "timing_eco: round $round, setup repair stopped: $message"
+    puts "timing_eco: round $round, setup repair stopped: $message; again without buffering"
+    if {[catch {repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering} message]} {
+      puts "timing_eco: round $round, setup repair without buffering stopped: $message"
+    }
   }
 
   # Size up the drivers that the final extraction shows over their slew or capacitance

@@ -95,9 +95,9 @@ reason = "Reset synchronizer: a high los pin resets the lane's receive side at o
 [[crossing]]
 scheme = "synchroniser"
 from = ["a0_los", "a1_los", "b0_los", "b1_los"]
-to = ["u_core.u_spi_regs.u_los_sync.meta"]
+to = ["u_core.u_spi_regs.u_los_sync.meta", "u_core.u_port_*.u_lane*.u_start.u_los_sync.meta"]
 gated_by = ["scan_en"]
-reason = "Two-flop synchronizer (sync_2ff) on core_clk for the status register and lane start. Synthesis merged the equal u_los_sync of each lane_start into this one. The pins are held low while scan_en is high, so that they carry a constant during scan shift; scan_en is static in func."
+reason = "Two-flop synchronizers (sync_2ff) on core_clk for the status register and lane start. Synthesis merges the equal u_los_sync of the lane_start units into the status register's one; with the scan_en gate on the pins it kept lane b1's own (run 010). The pins are held low while scan_en is high, so that they carry a constant during scan shift; scan_en is static in func."
 
 # Lane state into the receive clock
 [[crossing]]

@@ -9,8 +9,8 @@ clock, an SPI master and four external serializers, one for each lane. The pads,
 link protocol and board timing are specified in the Dulnain-SFR interface specification, and
 the floorplan, clocking and budgets in the Dulnain-SFR specification.
 
-The design is not signed off yet. Figures marked run 008 come from the last complete layout.
-The open items of run 008 that reach the board are listed under Open items of run 008 below.
+The design is not signed off yet. Figures marked run 011 come from the last complete layout.
+The open items of run 011 that reach the board are listed under Open items of run 011 below.
 
 
 Supplies and power-up
@@ -36,13 +36,13 @@ Supplies and power-up
 Every supply pad must be bonded. The core grid is fed from the VDD and VSS pads, and the pad
 ring supply (IOVDD, IOVSS) is separate from it. The chip's budget for static IR drop is 3 % of
 each supply, measured from the pad pins inward, so the drop in the package and the board
-comes on top of it. Run 008 reads 0.37 % on VDD and on VSS with ideal supplies at the pad
-pins, and at most 0.72 % with the grid fed from the supply bond pads (``make current_density``).
+comes on top of it. Run 011 reads 0.38 % on VDD and on VSS with ideal supplies at the pad
+pins, and at most 0.71 % with the grid fed from the supply bond pads (``make current_density``).
 
 Sign-off's power analysis of run 008 gives 110.5 mW for the sustained workload of the chip
 testbench at the typical corner, most of it in the pad cells, which drive 10 pF on every
-output (78.6 mW of 109.9 mW in run 007). The core alone draws 26.1 mW at the slow corner and
-39.0 mW at the fast corner with the same activity (``make current_density``, run 008). The
+output (78.6 mW of 109.9 mW in run 007). The core alone draws 27.6 mW at the slow corner and
+41.4 mW at the fast corner with the same activity (``make current_density``, run 011). The
 activity comes from a simulation without cell delays, so glitch power is not included.
 
 The chip needs no supply sequence of its own. Hold ``rst_n`` low while the supplies ramp and
@@ -80,7 +80,7 @@ board timing.
 
 The clock trees inside the chip are part of the timing at the pads, so you do not need their
 insertion delays for the board. For reference, ``make clock_report`` measured the following
-on the extracted wires of run 008, from the outer pin of each clock pad to the latest flop or
+on the extracted wires of run 011, from the outer pin of each clock pad to the latest flop or
 SRAM clock pin (doc/clocks.rst has the whole report):
 
 .. list-table::
@@ -92,22 +92,21 @@ SRAM clock pin (doc/clocks.rst has the whole report):
      - Fast (ns)
      - Skew, slow (ns)
    * - ``core_clk``, SRAM pins included
-     - 3.444
-     - 1.560
-     - 0.888
+     - 3.601
+     - 1.609
+     - 0.610
    * - ``a0_rxclk`` to ``b1_rxclk``
-     - 1.811 to 2.307
-     - 0.790 to 1.028
-     - 0.172 to 0.755
+     - 1.590 to 2.634
+     - 0.661 to 1.178
+     - 0.290 to 0.426
    * - ``spi_sclk``
-     - 2.030
-     - 0.837
-     - 0.800
+     - 1.732
+     - 0.717
+     - 0.752
    * - Transmit clocks, from ``ref_clk``
-     - 3.892 to 4.507
-     - 1.702 to 2.011
-     - 0.333 to 0.484
-
+     - 4.443 to 4.581
+     - 1.973 to 2.051
+     - 0.432 to 0.564
 
 Reset
 =====
@@ -377,38 +376,35 @@ before the next rising edge, with up to 10 pF on each.
 
 Only shift is a signed-off test mode. A capture cycle (``scan_en`` low with ``test_mode``
 high) is not timed, and the hand-off includes no test patterns. The project's flush test
-shifts a pattern through every chain of the final netlist, and it passed on run 008.
+shifts a pattern through every chain of the final netlist, and it passed on run 011.
 
 
-Open items of run 009
+Open items of run 011
 =====================
 
-The following items of run 009 affect a board or a tester. Each stays open until a layout
-closes it.
+The following items of run 011 (the layout of the current figures) affect a board or a
+tester. Each stays open until a layout closes it.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - Item
-     - Run 009
-   * - Scan shift hold
-     - The lane data inputs are now held low inside the core while ``scan_en`` is high, and
-       their run 008 miss is gone. Hold from the four loss-of-signal inputs into their
-       synchronizer and from ``spi_mosi`` into the SPI hold registers still misses, by
-       2.25 ns at the slow corner and 1.00 ns at the fast corner, so keep ``los`` and
-       ``spi_mosi`` stable for at least 2.3 ns after each rising edge of the scan clock.
-       The flops do not capture those inputs while shifting, and the flush test changes
-       ``los``, ``spi_cs_n`` and ``spi_mosi`` at random in every cycle.
-   * - Electrical limits inside the chip
-     - One SRAM data input of port A's output queue over its slew limit at each corner
-       (0.613 ns against 0.595 at the slow corner), and no capacitance miss. Timing with
-       these loads is met at every corner in ``func``.
+     - Run 011
+   * - Core setup at the slow corner
+     - Five clock gate enable paths miss setup by up to 0.310 ns at the slow corner (1.08 V,
+       125 C). At 118 MHz the worst die at that corner may fail; the core clock period
+       needs about 8.8 ns there until a layout closes it. The typical and fast corners
+       meet setup, and hold is met at every corner in both modes.
    * - Clock quality inside the chip
-     - Core skew 0.805 ns against 0.6 at the slow corner; receive lane skew up to 0.802 ns
-       (lane a0) against 0.5, and the receive tree after its pad up to 2.126 ns (lane b1)
-       against 2.0. Clock-pin slew is within 150 ps at the typical corner, and timing is met
-       with these figures.
+     - Core skew 0.610 ns against 0.6 and core insertion 3.601 ns against 3.5 at the slow
+       corner; receive tree of lane a0 2.500 ns after its pad against 2.0. Receive lane skew
+       is within 0.5 ns on every lane, and the receive window at the pads is timed and met
+       with these trees (see the pad sheet).
+
+The scan shift hold misses of runs 008 and 009 are closed: the lane data, loss-of-signal
+and ``spi_mosi`` inputs are held low inside the core while ``scan_en`` is high, so they may
+change at any time during shift.
 
 Hand-off views
 ==============

@@ -39,9 +39,9 @@ each supply, measured from the pad pins inward, so the drop in the package and t
 comes on top of it. Run 011 reads 0.38 % on VDD and on VSS with ideal supplies at the pad
 pins, and at most 0.71 % with the grid fed from the supply bond pads (``make current_density``).
 
-Sign-off's power analysis of run 008 gives 110.5 mW for the sustained workload of the chip
+Sign-off's power analysis of run 011 gives 112.4 mW for the sustained workload of the chip
 testbench at the typical corner, most of it in the pad cells, which drive 10 pF on every
-output (78.6 mW of 109.9 mW in run 007). The core alone draws 27.6 mW at the slow corner and
+output (78.5 mW). The core alone draws 27.6 mW at the slow corner and
 41.4 mW at the fast corner with the same activity (``make current_density``, run 011). The
 activity comes from a simulation without cell delays, so glitch power is not included.
 

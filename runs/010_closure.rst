@@ -1,5 +1,5 @@
 Runs 010 and 011: shift hold and electrical closed, clock balancing on the final wires
-=====================================================================================
+======================================================================================
 
 Run 010 is the first single ``make signoff NUM_CORES=8 RUN_NAME="run 010"
 SIGNOFF_FLAGS=--record`` from a clean clone: commit c722838, every stage from synthesis to
@@ -246,16 +246,24 @@ its stale row). Open: routing (the top_layer tool row). Figures::
    wire_length_um=2.6213e+06 power_mw=111.24 period_ns=8.47 setup_slack_ns=0.097275
    hold_slack_ns=-0.022012 timed_endpoints=31775 exceptions=28
 
-Run 011: its DRC had not finished when this was written. Passed: lock, design, size, structure, antenna, placement, crossings
+Run 011: SIGNOFF FAIL, 26 checks passed: lock, design, size, structure, antenna, placement, crossings
 (20 of 20), parasitics, electrical (no slew, capacitance or fanout miss), corners, equiv,
 grid, bench, constrained, sdc, exceptions, macros, coverage, power, gatesim, IR drop, rtl,
-mutants and LVS (24 of 24). Failed: slack (``func`` setup -0.310 ns at the slow
+mutants, LVS (24 of 24), DRC (3 of 3) and goals. Failed: slack (``func`` setup -0.310 ns at the slow
 corner on five clock gate enable paths, section 4) and clocks (clock-pin slew 179.43 ps at
 two flops of one gated leaf at the typical corner, as in run 010: the two flops lie 600 um
 apart, both behind one ``sg13g2_buf_16`` slew buffer between them). Open: routing (the
 top_layer tool row). Both misses are now rows of ``signoff/pending`` with these figures;
 with them, ``signoff run --only slack,clocks,routing`` on run 011's layout reads all three
-as OPEN. Slack figures from that run are in the table below.
+as OPEN. Figures::
+
+   figures: bench_payload_mbps=746 bench_ack_latency_max_cycles=11.88 synth_cells=36166
+   die_area_um2=5.8661e+06 core_area_um2=2.888e+06 cell_area_um2=8.124e+05
+   wire_length_um=2.6344e+06 power_mw=112.44 period_ns=8.47 setup_slack_ns=-0.30953
+   hold_slack_ns=0.007734 timed_endpoints=31775 exceptions=28
+
+Cell area grew by 15,582 um2 over run 010 (1,120 delay cells of the balance stage and 73 hold
+buffers), and power by 1.2 mW, most of it in the clock (17.4 mW against 16.2).
 
 .. list-table:: Worst slack, extracted (ns)
    :header-rows: 1

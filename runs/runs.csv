@@ -9,4 +9,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 008,11072ea,GDS and whole sign-off,+0.100,0,-3.374,0,0,788535,"repair on extracted wires in the chain with full reroutes; no open; LVS clean; txd window +0.66 ns; func hold +0.012 ns; shift hold -3.37 ns from lane data inputs; 29 slew and 10 capacitance misses; core skew 0.888 ns (extracted)"
 009,7023d29,GDS and whole sign-off,+0.092,0,-2.253,0,0,798184,"RTL holds lane data inputs low in shift; final-wire repair and timing repair on the final wires in the chain; no open; LVS and DRC clean; func setup +0.092 and hold +0.041 ns; clock slew 139 ps; 1 slew and 0 capacitance misses; shift hold -2.25 ns from los and spi_mosi; unbounded scan link into the port A dividers; core skew 0.805 ns"
 010,c722838,GDS and whole sign-off,+0.097,0,-0.022,0,0,796814,"first single make signoff from a clean clone; RTL holds los and spi_mosi low in shift: shift hold +0.047 ns; no slew or capacitance miss; func hold -0.022 ns at one SRAM input; clock slew 180 ps at 5 pins; one unlisted los synchronizer; core skew 1.284 ns, insertion 3.893 ns"
-011,172a2b1,GDS and whole sign-off,-0.310,-0.853,+0.008,0,,,"run 010's database from the final-wire repair on; clock balancing stage (19 slew buffers removed, 1,120 delay cells); timing repair stopped by RSZ-0074; func setup -0.310 ns on five clock gate enable paths; hold met; core skew 0.610 ns, insertion 3.601 ns; lane skew 0.426 ns; clock slew 179 ps at 2 pins"
+011,172a2b1,GDS and whole sign-off,-0.310,-0.853,+0.008,0,0,812396,"run 010's database from the final-wire repair on; clock balancing stage (19 slew buffers removed, 1,120 delay cells); timing repair stopped by RSZ-0074; func setup -0.310 ns on five clock gate enable paths; hold met; core skew 0.610 ns, insertion 3.601 ns; lane skew 0.426 ns; clock slew 179 ps at 2 pins"

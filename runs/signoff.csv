@@ -1,16 +1,16 @@
 name,figure,value
 dulnain,bench_ack_latency_max_cycles,11.88
 dulnain,bench_payload_mbps,746
-dulnain,cell_area_um2,798184
+dulnain,cell_area_um2,812396
 dulnain,core_area_um2,2.88799e+06
 dulnain,die_area_um2,5.86608e+06
-dulnain,excepted_endpoints,10786
+dulnain,excepted_endpoints,10807
 dulnain,exceptions,28
-dulnain,hold_slack_ns,-2.25285
+dulnain,hold_slack_ns,0.007734
 dulnain,max_delays_ns,8
 dulnain,period_ns,8.47
-dulnain,power_mw,111.783
-dulnain,setup_slack_ns,0.091955
-dulnain,synth_cells,36276
-dulnain,timed_endpoints,31776
-dulnain,wire_length_um,2.63182e+06
+dulnain,power_mw,112.437
+dulnain,setup_slack_ns,-0.309532
+dulnain,synth_cells,36166
+dulnain,timed_endpoints,31775
+dulnain,wire_length_um,2.63443e+06

@@ -36,7 +36,7 @@ inputs are the same at the later commits, and ran the new clock balancing stage,
 repair, the finish stage and every check with the scripts of commit 172a2b1 and the crossing
 list of 245a2fe (record: [runs/010_closure.rst](runs/010_closure.rst)). So it is not a single
 invocation from a clean checkout. The figures below come from run 011 unless a row names
-run 010. Every check of run 011's whole `signoff run` but DRC had finished when this was written: slack (the `func` setup miss below) and clocks (clock-pin slew at two flops) failed, routing was open under its tool row, and the rest passed, LVS 24 of 24 among them. With rows for the two misses now in `signoff/pending`, `signoff run --only slack,clocks,routing` on run 011's layout reads all three as OPEN.
+run 010. Run 011's whole `signoff run` gave SIGNOFF FAIL: 26 checks passed (LVS 24 of 24 and DRC 3 of 3 among them), slack (the `func` setup miss below) and clocks (clock-pin slew at two flops) failed, and routing was open under its tool row. With rows for the two misses now in `signoff/pending`, `signoff run --only slack,clocks,routing` on run 011's layout reads all three as OPEN.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -51,7 +51,7 @@ run 010. Every check of run 011's whole `signoff run` but DRC had finished when 
 | Global route | no overflow | 0, 15.7% use (run 010's global route) | flow |
 | Routing opens and shorts, rules, antennas | none | none after every detailed route, the balance stage's two incremental routes included | `scripts/route_check.py` and whole `signoff run` |
 | LVS | clean | 24 of 24 items | whole `signoff run` |
-| DRC | clean | run 010: pass (density, fill, front end, wells and back end); run 011: not finished when this was written | whole `signoff run` |
+| DRC | clean | pass in runs 010 and 011: density, fill, front end, wells and back end (880 markers where bond pads meet the kit's I/O cells are inside the kit's cells and not counted) | whole `signoff run` |
 | Setup, extracted, every corner and mode | slack not negative | `func` -0.310 ns (slow, five clock gate enable paths, open), +1.318 (typical), +1.511 (fast); `shift` +0.441 ns (slow); run 010 met `func` setup by +0.097 ns | whole `signoff run` |
 | Hold, extracted, every corner and mode | slack not negative | met: `func` +0.008 ns (fast), +0.047 (typical), +0.041 (slow); `shift` +0.008 ns (fast), +0.047 (typical), +0.041 (slow) | whole `signoff run` |
 | Slew and capacitance | within Liberty's and the SDC's limits | no miss at any corner | whole `signoff run` |

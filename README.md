@@ -105,6 +105,8 @@ Open, each with its row in `signoff/pending` or listed here:
   425 um from their parents and loads, and the latest sink was 1.1 ns after the median. The
   balance stage can only delay early leaves, so the insertion stays that of the latest branch.
 - Receive tree after its pad on lane a0: 2.500 ns against 2.0 (run 011).
+- Clock-pin slew at the typical corner: 179 ps against 150 at two flops of one gated leaf,
+  600 um apart behind one slew buffer (runs 010 and 011, row in `signoff/pending`).
 - signoff's `top_layer` item counts the bond-pad ports on TopMetal2; the row starts with
   'tool:', and `make top_layer` stands in for it. Tried again with signoff 1.6d on runs 010
   and 011: unchanged.

@@ -10,7 +10,7 @@ proc eco_net_pins {net} {
   return [lsort $pins]
 }
 
-# Note every signal net's pins and every cell's master before the edits
+# Note every signal net's pins and every cell's master and place before the edits
 proc eco_snapshot {} {
   set block [ord::get_db_block]
   set nets [dict create]
@@ -21,13 +21,13 @@ proc eco_snapshot {} {
   }
   set masters [dict create]
   foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   return [list $nets $masters]
 }
 
-# Legalize the new and resized cells around the fixed old ones, then route every net
-# whose pins changed
+# Legalize the new, resized and moved cells around the fixed old ones, then route every
+# net whose pins changed
 # An incremental detailed route rips up wide-rule nets beside the changed ones and can
 # leave them open: a trial of the timing repair on run 009 opened core_clk_trunk_2 and
 # core_clk_trunk_4, which it had not touched. Their wires are removed too, so that the
@@ -41,7 +41,7 @@ proc eco_route {snapshot stage tag} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        [dict get $masters $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       lappend unchanged $inst
     }
   }

@@ -54,15 +54,30 @@ for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
   set snapshot [eco_snapshot]
   # The resizer can stop on a net whose global route does not reach every pin (run 011:
-  # RSZ-0074 on a net of the balanced database, 58 s into the stage, in its rebuffering,
-  # which left clock gate enable paths at -0.301 ns). The stop is logged, and the repair
-  # runs again without buffering (sizing, pin swaps, cloning); the round goes on, the
-  # extraction after its route judges the result, and a miss takes the second round.
-  if {[catch {repair_timing -setup -setup_margin 0.15 -repair_tns 100} message]} {
-    puts "timing_eco: round $round, setup repair stopped: $message; again without buffering"
-    if {[catch {repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering} message]} {
-      puts "timing_eco: round $round, setup repair without buffering stopped: $message"
+  # RSZ-0074 on net _18926_ of the balanced database, in its rebuffering and again
+  # without buffering, which left clock gate enable paths at -0.310 ns). Such a net is
+  # held with its driver (dont_touch) and the repair runs again, up to five times; each
+  # stop and each held net is logged, and the extraction after the route judges the
+  # result.
+  set held_nets {}
+  set held_cells {}
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {repair_timing -setup -setup_margin 0.15 -repair_tns 100} message]
+    set repair_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
     }
+    puts "timing_eco: round $round, setup repair stopped: $message"
+    if {$attempt == 6 || ![regexp {RSZ-0074\][^\n]*pin '([^']+)/[^/']+' and net '([^']+)'} $repair_log -> bad_cell bad_net]} {
+      puts "timing_eco: round $round, setup repair left unfinished"
+      break
+    }
+    set_dont_touch [get_nets $bad_net]
+    set_dont_touch [get_cells $bad_cell]
+    lappend held_nets $bad_net
+    lappend held_cells $bad_cell
+    puts "timing_eco: round $round, net $bad_net and its driver $bad_cell held, its global route misses a pin; repair again"
   }
 
   # Size up the drivers that the final extraction shows over their slew or capacitance
@@ -82,6 +97,12 @@ for {set round 1} {$round <= 2} {incr round} {
   set_case_analysis 0 [get_ports scan_en]
   foreach net $read_nets {
     unset_dont_touch $net
+  }
+  foreach net $held_nets {
+    unset_dont_touch [get_nets $net]
+  }
+  foreach cell $held_cells {
+    unset_dont_touch [get_cells $cell]
   }
 
   # Legalize and route the changed nets, then extract the final wires again

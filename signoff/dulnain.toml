@@ -184,4 +184,4 @@ reason = "Held data with toggle and acknowledge: read_data changes only with rea
 top = "dulnain_edge_tb"
 files = ["tb/sfr_link_pkg.sv", "tb/sfr_scoreboard_pkg.sv", "tb/sfr_partner_pkg.sv", "tb/link_partner.sv",
          "tb/spi_master.sv", "tb/dulnain_edge_tb.sv"]
-plusargs = ["+test=registers", "+test=frames", "+test=replay", "+test=lanes", "+test=release", "+test=interrupt"]
+plusargs = ["+test=registers", "+test=frames", "+test=replay", "+test=lanes", "+test=release", "+test=interrupt", "+test=tx_reset", "+test=core_release", "+test=test_reset", "+test=alternate_form", "+test=scan_enable"]

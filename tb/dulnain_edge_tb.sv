@@ -39,6 +39,7 @@ module dulnain_edge_tb;
   wire [4:0] a0_rxd;
   wire [4:0] a1_rxd;
   wire [4:0] b0_rxd;
+  wire [4:0] b0_rxd_far;
   wire [4:0] b1_rxd;
   wire [1:0] a_los;
   wire [1:0] b_los;
@@ -109,7 +110,7 @@ module dulnain_edge_tb;
     .rx_clock1(b_txclk),
     .line_in0(b0_txd),
     .line_in1(b1_txd),
-    .line_out0(b0_rxd),
+    .line_out0(b0_rxd_far),
     .line_out1(b1_rxd),
     .los(b_los)
   );
@@ -122,11 +123,18 @@ module dulnain_edge_tb;
   );
 
   // Clocks
+  // The core clock can be held low and pulsed by hand, to count its edges after a chip reset
+  bit core_clock_held;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.47;
     core_clk = 1'b0;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (!core_clock_held)
+        core_clk = ~core_clk;
+    end
   end
 
   initial begin
@@ -160,9 +168,48 @@ module dulnain_edge_tb;
   end
 
   // Test inputs stay low in functional operation
+  bit test_pins_free;
+
   always @(test_mode or scan_en)
-    if (test_mode !== 1'b0 || scan_en !== 1'b0)
+    if (!test_pins_free && (test_mode !== 1'b0 || scan_en !== 1'b0))
       fail("test_pins", "test_mode or scan_en left low");
+
+  // Own far end of lane b0, for codes that the far-end model never sends
+  bit own_b0;
+  logic [4:0] own_b0_rxd;
+  bit own_bits[$];
+  bit own_rd;
+
+  assign b0_rxd = own_b0 ? own_b0_rxd : b0_rxd_far;
+
+  initial
+    own_b0_rxd = 5'b0;
+
+  function automatic void own_symbol(bit [7:0] value, bit k, bit wrong_form = 0);
+    bit [9:0] code;
+    code = encode(value, k, own_rd);
+    if (wrong_form)
+      code = other_form(code);
+    for (int i = 0; i < 10; i++)
+      own_bits.push_back(code[i]);
+  endfunction
+
+  function automatic void own_word(word_t word, bit wrong_last = 0);
+    for (int i = 0; i < 4; i++)
+      own_symbol(word.bytes[i], word.k && i == 0, wrong_last && i == 3);
+  endfunction
+
+  // Send five bits a quarter cycle after each receive clock edge, IDLE when nothing is queued
+  always @(b0_rxclk)
+    if (own_b0) begin
+      bit [4:0] group;
+      if (own_bits.size() < 5)
+        own_word(idle_word());
+      for (int i = 0; i < 5; i++)
+        group[i] = own_bits.pop_front();
+      #(LANE_CYCLE / 4.0);
+      own_b0_rxd = group;
+    end
 
   // Far-end helpers
   function automatic partner_port far(int port);
@@ -410,13 +457,13 @@ module dulnain_edge_tb;
   endfunction
 
   always @(a_txclk)
-    if (rst_n === 1'b1) begin
+    if (rst_n === 1'b1 && test_mode === 1'b0) begin
       watch_group(0, a0_txd);
       watch_group(1, a1_txd);
     end
 
   always @(b_txclk)
-    if (rst_n === 1'b1) begin
+    if (rst_n === 1'b1 && test_mode === 1'b0) begin
       watch_group(2, b0_txd);
       watch_group(3, b1_txd);
     end
@@ -1377,6 +1424,386 @@ module dulnain_edge_tb;
 
   endtask
 
+  // Words of a chip lane after a chip reset: INIT first, within 8 lane cycles, then only INIT up to
+  // the FCT that the lane sends on entry to RUN
+  task automatic check_restart_words(int lane, real released);
+    word_t first;
+    int first_fct;
+
+    if (seen[lane].size() == 0) begin
+      fail("reset_first_init", $sformatf("%s: no word but IDLE after the chip reset", lane_name(lane)));
+      return;
+    end
+    first = seen[lane][0].word;
+    if (!(first.k && first.bytes[0] == K_INIT))
+      fail("reset_first_init", $sformatf("%s: first word after the chip reset is %s", lane_name(lane),
+                                         word_name(first)));
+    else begin
+      if (seen[lane][0].at - released > 13.0 * LANE_CYCLE)
+        fail("reset_init_time", $sformatf("%s: first INIT complete %0.1f ns after rst_n rose, later than 8 lane cycles and the word",
+                                          lane_name(lane), seen[lane][0].at - released));
+      if (first.bytes[1][7:4] != 4'd0 || first.bytes[2][7:5] != 3'b001)
+        fail("reset_init_fields", $sformatf("%s: first INIT after the chip reset is %s, expected start 0, ack_valid 0, running 0, link_reset 1",
+                                            lane_name(lane), word_name(first)));
+    end
+
+    first_fct = -1;
+    foreach (seen[lane][i])
+      if (first_fct < 0 && seen[lane][i].word.k && seen[lane][i].word.bytes[0] == K_FCT)
+        first_fct = i;
+    if (first_fct < 0)
+      fail("reset_run_fct", $sformatf("%s: no FCT after the lane started again", lane_name(lane)));
+    for (int i = 0; i < first_fct; i++)
+      if (!(seen[lane][i].word.k && seen[lane][i].word.bytes[0] == K_INIT))
+        fail("reset_start_words", $sformatf("%s: %s sent after the chip reset, before the lane entered RUN",
+                                            lane_name(lane), word_name(seen[lane][i].word)));
+  endtask
+
+  // Chip reset of 20 ns in traffic, each round at another phase of the lane clocks
+  task automatic test_tx_reset();
+    real released;
+    int runs[4];
+
+    bring_up();
+    for (int round = 0; round < 6; round++) begin
+      note($sformatf("phase %0d: chip reset of 20 ns in traffic, %0.1f ns into the round", round + 1,
+                     2500.0 + 3.3 * round));
+      send(0, 8, 1, 16);
+      send(1, 8, 1, 16);
+      #(2500.0 + 3.3 * round);
+      forget_seen();
+      for (int lane = 0; lane < 4; lane++)
+        runs[lane] = far_lane(lane).runs;
+      chip_reset(20.0);
+      released = $realtime;
+
+      // Wait for every far lane to enter RUN again, because some leave RUN later than others return
+      for (int lane = 0; lane < 4; lane++)
+        while (far_lane(lane).runs == runs[lane] && $realtime - released < 20000.0)
+          #50.0;
+      wait_running(4'hF, 20000.0, "lane_start_after_reset");
+      #(8.0 * WORD_TIME);
+      for (int lane = 0; lane < 4; lane++)
+        check_restart_words(lane, released);
+      note($sformatf("first INIT complete %0.1f, %0.1f, %0.1f and %0.1f ns after rst_n rose",
+                     seen[0].size() > 0 ? seen[0][0].at - released : -1.0,
+                     seen[1].size() > 0 ? seen[1][0].at - released : -1.0,
+                     seen[2].size() > 0 ? seen[2][0].at - released : -1.0,
+                     seen[3].size() > 0 ? seen[3][0].at - released : -1.0));
+      send(0, 6, 1, 32);
+      send(1, 6, 1, 32);
+      drain($sformatf("phase %0d", round + 1), 40000.0);
+    end
+  endtask
+
+  // Core clock held low and pulsed by hand
+  task automatic hold_core_clock();
+    @(negedge core_clk);
+    core_clock_held = 1;
+  endtask
+
+  task automatic pulse_core_clock();
+    #(core_period / 2.0);
+    core_clk = 1'b1;
+    #(core_period / 2.0);
+    core_clk = 1'b0;
+  endtask
+
+  task automatic free_core_clock();
+    #(core_period / 2.0);
+    core_clock_held = 0;
+  endtask
+
+  // Chip reset with the core clock held, then a TIMERS write after a given number of core clock edges
+  task automatic held_release_round(int edges, bit [31:0] written, bit [31:0] expected, string check);
+    hold_core_clock();
+    chip_reset(20.0);
+    #(core_period);
+    for (int i = 0; i < edges; i++)
+      pulse_core_clock();
+    reg_write(REG_TIMERS, written);
+    free_core_clock();
+    #(20.0 * core_period);
+    reg_expect(REG_TIMERS, expected, check);
+    wait_running(4'hF, 20000.0, "lane_start_after_reset");
+  endtask
+
+  // The core domain leaves chip reset after two rising edges of core_clk
+  task automatic test_core_release();
+    bring_up();
+
+    note("phase 1: core clock held through a chip reset, one edge, then a TIMERS write");
+    held_release_round(1, 32'h00050607, TIMERS_DEFAULT, "core_reset_one_edge");
+
+    note("phase 2: core clock held through a chip reset, two edges, then a TIMERS write");
+    held_release_round(2, 32'h00050607, 32'h00050607, "core_reset_two_edges");
+
+    note("phase 3: a TIMERS write in the first core cycle after a chip reset");
+    chip_reset(20.0);
+    reg_write(REG_TIMERS, 32'h00030201);
+    reg_expect(REG_TIMERS, 32'h00030201, "write_after_reset");
+    reg_write(REG_TIMERS, TIMERS_DEFAULT);
+    wait_running(4'hF, 20000.0, "lane_start_after_reset");
+
+    note("phase 4: traffic after the held resets");
+    send(0, 10, 1, 32);
+    send(1, 10, 1, 32);
+    drain("phase 4", 40000.0);
+  endtask
+
+  // Test mode resets every domain straight from rst_n, whatever the lane enables, los and spi_cs_n
+  task automatic test_test_reset();
+    bring_up();
+    send(0, 10, 1, 32);
+    send(1, 10, 1, 32);
+    #3000.0;
+
+    note("phase 1: shift mode with the scan clock at 25 MHz, los high on every lane");
+    test_pins_free = 1;
+    spi.judge_miso = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      far_lane(lane).expect_clean = 0;
+      far_lane(lane).lock_checks = 0;
+    end
+    board.allow_loss(0, -1);
+    board.allow_loss(1, -1);
+    hold_core_clock();
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    core_period = 40.0;
+    partner_a.los = 2'b11;
+    partner_b.los = 2'b11;
+    free_core_clock();
+    #2000.0;
+
+    note("phase 2: rst_n low in test mode");
+    rst_n = 1'b0;
+    #(3.0 * core_period);
+    if (a0_txd[4:1] !== 4'b0 || a1_txd[4:1] !== 4'b0 || b0_txd[4:1] !== 4'b0 || b1_txd[4:1] !== 4'b0)
+      fail("test_mode_reset_txd", $sformatf("txd[4:1] %h %h %h %h with rst_n low in test mode", a0_txd[4:1],
+                                            a1_txd[4:1], b0_txd[4:1], b1_txd[4:1]));
+    if (spi_miso !== 1'b0 || irq !== 1'b0)
+      fail("test_mode_reset_outputs", $sformatf("spi_miso %b irq %b with rst_n low in test mode", spi_miso, irq));
+    rst_n = 1'b1;
+    #(10.0 * core_period);
+
+    note("phase 3: back to functional operation through a chip reset");
+    hold_core_clock();
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 8.47;
+    partner_a.los = 2'b00;
+    partner_b.los = 2'b00;
+    free_core_clock();
+    #200.0;
+    test_pins_free = 0;
+    forget_seen();
+    chip_reset(20.0);
+    spi.judge_miso = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      far_lane(lane).expect_clean = 1;
+      far_lane(lane).lock_checks = 1;
+    end
+    wait_running(4'hF, 20000.0, "lane_start_after_test_mode");
+    reg_expect(REG_STATUS, 32'h0000000F, "status_after_test_mode");
+    reg_expect(REG_TIMERS, TIMERS_DEFAULT, "reset_value_timers");
+    send(0, 10, 1, 32);
+    send(1, 10, 1, 32);
+    drain("phase 3", 40000.0);
+  endtask
+
+  // INIT words of chip lane b0 seen since a time
+  function automatic int chip_inits(real since, output bit acked, output bit [3:0] ack_num);
+    int count;
+    count = 0;
+    acked = 0;
+    ack_num = 4'd0;
+    foreach (seen[2][i])
+      if (seen[2][i].at > since && seen[2][i].word.k && seen[2][i].word.bytes[0] == K_INIT) begin
+        count++;
+        if (seen[2][i].word.bytes[2][7] && !acked) begin
+          acked = 1;
+          ack_num = seen[2][i].word.bytes[1][3:0];
+        end
+      end
+    return count;
+  endfunction
+
+  // An INIT with ack_valid = 0 whose CRC-8 is 0xEE and whose last symbol starts at positive disparity,
+  // so that it ends in D.14.7. The receiver ignores the five low bits of b2, which widen the choice.
+  function automatic word_t init_ending_d14();
+    word_t word;
+    bit rd;
+    for (int low = 0; low < 32; low++)
+      for (int b1 = 16; b1 < 256; b1++) begin
+        word = control_word(K_INIT, 8'(b1), {3'b001, 5'(low)});
+        if (word.bytes[3] == 8'hEE) begin
+          rd = own_rd;
+          for (int i = 0; i < 3; i++)
+            void'(encode(word.bytes[i], i == 0, rd));
+          if (rd)
+            return word;
+        end
+      end
+    fail("alternate_setup", "no INIT with ack_valid = 0 ends in D.14.7 at positive disparity");
+    return word;
+  endfunction
+
+  // D.14.7 at positive disparity must take its A7 form. Its P7 form holds a comma across bits c to h,
+  // and the bit shift moves that comma through every phase of the receive capture.
+  task automatic test_alternate_form();
+    word_t bad;
+    word_t good;
+    bit acked;
+    bit [3:0] ack_num;
+    real sent;
+    int inits;
+
+    own_b0 = 1;
+    far_lane(2).expect_clean = 0;
+    far_lane(2).lock_checks = 0;
+    far(1).lane_allowed[0] = 0;
+    #200.0;
+    rst_n = 1'b1;
+    far(0).mark_chip_reset();
+    far(1).mark_chip_reset();
+    note("phase 0: chip reset released, lane b0 faces a far end of hand-made codes");
+    wait_running(4'b1011, 20000.0, "lane_start");
+
+    for (int shift = 0; shift < 10; shift++) begin
+      note($sformatf("round %0d: INIT ending in D.14.7 in its P7 form at positive disparity, stream shifted by %0d bits",
+                     shift, shift));
+
+      // A disable and enable start lane b0 afresh, with no INIT received
+      reg_write(REG_CONTROL, 32'hB);
+      #1000.0;
+      reg_write(REG_CONTROL, 32'hF);
+
+      // Shift the stream by one bit, align on IDLE words, then the spoiled INIT
+      wait (own_bits.size() < 5);
+      own_bits.push_back(shift % 2 == 0);
+      for (int i = 0; i < 8; i++)
+        own_word(idle_word());
+      bad = init_ending_d14();
+      own_word(bad, 1);
+      for (int i = 0; i < 4; i++)
+        own_word(idle_word());
+      sent = $realtime + 14.0 * WORD_TIME;
+      #3000.0;
+      inits = chip_inits(sent, acked, ack_num);
+      if (inits < 4)
+        fail("alternate_setup", $sformatf("round %0d: %0d INIT words from chip lane b0 in 3 us", shift, inits));
+      if (acked)
+        fail("alternate_7_code_error", $sformatf("round %0d: chip lane b0 took %s ending in D.14.P7 at positive disparity as good (ack_num %0d)",
+                                                 shift, word_name(bad), ack_num));
+
+      // The same INIT in proper codes must be taken
+      good = control_word(K_INIT, 8'h60, 8'h20);
+      wait (own_bits.size() < 5);
+      own_word(good);
+      sent = $realtime;
+      #3000.0;
+      inits = chip_inits(sent, acked, ack_num);
+      if (!acked || ack_num != 4'd6)
+        fail("alternate_setup", $sformatf("round %0d: chip lane b0 did not take a good INIT (ack_valid %0d, ack_num %0d)",
+                                          shift, acked, ack_num));
+    end
+
+    note("phase 11: lane b0 back to the far-end model");
+    reg_write(REG_CONTROL, 32'hB);
+    own_b0 = 0;
+    far(1).lane_allowed[0] = 1;
+    #1000.0;
+    reg_write(REG_CONTROL, 32'hF);
+    wait_running(4'hF, 20000.0, "lane_enable");
+    far_lane(2).expect_clean = 1;
+    far_lane(2).lock_checks = 1;
+    send(0, 8, 1, 32);
+    send(1, 8, 1, 32);
+    drain("phase 11", 40000.0);
+  endtask
+
+  // scan_en high with test_mode low: the core reads every lane data input and spi_mosi as low,
+  // while the clocks and transmit data stay functional
+  task automatic test_scan_enable();
+    bit [31:0] value;
+    int counts[4];
+    int edges[2];
+    real start;
+    real window_start;
+
+    bring_up();
+    clear_counters();
+    reg_write(REG_IRQ_STATUS, 32'hFFFF);
+    send(0, 12, 1, 32);
+    send(1, 12, 1, 32);
+    #2000.0;
+
+    note("phase 1: scan_en high with test_mode low in traffic");
+    test_pins_free = 1;
+    forget_seen();
+    scan_en = 1'b1;
+    start = $realtime;
+
+    // Each lane reads a run of code errors, so it leaves RUN and sends the START sequence
+    wait_far_left(4'hF, 5000.0, "scan_enable_lanes_left");
+
+    // Count forwarded clock edges over 2 us
+    edges = '{0, 0};
+    window_start = $realtime;
+    fork
+      while ($realtime - window_start < 2000.0) begin
+        @(posedge a_txclk);
+        edges[0]++;
+      end
+      while ($realtime - window_start < 2000.0) begin
+        @(posedge b_txclk);
+        edges[1]++;
+      end
+    join
+    if (edges[0] < 99 || edges[0] > 101 || edges[1] < 99 || edges[1] > 101)
+      fail("scan_enable_clocks", $sformatf("%0d and %0d rising edges on a_txclk and b_txclk in 2 us", edges[0],
+                                           edges[1]));
+
+    // A command byte read as 0x00 is a read of ID, whatever the master sends
+    reg_read(REG_STATUS, value);
+    if (value !== CHIP_ID)
+      fail("scan_enable_mosi", $sformatf("STATUS read with scan_en high returned %08h, expected ID %08h", value,
+                                         CHIP_ID));
+    reg_write(REG_CONTROL, 32'h0);
+    for (int lane = 0; lane < 4; lane++) begin
+      bit init_seen;
+      init_seen = 0;
+      foreach (seen[lane][i])
+        if (seen[lane][i].word.k && seen[lane][i].word.bytes[0] == K_INIT)
+          init_seen = 1;
+      if (!init_seen)
+        fail("scan_enable_start", $sformatf("%s: no INIT from the chip with scan_en high", lane_name(lane)));
+    end
+    for (int lane = 0; lane < 4; lane++)
+      if (far_lane(lane).running)
+        fail("scan_enable_lanes_left", $sformatf("far lane %s in RUN %0.1f us after scan_en rose", lane_name(lane),
+                                                 ($realtime - start) / 1000.0));
+
+    note("phase 2: scan_en low, lanes start again and the held frames follow");
+    scan_en = 1'b0;
+    #100.0;
+    test_pins_free = 0;
+    wait_running(4'hF, 20000.0, "lane_start_after_scan_enable");
+    reg_expect(REG_CONTROL, 32'h0000000F, "scan_enable_write_ignored");
+    reg_expect(REG_STATUS, 32'h0000000F, "status_running");
+    for (int lane = 0; lane < 4; lane++) begin
+      read_lane(lane, counts);
+      expect_count("scan_enable_restarts", $sformatf("restarts on %s after scan_en", lane_name(lane)),
+                   counts[RESTARTS], 1, 1);
+    end
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[7:0] !== 8'hFF)
+      fail("scan_enable_irq", $sformatf("IRQ_STATUS %08h, expected every lane left and entered RUN", value));
+    drain("phase 2", 60000.0);
+  endtask
+
   // Watchdog
   real watchdog_ns;
 
@@ -1418,6 +1845,11 @@ module dulnain_edge_tb;
       "lanes": test_lanes();
       "release": test_release();
       "interrupt": test_interrupt();
+      "tx_reset": test_tx_reset();
+      "core_release": test_core_release();
+      "test_reset": test_test_reset();
+      "alternate_form": test_alternate_form();
+      "scan_enable": test_scan_enable();
       default: fail("test_name", $sformatf("unknown test %s", test_name));
     endcase
 

@@ -20,6 +20,11 @@ tests=(
   "+test=lanes"
   "+test=release"
   "+test=interrupt"
+  "+test=tx_reset"
+  "+test=core_release"
+  "+test=test_reset"
+  "+test=alternate_form"
+  "+test=scan_enable"
 )
 
 # Select tests by name on the command line

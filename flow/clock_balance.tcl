@@ -64,9 +64,10 @@ set delays {sg13g2_buf_1 0.13 sg13g2_dlygate4sd1_1 0.24 sg13g2_dlygate4sd2_1 0.3
 set split_cell {sg13g2_buf_4 0.15}
 
 # Clock pin slew limit at the slow corner, and the reach of one new buffer
-# The clock check holds clock pins to 150 ps at the typical corner; run 011's clock pins
-# read about 1.28 times their typical slew at the slow corner (0.230 against 0.179 ns).
-set slew_limit 0.17
+# The clock check holds clock pins to 150 ps at the typical corner; run 011's and run
+# 012's slow pins read 1.30 to 1.38 times their typical slew at the slow corner (0.232
+# against 0.179 ns, 0.220 against 0.159 ns).
+set slew_limit 0.18
 set slew_reach 120
 
 # Least detour, in um, that moves a tree buffer
@@ -192,13 +193,13 @@ proc new_cell {master prefix x y} {
 
 # Step 1a: a buffer for each group of nearby clock pins over the slew limit
 # The pins of one net within the reach of the group's first pin share a new buffer at
-# their centre. A new sg13g2_buf_8 below the driver made run 010's two slow pins the
-# latest of the core clock by 0.2 ns in a trial, so where the driver is a buffer the new
-# ones are its siblings instead. Only the trees of the balanced clocks
-# are edited: the transmit clocks' trees set the transmit window with the forwarded
-# clock chains.
+# their centre, with the net's other loads beside them. A new sg13g2_buf_8 below the
+# driver made run 010's two slow pins the latest of the core clock by 0.2 ns in a trial,
+# so where the driver is a buffer fed by a buffer the new ones are its siblings instead.
+# The other loads keep the transmit divider and the forwarded-clock divider beside it on
+# one buffer, so that the transmit window does not move between them.
 proc split_slow_leaves {limit reach} {
-  global dbu balanced_sinks
+  global dbu
   set slow [dict create]
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
@@ -207,10 +208,6 @@ proc split_slow_leaves {limit reach} {
     }
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    if {![dict exists $balanced_sinks [$iterm getId]]} {
-      puts "balance: [get_full_name $pin] over the slew limit, not on a balanced tree, left as it is"
       continue
     }
     dict lappend slow [[$iterm getNet] getName] [list $iterm $slew]
@@ -237,6 +234,27 @@ proc split_slow_leaves {limit reach} {
       }
     }
 
+    # Take the other loads beside a group along with it
+    set grouped [dict create]
+    foreach group $groups {
+      foreach entry [lindex $group 2] {
+        dict set grouped [[lindex $entry 0] getId] 1
+      }
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [is_diode $load] || [dict exists $grouped [$load getId]]} {
+        continue
+      }
+      set box [$load getBBox]
+      for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [lindex $groups $i] gx gy members
+        if {abs($gx - [$box xCenter]) + abs($gy - [$box yCenter]) <= $reach * $dbu} {
+          lset groups $i [list $gx $gy [concat $members [list [list $load 0.0]]]]
+          break
+        }
+      }
+    }
+
     # A buffer driving the slow pins gets siblings of its own size, fed from its input,
     # so that the pins keep their depth in the tree; a clock gate, inverter or mux gets
     # a sg13g2_buf_8 below it.
@@ -244,7 +262,9 @@ proc split_slow_leaves {limit reach} {
     set master [[$driver getMaster] getName]
     set feed $net
     set cell sg13g2_buf_8
-    if {[string match sg13g2_buf_* $master] && [[$driver findITerm A] getNet] ne "NULL" &&
+    set upstream [expr {[[$driver findITerm A] getNet] eq "NULL" ? "NULL" : [[[$driver findITerm A] getNet] getFirstOutput]}]
+    if {[string match sg13g2_buf_* $master] && $upstream ne "NULL" &&
+        [string match sg13g2_buf_* [[[$upstream getInst] getMaster] getName]] &&
         [[[$driver findITerm A] getNet] getNonDefaultRule] eq "NULL"} {
       set feed [[$driver findITerm A] getNet]
       set cell $master
@@ -556,17 +576,12 @@ proc tree_sinks {node} {
   return $result
 }
 
-# The tree nodes of every balanced clock, and the ids of their sinks
+# The tree nodes of every balanced clock
 proc balanced_nodes {} {
-  global caps tree_parent balanced_sinks
+  global caps tree_parent
   set nodes [dict create]
-  set balanced_sinks [dict create]
   foreach {name cap} $caps {
-    set sinks [balance_sinks $name]
-    foreach entry $sinks {
-      dict set balanced_sinks [[lindex $entry 0] getId] $name
-    }
-    build_tree $sinks
+    build_tree [balance_sinks $name]
     foreach node [dict keys $tree_parent] {
       dict set nodes $node $name
     }
@@ -806,7 +821,6 @@ balance_report before
 repair_clock_slew 10.0
 global_route -start_incremental
 set snapshot [eco_snapshot]
-balanced_nodes
 set split_count [split_slow_leaves $slew_limit $slew_reach]
 set removed [remove_slew_chains]
 set moved [relocate_detours $min_detour]

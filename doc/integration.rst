@@ -9,8 +9,8 @@ clock, an SPI master and four external serializers, one for each lane. The pads,
 link protocol and board timing are specified in the Dulnain-SFR interface specification, and
 the floorplan, clocking and budgets in the Dulnain-SFR specification.
 
-The design is not signed off yet. Figures marked run 011 come from the last complete layout.
-The open items of run 011 that reach the board are listed under Open items of run 011 below.
+The design is not signed off yet. Figures marked run 013 come from the last complete layout.
+Its open items are listed under Open items of run 013 below.
 
 
 Supplies and power-up
@@ -36,13 +36,13 @@ Supplies and power-up
 Every supply pad must be bonded. The core grid is fed from the VDD and VSS pads, and the pad
 ring supply (IOVDD, IOVSS) is separate from it. The chip's budget for static IR drop is 3 % of
 each supply, measured from the pad pins inward, so the drop in the package and the board
-comes on top of it. Run 011 reads 0.38 % on VDD and on VSS with ideal supplies at the pad
-pins, and at most 0.71 % with the grid fed from the supply bond pads (``make current_density``).
+comes on top of it. Run 013 reads 0.37 % on VDD and on VSS with ideal supplies at the pad
+pins, and at most 0.69 % with the grid fed from the supply bond pads (``make current_density``).
 
-Sign-off's power analysis of run 011 gives 112.4 mW for the sustained workload of the chip
+Sign-off's power analysis of run 013 gives 111.2 mW for the sustained workload of the chip
 testbench at the typical corner, most of it in the pad cells, which drive 10 pF on every
-output (78.5 mW). The core alone draws 27.6 mW at the slow corner and
-41.4 mW at the fast corner with the same activity (``make current_density``, run 011). The
+output (78.5 mW). The core alone draws 26.6 mW at the slow corner and
+39.9 mW at the fast corner with the same activity (``make current_density``, run 013). The
 activity comes from a simulation without cell delays, so glitch power is not included.
 
 The chip needs no supply sequence of its own. Hold ``rst_n`` low while the supplies ramp and
@@ -80,7 +80,7 @@ board timing.
 
 The clock trees inside the chip are part of the timing at the pads, so you do not need their
 insertion delays for the board. For reference, ``make clock_report`` measured the following
-on the extracted wires of run 011, from the outer pin of each clock pad to the latest flop or
+on the extracted wires of run 013, from the outer pin of each clock pad to the latest flop or
 SRAM clock pin (doc/clocks.rst has the whole report):
 
 .. list-table::
@@ -92,21 +92,21 @@ SRAM clock pin (doc/clocks.rst has the whole report):
      - Fast (ns)
      - Skew, slow (ns)
    * - ``core_clk``, SRAM pins included
-     - 3.601
-     - 1.609
-     - 0.610
+     - 3.481
+     - 1.525
+     - 0.534
    * - ``a0_rxclk`` to ``b1_rxclk``
-     - 1.590 to 2.634
-     - 0.661 to 1.178
-     - 0.290 to 0.426
+     - 1.578 to 2.508
+     - 0.655 to 1.110
+     - 0.258 to 0.420
    * - ``spi_sclk``
-     - 1.732
-     - 0.717
-     - 0.752
+     - 1.724
+     - 0.714
+     - 0.753
    * - Transmit clocks, from ``ref_clk``
-     - 4.443 to 4.581
-     - 1.973 to 2.051
-     - 0.432 to 0.564
+     - 4.557 to 4.567
+     - 2.041 to 2.047
+     - 0.419 to 0.600
 
 Reset
 =====
@@ -326,7 +326,9 @@ timing in the interface specification no longer holds.
      - Changes ``spi_mosi`` and ``spi_cs_n`` 0 ns to 20 ns after ``spi_sclk`` falls, samples
        ``spi_miso`` at the next rising edge
 
-Tie ``test_mode`` and ``scan_en`` low on a board in functional use.
+Tie ``test_mode`` and ``scan_en`` low on a board in functional use. If ``scan_en`` goes
+high, even with ``test_mode`` low, the scan flops shift on the functional clocks and the
+chip's state is lost, so apply a chip reset afterwards.
 
 
 Scan test
@@ -376,35 +378,30 @@ before the next rising edge, with up to 10 pF on each.
 
 Only shift is a signed-off test mode. A capture cycle (``scan_en`` low with ``test_mode``
 high) is not timed, and the hand-off includes no test patterns. The project's flush test
-shifts a pattern through every chain of the final netlist, and it passed on run 011.
+shifts a pattern through every chain of the final netlist, and it passed on run 013.
 
 
-Open items of run 011
+Open items of run 013
 =====================
 
-The following items of run 011 (the layout of the current figures) affect a board or a
-tester. Each stays open until a layout closes it.
+One item of run 013 (the layout of the current figures) is still open inside the chip. It
+does not change the timing at the pads.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - Item
-     - Run 011
-   * - Core setup at the slow corner
-     - Five clock gate enable paths miss setup by up to 0.310 ns at the slow corner (1.08 V,
-       125 C). At 118 MHz the worst die at that corner may fail; the core clock period
-       needs about 8.8 ns there until a layout closes it. The typical and fast corners
-       meet setup, and hold is met at every corner in both modes.
-   * - Clock quality inside the chip
-     - Core skew 0.610 ns against 0.6 and core insertion 3.601 ns against 3.5 at the slow
-       corner; receive tree of lane a0 2.500 ns after its pad against 2.0. Receive lane skew
-       is within 0.5 ns on every lane, and the receive window at the pads is timed and met
-       with these trees (see the pad sheet).
+     - Run 013
+   * - Receive clock tree of lane a0
+     - The latest receive register of lane a0 is 2.374 ns after its clock pad at the slow
+       corner, against 2.0 ns in the plan. The receive window at the pads is timed with this
+       tree and met (see the pad sheet), and the receive lane skew is within 0.5 ns.
 
-The scan shift hold misses of runs 008 and 009 are closed: the lane data, loss-of-signal
-and ``spi_mosi`` inputs are held low inside the core while ``scan_en`` is high, so they may
-change at any time during shift.
+Core setup and hold are met at every corner in both modes in run 013 (run 011 missed core
+setup by 0.310 ns at the slow corner). The scan shift hold misses of runs 008 and 009 are
+closed: the lane data, loss-of-signal and ``spi_mosi`` inputs are held low inside the core
+while ``scan_en`` is high, so they may change at any time during shift.
 
 Hand-off views
 ==============

@@ -222,9 +222,11 @@ Static and asynchronous pins
 ----------------------------
 
 ``rst_n`` and the four ``los`` pins are asynchronous. Their minimum pulse widths are given
-under Resets. ``test_mode`` and ``scan_en`` must be held low in functional operation: while
-``scan_en`` is high the core reads every lane data input as low. ``irq`` is a level output with
-no timing relation to any board clock.
+under Resets. ``test_mode`` and ``scan_en`` must be held low in functional operation. While
+``scan_en`` is high the core reads every lane data input as low, and every scan flop takes its
+scan input instead of its functional data, whatever ``test_mode`` is, so the chip's state is
+lost. Apply a chip reset after ``scan_en`` has been high. ``irq`` is a level output with no
+timing relation to any board clock.
 
 
 Symbols and words

@@ -46,7 +46,7 @@ $(BUILD_DIR)/8_3_touchup.odb: $(BUILD_DIR)/8_2_eco.odb flow/touchup.tcl flow/ext
 
 # Clock skew balancing on the final wires, routed incrementally
 $(BUILD_DIR)/8_3_balance.odb: $(BUILD_DIR)/8_3_touchup.odb flow/clock_balance.tcl flow/eco.tcl flow/extract.tcl \
-  flow/scale_spef.py
+  flow/scale_spef.py flow/clock_slew.tcl
 	$(call run_stage,8_3_balance,clock_balance)
 	$(call check_routing,8_3_balance)
 

@@ -10,3 +10,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 009,7023d29,GDS and whole sign-off,+0.092,0,-2.253,0,0,798184,"RTL holds lane data inputs low in shift; final-wire repair and timing repair on the final wires in the chain; no open; LVS and DRC clean; func setup +0.092 and hold +0.041 ns; clock slew 139 ps; 1 slew and 0 capacitance misses; shift hold -2.25 ns from los and spi_mosi; unbounded scan link into the port A dividers; core skew 0.805 ns"
 010,c722838,GDS and whole sign-off,+0.097,0,-0.022,0,0,796814,"first single make signoff from a clean clone; RTL holds los and spi_mosi low in shift: shift hold +0.047 ns; no slew or capacitance miss; func hold -0.022 ns at one SRAM input; clock slew 180 ps at 5 pins; one unlisted los synchronizer; core skew 1.284 ns, insertion 3.893 ns"
 011,172a2b1,GDS and whole sign-off,-0.310,-0.853,+0.008,0,0,812396,"run 010's database from the final-wire repair on; clock balancing stage (19 slew buffers removed, 1,120 delay cells); timing repair stopped by RSZ-0074; func setup -0.310 ns on five clock gate enable paths; hold met; core skew 0.610 ns, insertion 3.601 ns; lane skew 0.426 ns; clock slew 179 ps at 2 pins"
+012,8dde0e6,GDS and whole sign-off,+0.181,0,+0.043,0,0,796329,"run 010's database from the final-wire repair on; balance stage cleans the tree up (2 slow pins split, 74 tree buffers moved, 23 chained slew buffers removed) and delays the highest early node (169 cells); func setup +0.181 ns, hold +0.043 ns; core skew 0.538 ns, insertion 3.485 ns; lane skew 0.405 ns; a0 tree 2.360 ns; clock slew 159 ps at one reference-clock pin"
+013,79b3f3c,GDS and whole sign-off,+0.181,0,+0.040,0,0,796411,"as run 012, with slow clock pins of every clock split onto sibling buffers with their neighbours (4 buffers); func setup +0.181 ns, hold +0.040 ns; clock slew 144 ps; core skew 0.534 ns, insertion 3.481 ns; lane skew 0.420 ns; a0 tree 2.374 ns (open); every signoff check passes but the top_layer tool row once the two closed pending rows are removed"

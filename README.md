@@ -8,7 +8,7 @@ about 29,000 logic cells and eight two-port SRAMs in a 76-pad ring for an 80-lea
 quad flat pack. It is built flat as one sign-off level, `dulnain`, with the modes `func` and
 `shift`.
 
-![Routed chip, run 011](doc/images/routed.png)
+![Routed chip, run 013](doc/images/routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) (units, floorplan, clocks, budgets) and
 [doc/interface.rst](doc/interface.rst) (pads, link protocol, registers). Integration notes are
@@ -23,45 +23,48 @@ fixed at 2,422 x 2,422 um (5.87 mm2, core 1,702 um). The RTL is that of the free
 5e435da) with one change for `shift` hold: the lane data, loss-of-signal and `spi_mosi`
 inputs are held low while `scan_en` is high (commits 6ff4571 and c722838).
 
-Run 010 is the first single `make signoff NUM_CORES=8 RUN_NAME="run 010"
+Run 010 is the last single `make signoff NUM_CORES=8 RUN_NAME="run 010"
 SIGNOFF_FLAGS=--record` from a clean clone (commit c722838): every stage and every check in
-one invocation. Its verdict was SIGNOFF FAIL (24 checks passed, LVS and DRC among them):
-`func` hold -0.022 ns at one SRAM input (fast), clock-pin slew 180 ps at five pins, one
-loss-of-signal synchronizer that synthesis no longer merged and the crossing list did not
-name, and two pending rows with nothing left under them (`shift` hold and electrical,
-both closed by that run).
+one invocation (record: [runs/010_closure.rst](runs/010_closure.rst)). Runs 011 to 013 take
+its database on from its repair on the final wires, whose scripts and inputs have not
+changed since, and run the clock balancing stage, the timing repair, the finish stage and
+every check. Runs 012 and 013 did so in one `make signoff` each, in a clean clone of their
+commit (record: [runs/012_closure.rst](runs/012_closure.rst)). So none of them runs every
+stage from synthesis.
 
-Run 011 took run 010's database on from its repair on the final wires, whose scripts and
-inputs are the same at the later commits, and ran the new clock balancing stage, the timing
-repair, the finish stage and every check with the scripts of commit 172a2b1 and the crossing
-list of 245a2fe (record: [runs/010_closure.rst](runs/010_closure.rst)). So it is not a single
-invocation from a clean checkout. The figures below come from run 011 unless a row names
-run 010. Run 011's whole `signoff run` gave SIGNOFF FAIL: 26 checks passed (LVS 24 of 24 and DRC 3 of 3 among them), slack (the `func` setup miss below) and clocks (clock-pin slew at two flops) failed, and routing was open under its tool row. With rows for the two misses now in `signoff/pending`, `signoff run --only slack,clocks,routing` on run 011's layout reads all three as OPEN.
+The figures below come from run 013 (commit 79b3f3c) unless a row names another run. Its
+whole `signoff run` gave SIGNOFF FAIL: 26 checks passed (LVS 24 of 24 and DRC 3 of 3 among
+them), slack and clocks failed only on their pending rows, which had nothing left under
+them, and routing was open under its tool row. With those two rows now removed from
+`signoff/pending`, `signoff run --only slack,clocks,routing` on run 013's layout reads slack
+and clocks PASS and routing OPEN. So every check of signoff passes on run 013 but the
+`top_layer` item, which is open under its tool row, and the project's clock report still
+fails the receive tree of lane a0.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Payload rate, lowest port direction | at least 740 Mbit/s | 746 Mbit/s | bench `+test=workload`, run 011 |
-| ACK latency, to the end of the last symbol | at most 15 lane cycles | 11.88 cycles in the bench; 12.38 with the worst lane's pad, receive tree and 10 pF output pad delays at the slow corner | bench and `make pad_sheet`, run 011 |
-| Bench runs | all pass | 10 of 10, and 6 of 6 in the edge-case bench | whole `signoff run` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, and 20 of 20 (19 by the chip bench alone) | whole `signoff run` |
+| Payload rate, lowest port direction | at least 740 Mbit/s | 746 Mbit/s | bench `+test=workload`, run 013 |
+| ACK latency, to the end of the last symbol | at most 15 lane cycles | 11.88 cycles in the bench; 12.38 with the worst lane's pad, receive tree and 10 pF output pad delays at the slow corner | bench and `make pad_sheet`, run 013 |
+| Bench runs | all pass | 10 of 10, and 11 of 11 in the edge-case bench | whole `signoff run` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 (26 and 19 by the chip bench alone) | whole `signoff run` |
 | Line and branch coverage | 90% each | 99.3% and 98.2% by the chip bench alone | whole `signoff run` |
 | Logic cells (planned 31,000) | at most 93,000 (1.5 x the locked 62,000) | 29,400 | whole `signoff run` |
 | Core utilization at the floorplan | 53% | 52.9% | `make utilization` |
 | Die | at most 5,866,084 um2, fixed at RTL freeze | 2,422 x 2,422 um | whole `signoff run`, goals |
 | Global route | no overflow | 0, 15.7% use (run 010's global route) | flow |
-| Routing opens and shorts, rules, antennas | none | none after every detailed route, the balance stage's two incremental routes included | `scripts/route_check.py` and whole `signoff run` |
+| Routing opens and shorts, rules, antennas | none | none after every detailed route, the balance stage's three incremental routes included | `scripts/route_check.py` and whole `signoff run` |
 | LVS | clean | 24 of 24 items | whole `signoff run` |
-| DRC | clean | pass in runs 010 and 011: density, fill, front end, wells and back end (880 markers where bond pads meet the kit's I/O cells are inside the kit's cells and not counted) | whole `signoff run` |
-| Setup, extracted, every corner and mode | slack not negative | `func` -0.310 ns (slow, five clock gate enable paths, open), +1.318 (typical), +1.511 (fast); `shift` +0.441 ns (slow); run 010 met `func` setup by +0.097 ns | whole `signoff run` |
-| Hold, extracted, every corner and mode | slack not negative | met: `func` +0.008 ns (fast), +0.047 (typical), +0.041 (slow); `shift` +0.008 ns (fast), +0.047 (typical), +0.041 (slow) | whole `signoff run` |
+| DRC | clean | pass in runs 012 and 013: density, fill, front end, wells and back end (880 markers where bond pads meet the kit's I/O cells are inside the kit's cells and not counted) | whole `signoff run` |
+| Setup, extracted, every corner and mode | slack not negative | met: `func` +0.181 ns (slow), +1.309 (typical), +1.501 (fast) (run 011: -0.310 ns at the slow corner); `shift` +0.437 ns (slow), +3.993 (typical), +5.807 (fast) | whole `signoff run` |
+| Hold, extracted, every corner and mode | slack not negative | met: `func` +0.040 ns (fast), +0.065 (typical), +0.115 (slow); `shift` +0.040 ns (fast), +0.065 (typical), +0.115 (slow) | whole `signoff run` |
 | Slew and capacitance | within Liberty's and the SDC's limits | no miss at any corner | whole `signoff run` |
-| Clock slew at typical, port-register skew | 150 ps, 1.2 ns | 179 ps at two flops of one gated leaf (open); port-register skew within limits in both modes | whole `signoff run` |
+| Clock slew at typical, port-register skew | 150 ps, 1.2 ns | 144 ps at worst (run 012: 159 ps at one reference-clock pin; run 011: 179 ps); port-register skew within limits in both modes | whole `signoff run` |
 | Crossings listed and bounded | every crossing | all 20 listed entries pass; every crossing path bounded | whole `signoff run` |
-| Core insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.601 ns and 0.610 ns (open), slow corner, extracted (run 010 as built: 3.893 and 1.284 ns) | `make clock_report` |
-| Receive lane skew and tree after the pad | 0.5 ns, 2.0 ns | skew 0.426 ns at worst (a0); tree 2.500 ns on lane a0 (open), 1.736 and 1.605 ns on b0 and b1, slow corner | `make clock_report` |
-| Reorder buffer read clocks, hold buffers | no later than their capture flops; under 8% | 0.091 ns ahead at worst (fast); 3.94% | `make clock_report` |
-| Static IR drop, workload, supply pads | at most 3% per rail | 0.38% on each rail; 0.71% at most fed from the supply bond pads (`make current_density`) | whole `signoff run` |
-| DC current density, workload | within the kit's limits | worst 0.26 of a limit (a Metal1 rail); via stacks 0.022 of their per-cut limit; fast and slow corners | `make current_density` |
+| Core insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.481 ns and 0.534 ns, slow corner, extracted (run 011: 3.601 and 0.610 ns; run 010 as built: 3.893 and 1.284 ns) | `make clock_report` |
+| Receive lane skew and tree after the pad | 0.5 ns, 2.0 ns | skew 0.420 ns at worst (a0); tree 2.374 ns on lane a0 (open), 1.446 to 1.657 ns on a1, b0 and b1, slow corner | `make clock_report` |
+| Reorder buffer read clocks, hold buffers | no later than their capture flops; under 8% | 0.106 ns ahead at worst (fast); 3.83% | `make clock_report` |
+| Static IR drop, workload, supply pads | at most 3% per rail | 0.37% on each rail; 0.69% at most fed from the supply bond pads (`make current_density`) | whole `signoff run` |
+| DC current density, workload | within the kit's limits | worst 0.26 of a limit (a Metal1 rail); via stacks 0.023 of their per-cut limit; fast and slow corners | `make current_density` |
 | Signal and clock wires on Metal5 and below | none above | none (stands in for signoff's `top_layer` item) | `make top_layer` |
 | Scan shift through every chain, final netlist | all four chains | pass | `make scan_shift` |
 | No unknown output pad after reset, four-state | none | pass on RTL and netlist | `make reset_xsim` |
@@ -76,46 +79,44 @@ Closed:
 - The chip bench, the edge-case bench and the unit benches; mutants and coverage in CI.
 - Synthesis, scan, floorplan, pad ring, power grid, placement, clock trees, routing, fill,
   seal ring and GDS. No routing step leaves an open: the repair stages route the whole design
-  again, the last one routes the changed nets with the clock trunk, and the routing check
+  again, the later ones route the changed nets with the clock trunk, and the routing check
   stops the flow after each detailed route.
-- Hold in `func` and `shift` and setup in `shift` at every corner, on the extracted final
-  wires (run 011); the transmit window with the forwarded edge centred on the extracted
-  wires; clock-pin slew; LVS, DRC, parasitics, port-register skew in both modes, the
-  reorder buffer read clocks, IR drop and current density at the workload's power.
-- `shift` hold at every corner (run 009: -2.25 ns): the lane data, loss-of-signal and
-  `spi_mosi` inputs are held low while `scan_en` is high; +0.047 ns at worst (fast) in
-  run 010, +0.008 ns in run 011.
-- Slew and capacitance: no miss at any corner in runs 010 and 011 (run 009: one SRAM
-  input); the timing repair on the final wires sizes drivers and buffers SRAM inputs that
-  the extraction shows over a limit.
-- Receive lane skew (0.5 ns): 0.426 ns at worst (lane a0) in run 011, by the clock balancing
-  stage on the final wires (run 010: 0.736 ns).
+- Setup and hold in `func` and `shift` at every corner on the extracted final wires (run
+  013; run 011 missed `func` setup by 0.310 ns). The balance stage now delays the highest
+  early tree node, clock gates included, and no sink more than the setup slack of the
+  paths it launches.
+- Core insertion 3.481 ns (3.5) and core skew 0.534 ns (0.6) at the slow corner (run 011:
+  3.601 and 0.610 ns). The balance stage first cleans the tree up on the final wires: it
+  moves tree buffers that detour off the line from their driver to their loads, removes
+  chained slew buffers and splits slow clock pins onto buffers of their own.
+- Clock-pin slew at the typical corner: 144 ps at worst (run 012: 159 ps at one pin; runs
+  010 and 011: 179 ps).
+- Receive lane skew (0.5 ns): 0.420 ns at worst (lane a0).
+- The transmit window with the forwarded edge centred on the extracted wires; slew and
+  capacitance; LVS, DRC, parasitics, port-register skew in both modes, the reorder buffer
+  read clocks, IR drop and current density at the workload's power.
 - Hand-off views (`make views`), the pad list and board timing sheet (`make pad_sheet`), the
   per-domain clock report (`make clock_report`) and the integration notes.
 
 Open, each with its row in `signoff/pending` or listed here:
-- `func` setup -0.310 ns at the slow corner in run 011, on five clock gate enable paths
-  (for example `u_port_a.u_reseq.queue_count[2]` to the gate `_58985__copy_1`). The balance
-  stage delayed the flops behind each clock gate but not the gate's own clock pin, and the
-  timing repair stopped on a net whose global route misses a pin (RSZ-0074) before it could
-  repair them. Run 010, without the balance stage, met setup (+0.097 ns) and missed `func`
-  hold by 0.022 ns at one SRAM input.
-- Core skew 0.610 ns against 0.6 and core insertion 3.601 ns against 3.5 (run 011; run 010
-  as built: 1.284 and 3.893 ns). Run 010's tree zigzags: level-2 and slew buffers sit 300 to
-  425 um from their parents and loads, and the latest sink was 1.1 ns after the median. The
-  balance stage can only delay early leaves, so the insertion stays that of the latest branch.
-- Receive tree after its pad on lane a0: 2.500 ns against 2.0 (run 011).
-- Clock-pin slew at the typical corner: 179 ps against 150 at two flops of one gated leaf,
-  600 um apart behind one slew buffer (runs 010 and 011, row in `signoff/pending`).
+- Receive tree after its pad on lane a0: 2.374 ns against 2.0 at the slow corner (run 013;
+  run 011: 2.500 ns). Its latest register is eleven stages after the pad, below a clock
+  gate and a slew buffer. A shallower tree from the clock tree stage is needed; the
+  receive window at the pads is met with this tree.
 - signoff's `top_layer` item counts the bond-pad ports on TopMetal2; the row starts with
   'tool:', and `make top_layer` stands in for it. Tried again with signoff 1.6d on runs 010
-  and 011: unchanged.
+  to 013: unchanged.
 - The release run that the hand-off asks for, one `make signoff` from a clean checkout with
-  every check passing, has not been made.
-- Four mutants of the all-module draw survive: a D.14.7 form that the comma it holds hides,
-  two synchronizer first stages without reset, and the test input of one reset multiplexer.
-  No test drives `scan_en` high with `test_mode` low, where the gates on the lane,
-  loss-of-signal and SPI inputs show at the pins.
+  every check passing, has not been made. Runs 011 to 013 start from run 010's repair on the
+  final wires.
+- Two mutants of the all-module draw survive: the transmit link synchronizer's first stage
+  without reset, and the test input of lane b0's receive reset multiplexer. Neither changes
+  anything at the pins that the specification defines (reasons in
+  [runs/012_closure.rst](runs/012_closure.rst)). By the chip bench alone the draw catches 26
+  of 30; the new tests are in the edge-case bench.
+- The edge-case bench's `scan_enable` test holds for the RTL only: in the netlist, `scan_en`
+  high with `test_mode` low shifts the scan chains, so the chip needs a reset afterwards (as
+  the interface specification now says). The edge-case bench is not run on the netlist.
 
 ## Building
 

@@ -12,3 +12,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 011,172a2b1,GDS and whole sign-off,-0.310,-0.853,+0.008,0,0,812396,"run 010's database from the final-wire repair on; clock balancing stage (19 slew buffers removed, 1,120 delay cells); timing repair stopped by RSZ-0074; func setup -0.310 ns on five clock gate enable paths; hold met; core skew 0.610 ns, insertion 3.601 ns; lane skew 0.426 ns; clock slew 179 ps at 2 pins"
 012,8dde0e6,GDS and whole sign-off,+0.181,0,+0.043,0,0,796329,"run 010's database from the final-wire repair on; balance stage cleans the tree up (2 slow pins split, 74 tree buffers moved, 23 chained slew buffers removed) and delays the highest early node (169 cells); func setup +0.181 ns, hold +0.043 ns; core skew 0.538 ns, insertion 3.485 ns; lane skew 0.405 ns; a0 tree 2.360 ns; clock slew 159 ps at one reference-clock pin"
 013,79b3f3c,GDS and whole sign-off,+0.181,0,+0.040,0,0,796411,"as run 012, with slow clock pins of every clock split onto sibling buffers with their neighbours (4 buffers); func setup +0.181 ns, hold +0.040 ns; clock slew 144 ps; core skew 0.534 ns, insertion 3.481 ns; lane skew 0.420 ns; a0 tree 2.374 ns (open); every signoff check passes but the top_layer tool row once the two closed pending rows are removed"
+014,281954e,GDS and whole sign-off (release 1.0),+0.181,0,+0.040,0,0,796411,"release run: one make signoff from a clean clone, every stage from synthesis; SIGNOFF OPEN, 28 checks passed, routing open under the top_layer tool row; figures equal run 013's; clock report fails lane a0's tree (2.374 ns against 2.0)"
+015,281954e,balance stage (stopped; placement change not landed),-0.728,,-0.488,0,,,"lane 0 receive registers locked in the south band and the rest placed again (-skip_initial_place); receive trees closed in the balance stage's measure (a0 1.787 ns, against 2.660 in run 014) but core skew 0.986 ns against 0.6 after its first pass; stopped, change not in the flow; wns and hold are the touchup stage's"

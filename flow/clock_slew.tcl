@@ -48,6 +48,65 @@ proc clock_network_pins {} {
   return [dict values $seen]
 }
 
+# Group pins that lie close together
+# Groups are merged, closest first, while the merged group's box has a half perimeter
+# of at most span um and holds at most 8 pins (the kit's fanout limit). Each group is
+# returned as {place pins}: the point for its buffer in database units, and the pins
+# that the buffer drives. The point is the middle of the group's box, or the point half
+# way from the driver to it where that middle lies more than reach um from the driver.
+proc clock_slew_groups {pins driver {span 200.0} {reach 200.0}} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set groups {}
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set x [expr {[$box xCenter] / double($dbu)}]
+    set y [expr {[$box yCenter] / double($dbu)}]
+    lappend groups [list [list $pin] $x $x $y $y]
+  }
+  while {1} {
+    set best {}
+    set best_size 0.0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] pins_i x0_i x1_i y0_i y1_i
+      for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
+        lassign [lindex $groups $j] pins_j x0_j x1_j y0_j y1_j
+        if {[llength $pins_i] + [llength $pins_j] > 8} {
+          continue
+        }
+        set size [expr {max($x1_i, $x1_j) - min($x0_i, $x0_j) + max($y1_i, $y1_j) - min($y0_i, $y0_j)}]
+        if {$size <= $span && ($best eq "" || $size < $best_size)} {
+          set best [list $i $j]
+          set best_size $size
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best i j
+    lassign [lindex $groups $i] pins_i x0_i x1_i y0_i y1_i
+    lassign [lindex $groups $j] pins_j x0_j x1_j y0_j y1_j
+    set merged [list [concat $pins_i $pins_j] [expr {min($x0_i, $x0_j)}] [expr {max($x1_i, $x1_j)}] \
+      [expr {min($y0_i, $y0_j)}] [expr {max($y1_i, $y1_j)}]]
+    set groups [lreplace [lreplace $groups $j $j] $i $i $merged]
+  }
+  set box [$driver getBBox]
+  set dx [expr {[$box xCenter] / double($dbu)}]
+  set dy [expr {[$box yCenter] / double($dbu)}]
+  set result {}
+  foreach group $groups {
+    lassign $group members x0 x1 y0 y1
+    set x [expr {($x0 + $x1) / 2.0}]
+    set y [expr {($y0 + $y1) / 2.0}]
+    if {abs($x - $dx) + abs($y - $dy) > $reach} {
+      set x [expr {($x + $dx) / 2.0}]
+      set y [expr {($y + $dy) / 2.0}]
+    }
+    lappend result [list [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]] $members]
+  }
+  return $result
+}
+
 # Strengthen the drivers of slow clock pins
 # A buffer or inverter driving a pin over the limit is sized up. A clock gate, mux,
 # divider or pad gets a sg13g2_buf_16 beside it for all its loads, since its own drive
@@ -94,8 +153,15 @@ proc repair_clock_slew {limit {refresh {}}} {
     }
 
     # Put the new buffer beside the driver, or beside the slow pins of a strong one
+    # A strong driver's slow pins are split into groups that lie close together, each
+    # with a buffer of its own: one buffer at the middle of pins spread over the die
+    # lies beside none of them. In run 014, the root buffer of lane a0's receive tree
+    # had all 8 loads slow, spread over 542 by 635 um, and the one buffer at their
+    # middle lengthened the wire to the clock gates' branch from 389 to 577 um.
+    # A group more than 200 um from the driver gets its buffer half way, as a repeater
+    # on the wire, since a buffer beside a far pin leaves the same wire to drive.
     if {$master eq "sg13g2_buf_16" || $master eq "sg13g2_inv_16"} {
-      set moved $loads
+      set groups [clock_slew_groups $loads $driver]
     } else {
       set moved {}
       foreach load [$net getITerms] {
@@ -103,33 +169,29 @@ proc repair_clock_slew {limit {refresh {}}} {
           lappend moved $load
         }
       }
-      set loads [list $driver]
+      set box [$driver getBBox]
+      set groups [list [list [list [$box xCenter] [$box yCenter]] $moved]]
     }
-    set xs {}
-    set ys {}
-    foreach load $loads {
-      set box [$load getBBox]
-      lappend xs [$box xCenter]
-      lappend ys [$box yCenter]
+    foreach group $groups {
+      lassign $group place moved
+      lassign $place x y
+      set index $inserted
+      while {[$block findInst clock_slew_buf_$index] ne "NULL" || [$block findNet clock_slew_net_$index] ne "NULL"} {
+        incr index
+      }
+      set new [odb::dbInst_create $block $buffer clock_slew_buf_$index]
+      $new setLocation $x $y
+      $new setPlacementStatus PLACED
+      set output [odb::dbNet_create $block clock_slew_net_$index]
+      $output setSigType CLOCK
+      [$new findITerm A] connect $net
+      [$new findITerm X] connect $output
+      foreach load $moved {
+        $load disconnect
+        $load connect $output
+      }
+      incr inserted
     }
-    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
-    set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
-    set index $inserted
-    while {[$block findInst clock_slew_buf_$index] ne "NULL" || [$block findNet clock_slew_net_$index] ne "NULL"} {
-      incr index
-    }
-    set new [odb::dbInst_create $block $buffer clock_slew_buf_$index]
-    $new setLocation $x $y
-    $new setPlacementStatus PLACED
-    set output [odb::dbNet_create $block clock_slew_net_$index]
-    $output setSigType CLOCK
-    [$new findITerm A] connect $net
-    [$new findITerm X] connect $output
-    foreach load $moved {
-      $load disconnect
-      $load connect $output
-    }
-    incr inserted
   }
   if {$refresh ne ""} {
     {*}$refresh

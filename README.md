@@ -8,7 +8,7 @@ about 29,000 logic cells and eight two-port SRAMs in a 76-pad ring for an 80-lea
 quad flat pack. It is built flat as one sign-off level, `dulnain`, with the modes `func` and
 `shift`.
 
-![Routed chip, run 014](doc/images/routed.png)
+![Routed chip, run 017](doc/images/routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) (units, floorplan, clocks, budgets) and
 [doc/interface.rst](doc/interface.rst) (pads, link protocol, registers). Integration notes are
@@ -18,34 +18,38 @@ design review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**Release 1.0** is made from run 014 at commit 281954e, and the chip is **not signed off**.
+**Release 1.1** is made from run 017 at commit e168013, and the chip is **not signed off**.
 Two items are open: signoff's `top_layer` item, which counts the bond-pad ports on
 TopMetal2 and stays open under its 'tool:' row in `signoff/pending`, and the project's
-clock report, which fails the receive tree of lane a0 (2.374 ns after its clock pad at the
-slow corner, against 2.0 ns). `signoff run --release` was not run, since it bars any open
-item. The die is fixed at 2,422 x 2,422 um (5.87 mm2, core 1,702 um). The RTL is that of the
-freeze (commit 5e435da) with one change for `shift` hold: the lane data, loss-of-signal and
-`spi_mosi` inputs are held low while `scan_en` is high (commits 6ff4571 and c722838).
+clock report, which fails the receive tree of lane a0 (2.145 ns after its clock pad at the
+slow corner, against 2.0 ns; release 1.0: 2.374 ns). `signoff run --release` was not run,
+since it bars any open item. The die is fixed at 2,422 x 2,422 um (5.87 mm2, core 1,702 um).
+The RTL is that of the freeze (commit 5e435da) with one change for `shift` hold: the lane
+data, loss-of-signal and `spi_mosi` inputs are held low while `scan_en` is high (commits
+6ff4571 and c722838).
 
-Run 014 is the release run: one `make signoff NUM_CORES=8 RUN_NAME="run 014"
-SIGNOFF_FLAGS=--record` from a clean clone of 281954e into an empty build folder, every
-stage from synthesis and every check in one invocation (record:
-[runs/014_release.rst](runs/014_release.rst)). Its figures equal those of run 013 to the
-last reported digit, since the stages repeat exactly at a fixed thread count and runs 011 to
-013 had taken run 010's database on from its repair on the final wires, whose inputs have
-not changed since.
+Release 1.1 differs from release 1.0 (run 014, commit 281954e) in one flow script: the clock
+slew repair (`flow/clock_slew.tcl`) gives each group of close slow pins of a strong driver a
+buffer of its own, half way on the wire to a far group, where it put one buffer at the
+middle of all of them (record: [runs/016_clock_slew.rst](runs/016_clock_slew.rst)).
+
+Run 017 is the release run: one `make signoff NUM_CORES=8 RUN_NAME="run 017"
+SIGNOFF_FLAGS=--record` from a clean clone of e168013 into an empty build folder, every
+stage from synthesis and every check in one invocation. Its final database has the same
+SHA-256 as that of run 016 (f0ebf68850582fe0...), which took run 014's detailed-route
+database on from the repair stage; the stages before that are unchanged by the commit.
 
 Its whole `signoff run` gave `SIGNOFF OPEN dulnain (not signed off): 28 passed; open:
 routing`: every check passed, LVS 24 of 24 and DRC 3 of 3 among them, but routing, whose
 `top_layer` item is open under its tool row. Every check of the project's own passed but the
 clock report, which fails lane a0's receive tree, so `make signoff` ended with an error.
 
-The figures below come from run 014 (commit 281954e) unless a row names another run.
+The figures below come from run 017 (commit e168013) unless a row names another run.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Payload rate, lowest port direction | at least 740 Mbit/s | 746 Mbit/s | bench `+test=workload`, run 014 |
-| ACK latency, to the end of the last symbol | at most 15 lane cycles | 11.88 cycles in the bench; 12.38 with the worst lane's pad, receive tree and 10 pF output pad delays at the slow corner | bench and `make pad_sheet`, run 014 |
+| Payload rate, lowest port direction | at least 740 Mbit/s | 746 Mbit/s | bench `+test=workload`, run 017 |
+| ACK latency, to the end of the last symbol | at most 15 lane cycles | 11.88 cycles in the bench; 12.36 with the worst lane's pad, receive tree and 10 pF output pad delays at the slow corner | bench and `make pad_sheet`, run 017 |
 | Bench runs | all pass | 10 of 10, and 11 of 11 in the edge-case bench | whole `signoff run` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 20 of 20 (26 and 19 by the chip bench alone) | whole `signoff run` |
 | Line and branch coverage | 90% each | 99.3% and 98.2% by the chip bench alone | whole `signoff run` |
@@ -55,17 +59,17 @@ The figures below come from run 014 (commit 281954e) unless a row names another 
 | Global route | no overflow | 0, 15.7% use | flow |
 | Routing opens and shorts, rules, antennas | none | none after every detailed route, the balance stage's three incremental routes included | `scripts/route_check.py` and whole `signoff run` |
 | LVS | clean | 24 of 24 items | whole `signoff run` |
-| DRC | clean | pass in runs 012 and 013: density, fill, front end, wells and back end (880 markers where bond pads meet the kit's I/O cells are inside the kit's cells and not counted) | whole `signoff run` |
-| Setup, extracted, every corner and mode | slack not negative | met: `func` +0.181 ns (slow), +1.309 (typical), +1.501 (fast) (run 011: -0.310 ns at the slow corner); `shift` +0.437 ns (slow), +3.993 (typical), +5.807 (fast) | whole `signoff run` |
-| Hold, extracted, every corner and mode | slack not negative | met: `func` +0.040 ns (fast), +0.065 (typical), +0.115 (slow); `shift` +0.040 ns (fast), +0.065 (typical), +0.115 (slow) | whole `signoff run` |
+| DRC | clean | pass in runs 016 and 017: density, fill, front end, wells and back end (880 markers where bond pads meet the kit's I/O cells are inside the kit's cells and not counted) | whole `signoff run` |
+| Setup, extracted, every corner and mode | slack not negative | met: `func` +0.159 ns (slow), +1.234 (typical), +1.460 (fast) (run 014: +0.181 ns at the slow corner; run 011: -0.310 ns); `shift` +0.421 ns (slow), +4.002 (typical), +5.813 (fast) | whole `signoff run` |
+| Hold, extracted, every corner and mode | slack not negative | met: `func` +0.036 ns (fast), +0.096 (typical), +0.189 (slow); `shift` +0.041 ns (fast), +0.105 (typical), +0.189 (slow) (run 014: +0.040 ns) | whole `signoff run` |
 | Slew and capacitance | within Liberty's and the SDC's limits | no miss at any corner | whole `signoff run` |
-| Clock slew at typical, port-register skew | 150 ps, 1.2 ns | 144 ps at worst (run 012: 159 ps at one reference-clock pin; run 011: 179 ps); port-register skew within limits in both modes | whole `signoff run` |
+| Clock slew at typical, port-register skew | 150 ps, 1.2 ns | 119 ps at worst (run 014: 144 ps; run 011: 179 ps); port-register skew within limits in both modes | whole `signoff run` |
 | Crossings listed and bounded | every crossing | all 20 listed entries pass; every crossing path bounded | whole `signoff run` |
-| Core insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.481 ns and 0.534 ns, slow corner, extracted (run 011: 3.601 and 0.610 ns; run 010 as built: 3.893 and 1.284 ns) | `make clock_report` |
-| Receive lane skew and tree after the pad | 0.5 ns, 2.0 ns | skew 0.420 ns at worst (a0); tree 2.374 ns on lane a0 (open), 1.446 to 1.657 ns on a1, b0 and b1, slow corner | `make clock_report` |
-| Reorder buffer read clocks, hold buffers | no later than their capture flops; under 8% | 0.106 ns ahead at worst (fast); 3.83% | `make clock_report` |
-| Static IR drop, workload, supply pads | at most 3% per rail | 0.37% on each rail; 0.69% at most fed from the supply bond pads (`make current_density`) | whole `signoff run` |
-| DC current density, workload | within the kit's limits | worst 0.26 of a limit (a Metal1 rail); via stacks 0.023 of their per-cut limit; fast and slow corners | `make current_density` |
+| Core insertion and skew, SRAM pins included | 3.5 ns, 0.6 ns | 3.354 ns and 0.521 ns, slow corner, extracted (run 014: 3.481 and 0.534 ns; run 011: 3.601 and 0.610 ns) | `make clock_report` |
+| Receive lane skew and tree after the pad | 0.5 ns, 2.0 ns | skew 0.400 ns at worst (a0); tree 2.145 ns on lane a0 (open; run 014: 2.374 ns), 1.412 to 1.657 ns on a1, b0 and b1, slow corner | `make clock_report` |
+| Reorder buffer read clocks, hold buffers | no later than their capture flops; under 8% | 0.118 ns ahead at worst (fast); 3.81% | `make clock_report` |
+| Static IR drop, workload, supply pads | at most 3% per rail | 0.40% on each rail; 0.97% at most fed from the supply bond pads, on VSS at the slow corner (run 014: 0.69%) (`make current_density`) | whole `signoff run` |
+| DC current density, workload | within the kit's limits | worst 0.27 of a limit (a Metal1 rail); via stacks 0.025 of their per-cut limit; fast and slow corners | `make current_density` |
 | Signal and clock wires on Metal5 and below | none above | none (stands in for signoff's `top_layer` item) | `make top_layer` |
 | Scan shift through every chain, final netlist | all four chains | pass | `make scan_shift` |
 | No unknown output pad after reset, four-state | none | pass on RTL and netlist | `make reset_xsim` |
@@ -83,16 +87,16 @@ Closed:
   again, the later ones route the changed nets with the clock trunk, and the routing check
   stops the flow after each detailed route.
 - Setup and hold in `func` and `shift` at every corner on the extracted final wires (runs
-  013 and 014; run 011 missed `func` setup by 0.310 ns). The balance stage now delays the highest
+  013, 014, 016 and 017; run 011 missed `func` setup by 0.310 ns). The balance stage now delays the highest
   early tree node, clock gates included, and no sink more than the setup slack of the
   paths it launches.
-- Core insertion 3.481 ns (3.5) and core skew 0.534 ns (0.6) at the slow corner (run 011:
-  3.601 and 0.610 ns). The balance stage first cleans the tree up on the final wires: it
+- Core insertion 3.354 ns (3.5) and core skew 0.521 ns (0.6) at the slow corner (run 014:
+  3.481 and 0.534 ns; run 011: 3.601 and 0.610 ns). The balance stage first cleans the tree up on the final wires: it
   moves tree buffers that detour off the line from their driver to their loads, removes
   chained slew buffers and splits slow clock pins onto buffers of their own.
-- Clock-pin slew at the typical corner: 144 ps at worst (run 012: 159 ps at one pin; runs
-  010 and 011: 179 ps).
-- Receive lane skew (0.5 ns): 0.420 ns at worst (lane a0).
+- Clock-pin slew at the typical corner: 119 ps at worst (run 014: 144 ps; runs 010 and 011:
+  179 ps).
+- Receive lane skew (0.5 ns): 0.400 ns at worst (lane a0).
 - The transmit window with the forwarded edge centred on the extracted wires; slew and
   capacitance; LVS, DRC, parasitics, port-register skew in both modes, the reorder buffer
   read clocks, IR drop and current density at the workload's power.
@@ -100,26 +104,32 @@ Closed:
   per-domain clock report (`make clock_report`) and the integration notes.
 
 Open, each with its row in `signoff/pending` or listed here:
-- Receive tree after its pad on lane a0: 2.374 ns against 2.0 at the slow corner (runs 013
-  and 014; run 011: 2.500 ns). The placer spreads lane a0's receive registers from the south
-  edge of the core up to 840 um north of it, towards the core logic that reads them. Three attempts: balancing on
-  the final wires (run 011), the tree clean-up (runs 012 and 013), and placing lane 0's
-  receive registers in the south band as the plan asks (run 015, stopped in the balance stage: the receive trees closed, but core skew rose
-  to 0.986 ns against 0.6, so the change is not in the flow; record:
-  [runs/014_release.rst](runs/014_release.rst)). The
-  receive window at the pads is met with this tree (hold margin 0.87 ns at the slow corner).
+- Receive tree after its pad on lane a0: 2.145 ns against 2.0 at the slow corner (runs 016
+  and 017; runs 013 and 014: 2.374 ns; run 011: 2.500 ns). The placer spreads lane a0's
+  receive registers from the south edge of the core up to 840 um north of it, towards the
+  core logic that reads them, and the clock gate of the latest ones stands above port A's
+  virtual channel queue SRAM. Five attempts: balancing on the final wires (run 011), the
+  tree clean-up (runs 012 and 013), placing lane 0's receive registers in the south band as
+  the plan asks (run 015, stopped in the balance stage: the receive trees closed, but core
+  skew rose to 0.986 ns against 0.6; record: [runs/014_release.rst](runs/014_release.rst)),
+  the clock slew repair by groups (runs 016 and 017, in the flow: 2.374 to 2.145 ns), and
+  squeezing lane 0's receive registers below the second SRAM row (run 018, judged at global
+  route only: setup -0.765 ns against -0.731, core skew after the tree stage 0.823 ns
+  against 0.675; stopped, not in the flow; record:
+  [runs/016_clock_slew.rst](runs/016_clock_slew.rst)). The receive window at the pads is met
+  with this tree (hold margin 1.23 ns on lane a0 at the slow corner, 0.87 in run 014).
 - signoff's `top_layer` item counts the bond-pad ports on TopMetal2; the row starts with
   'tool:', and `make top_layer` stands in for it. Tried again with signoff 1.6d on runs 010
-  to 014: unchanged.
-- The release run (run 014) is one `make signoff` from a clean checkout, but it does not
-  pass every check: the two items above stay open, so release 1.0 is not signed off.
+  to 017: unchanged.
+- The release run (run 017) is one `make signoff` from a clean checkout, but it does not
+  pass every check: the two items above stay open, so release 1.1 is not signed off.
 - The capture-flop pull in `flow/place.tcl` means to keep each receive capture flop out of
   the macro halos, but it selects halos by a maximum density of 100, and the halos are full
   blockages with a maximum density of 0. So its halo test never applies, and detailed
   placement alone moves a flop out of a halo: by the coordinates, lane a1's first data pad
   (y 1,568 um) faces port A's reorder buffer halo (up to y 1,581.7 um), so its flop starts
   inside it. Found by reading the code; not changed, since it would change placement after
-  the release run. The capture flops still pass the floorplan check (at most 100 um from
+  the release runs. The capture flops still pass the floorplan check (at most 100 um from
   their pads).
 - Two mutants of the all-module draw survive: the transmit link synchronizer's first stage
   without reset, and the test input of lane b0's receive reset multiplexer. Neither changes

@@ -399,8 +399,9 @@ own check finds no signal or clock wire above Metal5.
      - Run 017
    * - Receive clock tree of lane a0
      - The latest receive register of lane a0 is 2.145 ns after its clock pad at the slow
-       corner, against 2.0 ns in the plan (release 1.0: 2.374 ns). The receive window at the pads is timed with this
-       tree and met (see the pad sheet), and the receive lane skew is within 0.5 ns.
+       corner, against 2.0 ns in the plan (release 1.0: 2.374 ns). The receive window at
+       the pads is timed with this tree and met (see the pad sheet), and the receive lane
+       skew is within 0.5 ns.
 
 Core setup and hold are met at every corner in both modes in run 017 (run 011 missed core
 setup by 0.310 ns at the slow corner). The scan shift hold misses of runs 008 and 009 are

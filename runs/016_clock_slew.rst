@@ -4,7 +4,7 @@ Runs 016 and 017: clock slew repair by groups, and a fifth attempt at lane a0's 
 Run 014 (release 1.0) left one target of the project's clock report open: lane a0's receive
 tree, 2.374 ns after its clock pad at the slow corner against 2.0 ns. This record covers a
 fourth attempt, a change to the clock slew repair (commit e168013, run 016), and a fifth, a
-placement experiment judged at global route (run 018, not in the flow).
+placement experiment taken to the repair stage (run 018, not in the flow).
 
 Cause found in run 014's databases
 ----------------------------------
@@ -239,9 +239,37 @@ run 014's (legalized wirelength 1,674,331.8 um both), so neither placer read the
 
 At global route the squeeze cost 0.034 ns of setup, against 0.97 ns for run 015's band, but
 the core clock's skew after the tree stage rose by 0.15 ns, the same sign as run 015's
-failure. Run 018 was stopped during detailed routing to give the release run's stages the
-cores, so its receive trees on the final wires and the balance stage's answer on the core
-skew were not measured. It is not in the flow.
+failure. Run 018 was paused during detailed routing to give the release run's stages the
+cores, and taken on once they were done, on 8 threads, through detailed routing (no open,
+934 s) and the repair stage (2,518 s). The touch-up, the balance stage and the rest were
+not run before this record was written.
+
+.. list-table:: After the repair stage (``make eco``), clock report on the stage's own extraction, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - run 016
+     - run 018
+   * - receive tree after the pad: a0, a1, b0, b1 (2.0 ns)
+     - 2.032, 1.454, 1.747, 1.481 ns
+     - 1.568, 1.491, 1.610, 1.845 ns
+   * - a0 lane skew (0.5 ns)
+     - 0.527 ns
+     - 0.285 ns
+   * - core insertion and skew, before the balance stage
+     - 3.347 and 0.846 ns
+     - 3.244 and 0.768 ns
+   * - the stage's closing setup and hold
+     - -0.393 / +0.006 ns
+     - -0.338 / -0.021 ns
+
+At this stage run 018 leads run 016 on lane a0's tree by 0.46 ns and on the core clock too;
+lane b1's tree, which the squeeze does not touch, is 0.36 ns later, still within 2.0 ns. In
+run 016 the touch-up added about 0.27 ns to lane a0's tree and the balance stage took 0.15 ns
+off, so these figures point to a next run, but they are not the final wires'. The change that
+run 018 ran is kept as ``runs/018_place_squeeze.patch`` (against ``flow/place.tcl`` of
+e168013; the variables ``X5_BOXES="a0 360 1200 b0 1220 2061"`` and ``X5_TOP=827`` set the
+boxes). It is not in the flow.
 
 Other checks made in this session
 ---------------------------------

@@ -16,4 +16,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 015,281954e,balance stage (stopped; placement change not landed),-0.728,,-0.488,0,,,"lane 0 receive registers locked in the south band and the rest placed again (-skip_initial_place); receive trees closed in the balance stage's measure (a0 1.787 ns, against 2.660 in run 014) but core skew 0.986 ns against 0.6 after its first pass; stopped, change not in the flow; wns and hold are the touchup stage's"
 016,e168013,GDS and whole sign-off (from run 014's detailed route),+0.159,0,+0.036,0,0,797182,"clock slew repair by groups of close slow pins, half way on far ones; the clock tree stage's database equals run 014's, so run 014's detailed-route database was taken on from the repair stage; SIGNOFF OPEN, 28 passed, routing open under the top_layer tool row; a0 tree 2.145 ns (run 014: 2.374), core insertion 3.354 ns, skew 0.521 ns; clock report fails a0's tree"
 017,e168013,GDS and whole sign-off (release 1.1),+0.159,0,+0.036,0,0,797182,"release run: one make signoff from a clean clone of e168013, every stage from synthesis; the databases after the tree stage and both routes equal run 014's, the final database run 016's; SIGNOFF OPEN, 28 passed, routing open under the top_layer tool row; clock report fails lane a0's tree (2.145 ns against 2.0)"
-018,e168013,global route (placement experiment; stopped; not landed),-0.765,,-0.085,0,,,"lane 0 receive registers and clock gates squeezed below the second SRAM row (y up to 827 um) and locked while the rest was placed again; legalized wirelength +5.4%; after the tree stage (placement estimates) a0 latest 1.791 ns (1.896), b0 1.692 (2.132), core skew 0.823 ns (0.675); stopped in detailed routing for the release run's cores"
+018,e168013,repair stage (placement experiment; touch-up and later not run; not landed),-0.338,,-0.021,0,,,"at the repair stage a0 tree 1.568 ns (run 016: 2.032), core skew 0.768 ns (0.846), b1 tree 1.845 ns (1.481); global route -0.765 ns setup (run 014: -0.731); lane 0 receive registers and clock gates squeezed below the second SRAM row (y up to 827 um) and locked while the rest was placed again; legalized wirelength +5.4%; after the tree stage (placement estimates) a0 latest 1.791 ns (1.896), b0 1.692 (2.132), core skew 0.823 ns (0.675); patch in runs/018_place_squeeze.patch"

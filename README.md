@@ -113,9 +113,9 @@ Open, each with its row in `signoff/pending` or listed here:
   the plan asks (run 015, stopped in the balance stage: the receive trees closed, but core
   skew rose to 0.986 ns against 0.6; record: [runs/014_release.rst](runs/014_release.rst)),
   the clock slew repair by groups (runs 016 and 017, in the flow: 2.374 to 2.145 ns), and
-  squeezing lane 0's receive registers below the second SRAM row (run 018, judged at global
-  route only: setup -0.765 ns against -0.731, core skew after the tree stage 0.823 ns
-  against 0.675; stopped, not in the flow; record:
+  squeezing lane 0's receive registers below the second SRAM row (run 018, taken to the
+  repair stage only: there lane a0's tree read 1.568 ns against run 016's 2.032, and core
+  skew 0.768 ns against 0.846; not in the flow, patch and record in
   [runs/016_clock_slew.rst](runs/016_clock_slew.rst)). The receive window at the pads is met
   with this tree (hold margin 1.23 ns on lane a0 at the slow corner, 0.87 in run 014).
 - signoff's `top_layer` item counts the bond-pad ports on TopMetal2; the row starts with

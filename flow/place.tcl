@@ -50,6 +50,91 @@ if {$step eq "global"} {
   }
   global_placement -density $::env(PLACE_DENSITY) {*}$mode
 
+  # Draw each lane 0 receive clock's registers toward its pad
+  # Lane 0's receive clock pads stand at the south of the west and east sides, but global
+  # placement spreads the lane's registers up to the virtual channel queue SRAMs, so
+  # the latest sinks of rx_clk_a0 sat about 940 um from the pad and its tree missed its
+  # 2.0 ns limit (record of run 016). The registers and clock gates of each such clock,
+  # found by walking its tree from the clock multiplexer, keep their order but are pressed
+  # into the box that RX_SQUEEZE_BOXES gives (lane, then x and y of the lower left and
+  # upper right corners in um): the port's side of the core, below its lane 1 replay buffer
+  # SRAM. They are locked there while the rest is placed again around them, then released,
+  # so that detailed placement legalizes them like any other cell.
+  proc clock_registers {block mux_name} {
+    set mux [$block findInst $mux_name]
+    if {$mux eq "NULL"} {
+      error "receive clock multiplexer $mux_name not found"
+    }
+    set nets [list [[$mux findITerm X] getNet]]
+    set registers {}
+    set seen {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master] || ([string match *lgcp* $master] && $pin eq "CLK")} {
+          # A buffer, inverter or clock gate passes the clock on
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+          if {[string match *lgcp* $master]} {
+            lappend registers $inst
+          }
+        } elseif {$pin in {CLK GATE GATE_N}} {
+          lappend registers $inst
+        }
+      }
+    }
+    return $registers
+  }
+  set locked {}
+  foreach {lane box_x0 box_y0 box_x1 box_y1} $::env(RX_SQUEEZE_BOXES) {
+    set registers [clock_registers $block u_core.u_clock_ctrl.u_rx_clk_${lane}_mux.u_mux]
+    if {[llength $registers] < 100} {
+      error "rx_clk_$lane reaches [llength $registers] registers and clock gates, expected about 188"
+    }
+    set x0 [expr {round($box_x0 * $dbu)}]
+    set y0 [expr {round($box_y0 * $dbu)}]
+    set x1 [expr {round($box_x1 * $dbu)}]
+    set y1 [expr {round($box_y1 * $dbu)}]
+    set ys [lmap inst $registers {lindex [$inst getLocation] 1}]
+    set min_y [tcl::mathfunc::min {*}$ys]
+    set span_y [expr {max(1, [tcl::mathfunc::max {*}$ys] - $min_y)}]
+    set moved 0
+    foreach inst $registers y $ys {
+      # x is clamped into the box; y is scaled from the lane's span into the box, never up
+      set x [lindex [$inst getLocation] 0]
+      set new_x [expr {min(max($x, $x0), $x1 - [[$inst getMaster] getWidth])}]
+      set new_y [expr {round($y0 + double($y - $min_y) / $span_y * ($y1 - $y0 - [[$inst getMaster] getHeight]))}]
+      if {$new_y > $y} {
+        set new_y $y
+      }
+      if {$new_x != $x || $new_y != $y} {
+        incr moved
+      }
+      $inst setLocation $new_x $new_y
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    puts [format "place: rx_clk_%s, %d of %d registers and clock gates drawn into x %s to %s um, y %s to %s um, from y up to %.1f um" \
+      $lane $moved [llength $registers] $box_x0 $box_x1 $box_y0 $box_y1 [expr {($min_y + $span_y) / double($dbu)}]]
+  }
+  if {[llength $locked]} {
+    global_placement -skip_initial_place -density $::env(PLACE_DENSITY) {*}$mode
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
   # Pull the receive capture flops to their pads
   # Each flop whose D input hangs on a lane's receive data pad, directly or through the
   # one gate that holds the input low while scan_en is high, goes to the nearest point

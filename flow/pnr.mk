@@ -39,6 +39,11 @@ MAX_ROUTING_LAYER = Metal5
 # Placement
 PLACE_DENSITY ?= 0.60
 PLACE_TIMING_DRIVEN ?= 1
+# Boxes for the lane 0 receive registers, in um: lane, lower left x and y, upper right x
+# and y. Each is its port's side of the core, from the core edge to 10 um short of the
+# middle of the spine between the strips (1,210.8 um), and from the core's lower edge
+# (362.9 um) to the lower edge of the port's lane 1 replay buffer SRAM (827.8 um).
+RX_SQUEEZE_BOXES ?= a0 360 362 1200 827 b0 1220 362 2061 827
 
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) BUILD_DIR=$(BUILD_DIR) \
   REPORT_DIR=$(REPORT_DIR) NETLIST=$(NETLIST) SDC_FILE=$(PNR_SDC) SCAN_SCRIPT=$(SCAN_SCRIPT) \
@@ -46,7 +51,8 @@ STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) BUILD_DIR=$(BUILD_
   IO_SEALRING_OFFSET=$(IO_SEALRING_OFFSET) IO_FILLER_CELLS="$(IO_FILLER_CELLS)" \
   CELL_AREA_UM2=$(CELL_AREA_UM2) MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) PLACE_DENSITY=$(PLACE_DENSITY) \
-  PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) QT_QPA_PLATFORM=offscreen
+  PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) RX_SQUEEZE_BOXES="$(RX_SQUEEZE_BOXES)" \
+  QT_QPA_PLATFORM=offscreen
 
 # Run one stage in OpenROAD with its log, run time and peak memory
 # The pipe through tee hides OpenROAD's exit status, so the stage fails on the

@@ -143,7 +143,7 @@ if {$step eq "global"} {
   set core [$block getCoreArea]
   set halos {}
   foreach blockage [$block getBlockages] {
-    if {[$blockage getMaxDensity] >= 100 && ![$blockage isSoft]} {
+    if {[$blockage getMaxDensity] == 0 && ![$blockage isSoft]} {
       lappend halos [$blockage getBBox]
     }
   }
@@ -195,20 +195,19 @@ if {$step eq "global"} {
           set x1 [expr {[$halo xMax] + $half_x}]
           set y1 [expr {[$halo yMax] + $half_y}]
           if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-            set left [expr {$x - $x0}]
-            set right [expr {$x1 - $x}]
-            set down [expr {$y - $y0}]
-            set up [expr {$y1 - $y}]
-            set shortest [expr {min($left, $right, $down, $up)}]
-            if {$shortest == $left} {
-              set x $x0
-            } elseif {$shortest == $right} {
-              set x $x1
-            } elseif {$shortest == $down} {
-              set y $y0
-            } else {
-              set y $y1
+            # Step out of the halo by the shortest way that stays in the core
+            set ways {}
+            foreach {distance new_x new_y} [list [expr {$x - $x0}] $x0 $y [expr {$x1 - $x}] $x1 $y \
+                                                 [expr {$y - $y0}] $x $y0 [expr {$y1 - $y}] $x $y1] {
+              if {$new_x >= [$core xMin] + $half_x && $new_x <= [$core xMax] - $half_x &&
+                  $new_y >= [$core yMin] + $half_y && $new_y <= [$core yMax] - $half_y} {
+                lappend ways [list $distance $new_x $new_y]
+              }
             }
+            if {![llength $ways]} {
+              error "[$inst getName] finds no way out of a macro halo inside the core"
+            }
+            lassign [lindex [lsort -integer -index 0 $ways] 0] distance x y
           }
         }
         $inst setLocation [expr {$x - $half_x}] [expr {$y - $half_y}]

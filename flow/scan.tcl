@@ -451,7 +451,8 @@ proc stitch_scan_chains {} {
             [$latch findITerm D] connect $previous_net
             [$latch findITerm GATE_N] connect [[[$block findInst $previous_flop] findITerm CLK] getNet]
             [$latch findITerm Q] connect $latch_net
-            lassign [inst_center $flop] x y
+            # Beside the launching flop, so that its clock stays inside the launching tree
+            lassign [inst_center [$block findInst $previous_flop]] x y
             foreach cell [list $latch $tie] {
               $cell setLocation $x $y
               $cell setPlacementStatus PLACED

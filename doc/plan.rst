@@ -250,7 +250,9 @@ Modes
 Each scan chain ends in a kept kit buffer (``u_core.u_clock_ctrl.u_scan_out0`` to
 ``u_scan_out3``, ``sg13g2_buf_1``, input tied low in RTL) whose input the scan script
 reconnects to the last flop of its chain. Chains are balanced, stitched in placement order,
-and take a lockup latch wherever they pass from one clock tree to another. Each chain starts
+and take a lockup latch wherever they pass from one clock tree to another. Each such latch
+stands beside the flop that launches into it, so that it adds no far sink to the launching
+clock's tree; its output, a path of shift mode only, takes the long wire. Each chain starts
 with a lockup latch on the scan input, because the scan clock reaches the first flop about
 3.5 ns after the pad while the tester may change the input right after the edge.
 
@@ -478,6 +480,14 @@ The receive capture flops of each lane sit within 100 um of their pads, because 
 window caps the insertion delay of the lane's clock tree. Lanes a0 and b0 face the south band
 and lanes a1 and b1 face the north band, so each lane's capture flops and clock tree stay
 within one band. The rest of ``lane_rx`` follows in the same band.
+
+In the layout the rest of lane 0's ``lane_rx`` is held close to the south band, not in it:
+after global placement the registers and clock gates of ``rx_clk_a0`` and ``rx_clk_b0`` keep
+their order but are pressed into their port's side of the core below the lane 1 replay
+buffer (the south band, the lane 0 replay buffer row and the transmit band), and the rest is
+placed again around them (``RX_SQUEEZE_BOXES`` in ``flow/pnr.mk``). Locking them into the
+south band alone took 0.97 ns of setup at global route and left the core clock's skew at
+0.986 ns against 0.6 (run 015).
 
 
 Clock tree plan

@@ -229,8 +229,32 @@ passed in release 1.1:
   cause was not read; the netlists differ from release 1.1's only in layout-made cells (clock
   and repair buffers, cloned clock gates, scan order and lockup latches), so an ordering
   race between clock branches of different depth in a simulation without delays, or a
-  crossing whose outcome depends on that order, are the first things to read. Until then it
-  is listed as a miss of the current flow.
+  crossing whose outcome depends on that order, are the first things to read.
+
+  The gate-level bench binaries that the run built were then run by hand with the same
+  arguments (``+verilator+rand+reset+2``) at seeds 1 to 24 of each test, 18 s a run:
+
+  .. list-table:: Hand runs of ``test=lanes`` and ``test=resets``, seeds 1 to 24, random initial values
+     :header-rows: 1
+
+     * - Netlist
+       - ``test=lanes`` fails at seeds
+       - ``test=resets`` fails at seeds
+     * - run 020, final
+       - 3, 11
+       - 3
+     * - run 017 (release 1.1), final
+       - 21
+       - none
+
+  Every failure is the same kind, and run 017's seed 21 and run 020's seed 11 fail at the
+  same moment with the same words (``far_b1 frame 1 accepted at 66133.511 ns has no ACK
+  after 40 lane cycles``). So the miss is not made by run 020's changes: release 1.1's
+  final netlist has it too, at a seed that sign-off does not draw, and it hangs on the
+  random initial values. It is listed as a weakness of the design or the bench, with its
+  cause not read. (The RTL bench run the same way fails most seeds, but on other checks,
+  first ``reset_outputs_low`` at time 0: random initial values in RTL do not make the
+  asynchronous resets act, so those runs say nothing about this miss.)
 
 Of the other items of that run, these had passed when this record was written: design,
 size, placement, structure, antenna, grid, equiv, crossings 20 of 20, parasitics,

@@ -246,13 +246,17 @@ passed in release 1.1:
      * - run 017 (release 1.1), final
        - 21
        - none
+     * - run 020, synthesized
+       - none
+       - none
 
   Every failure is the same kind, and run 017's seed 21 and run 020's seed 11 fail at the
   same moment with the same words (``far_b1 frame 1 accepted at 66133.511 ns has no ACK
   after 40 lane cycles``). So the miss is not made by run 020's changes: release 1.1's
   final netlist has it too, at a seed that sign-off does not draw, and it hangs on the
-  random initial values. It is listed as a weakness of the design or the bench, with its
-  cause not read. (The RTL bench run the same way fails most seeds, but on other checks,
+  random initial values. The synthesized netlist passes all 48 runs, so the cells that layout
+  adds are part of the cause. It is listed as a weakness of the design, the layout or the
+  bench, with its cause not read. (The RTL bench run the same way fails most seeds, but on other checks,
   first ``reset_outputs_low`` at time 0: random initial values in RTL do not make the
   asynchronous resets act, so those runs say nothing about this miss.)
 

@@ -260,14 +260,30 @@ passed in release 1.1:
   first ``reset_outputs_low`` at time 0: random initial values in RTL do not make the
   asynchronous resets act, so those runs say nothing about this miss.)
 
-Of the other items of that run, these had passed when this record was written: design,
-size, placement, structure, antenna, grid, equiv, crossings 20 of 20, parasitics,
-electrical, corners, bench 19 of 19, constrained, macros, sdc, exceptions, coverage, power,
-IR drop, rtl, mutants and LVS 24 of 24; routing was open on ``top_layer`` under its tool
-row. DRC and the checks that follow the run (current density, pad sheet, pad check) had not
-finished. The project's checks beside it: scan shift, the four-state reset simulation,
-utilization 52.9%, ``top_layer``, the views (every view read back) and the clock report
-passed.
+The whole ``signoff run`` of run 020 ended::
+
+   FAIL  drc          3 of 4 items passed, 4216 s
+           fail rule/M2Fil.h: 1 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage
+           ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (1200.00, 1600.00) in dulnain
+   SIGNOFF FAIL dulnain (not signed off): 23 passed; failed: gatesim, drc, slack, clocks;
+   open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+   figures: bench_payload_mbps=746 bench_ack_latency_max_cycles=11.88 synth_cells=36166
+   die_area_um2=5.8661e+06 core_area_um2=2.888e+06 cell_area_um2=7.9717e+05
+   wire_length_um=2.8154e+06 power_mw=112.31 period_ns=8.47 setup_slack_ns=-0.07402
+   hold_slack_ns=0.040594 timed_endpoints=31736 exceptions=28 excepted_endpoints=10771
+   max_delays_ns=8
+
+So a fifth miss: one 800 um window of Metal2 with its fill under 25% coverage, reported at
+(1200, 1600) um, where release 1.1 passed. The placement change moved cells and wires, and
+the fill stage (``flow/fill.py``) was not changed; whether (1200, 1600) is the window's
+corner or middle, and how far under 25% it is, were not read. Passed: design, size,
+placement, structure, antenna, grid, equiv, crossings 20 of 20, parasitics, electrical,
+corners, bench 19 of 19, constrained, macros, sdc, exceptions, coverage, power (112.3 mW,
+release 1.1: 111.9), IR drop, rtl, mutants, LVS 24 of 24 and goals; routing was open on
+``top_layer`` under its tool row. The project's checks beside it: scan shift, the
+four-state reset simulation, utilization 52.9%, ``top_layer``, the views (every view read
+back) and the clock report passed. The checks that follow the run (current density, pad sheet,
+pad check) had not finished when this record was written.
 
 Experiment: a strong buffer for a weak driver's far load
 --------------------------------------------------------
@@ -302,5 +318,6 @@ Next
   and read which sinks the ``tx_clk_b`` delay buffers balance against.
 - Read the gate-level failures of ``test=lanes`` and ``test=resets`` at seed 3 on run 020's
   final netlist.
+- Fill the Metal2 window that misses 25% coverage.
 - Then one ``make signoff`` from a clean checkout.
 

@@ -18,4 +18,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 017,e168013,GDS and whole sign-off (release 1.1),+0.159,0,+0.036,0,0,797182,"release run: one make signoff from a clean clone of e168013, every stage from synthesis; the databases after the tree stage and both routes equal run 014's, the final database run 016's; SIGNOFF OPEN, 28 passed, routing open under the top_layer tool row; clock report fails lane a0's tree (2.145 ns against 2.0)"
 018,e168013,repair stage (placement experiment; touch-up and later not run; not landed),-0.338,,-0.021,0,,,"at the repair stage a0 tree 1.568 ns (run 016: 2.032), core skew 0.768 ns (0.846), b1 tree 1.845 ns (1.481); global route -0.765 ns setup (run 014: -0.731); lane 0 receive registers and clock gates squeezed below the second SRAM row (y up to 827 um) and locked while the rest was placed again; legalized wirelength +5.4%; after the tree stage (placement estimates) a0 latest 1.791 ns (1.896), b0 1.692 (2.132), core skew 0.823 ns (0.675); patch in runs/018_place_squeeze.patch"
 019,ec19b67,global route (stopped),,,,,,,"release-run attempt of the squeeze in the flow (RX_SQUEEZE_BOXES): placement and tree-stage databases equal run 018's; stopped during global routing once run 018's databases showed rx_clk_b1's tree reaching a scan lockup latch at the core's lower edge"
-020,6d69ce9,GDS and whole sign-off,-0.074,-0.074,+0.041,0,,,"one make signoff from a clean clone: lane 0 receive registers drawn below the lane 1 replay SRAMs, lockup latches beside their launching flop, capture-flop pull clear of the halos; clock report passes (receive trees 1.366 to 1.575 ns, a0 1.544; core insertion 3.351 ns, skew 0.560 ns); signoff slack fails: func setup -0.074 ns on one rx_clk_b1 to tx_clk_b crossing (set_max_delay 8.0), shift output setup -0.048 ns on b1_txd; signoff also fails clocks (shift port-register skew 1.224 ns) and gatesim (test=lanes and test=resets at seed 3 on the final netlist); LVS 24 of 24; DRC not finished when this row was written"
+020,6d69ce9,GDS and whole sign-off,-0.074,-0.074,+0.041,0,1,797170,"one make signoff from a clean clone: lane 0 receive registers drawn below the lane 1 replay SRAMs, lockup latches beside their launching flop, capture-flop pull clear of the halos; clock report passes (receive trees 1.366 to 1.575 ns, a0 1.544; core insertion 3.351 ns, skew 0.560 ns); signoff slack fails: func setup -0.074 ns on one rx_clk_b1 to tx_clk_b crossing (set_max_delay 8.0), shift output setup -0.048 ns on b1_txd; SIGNOFF FAIL, 23 passed; also failed: clocks (shift port-register skew 1.224 ns), gatesim (test=lanes and test=resets at seed 3 on the final netlist) and drc (M2Fil.h, one 800 um window under 25% Metal2 coverage); LVS 24 of 24; power 112.3 mW"

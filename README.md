@@ -47,7 +47,8 @@ clock report, which fails lane a0's receive tree, so `make signoff` ended with a
 The flow at commit 6d69ce9 differs from release 1.1 in two placement changes, and its
 release run (run 020, one `make signoff NUM_CORES=8 RUN_NAME="run 020"
 SIGNOFF_FLAGS=--record` from a clean clone of 6d69ce9) closes the clock report but misses
-setup by less than 0.1 ns in two places, so it is not released (record:
+setup by less than 0.1 ns in two places and fails three more sign-off items (below), so it
+is not released (record:
 [runs/019_lockup.rst](runs/019_lockup.rst)):
 - Lane 0's receive registers and clock gates are drawn, after global placement, into the
   rows below the lane 1 replay buffer SRAMs (`RX_SQUEEZE_BOXES` in `flow/pnr.mk`), and the
@@ -66,7 +67,7 @@ setup by less than 0.1 ns in two places, so it is not released (record:
 | Hold, fast, `func` / `shift` | +0.036 / +0.041 ns | +0.041 / +0.041 ns |
 | Hold buffers, share of cell area | 3.81% | 3.67% |
 | Project clock report | fails lane a0's tree | every target met |
-| Whole `signoff run` | OPEN: routing (tool row) only | fails slack (the two misses above), clocks (`shift` port-register skew 1.224 ns against 1.2, the same late `tx_clk_b` flops) and gatesim (2 of 20: `test=lanes` and `test=resets` at seed 3 on the final netlist, cause not read); LVS 24 of 24; DRC not finished when this was written |
+| Whole `signoff run` | OPEN: routing (tool row) only | FAIL, 23 passed: slack (the two misses above), clocks (`shift` port-register skew 1.224 ns against 1.2, the same late `tx_clk_b` flops), gatesim (2 of 20: `test=lanes` and `test=resets` at seed 3 on the final netlist) and DRC (Metal2 fill coverage under 25% in one 800 um window); LVS 24 of 24 |
 
 The figures below come from run 017 (commit e168013) unless a row names another run.
 
@@ -146,6 +147,9 @@ Open, each with its row in `signoff/pending` or listed here:
   across port B's virtual channel queue SRAM at a 2.43 ns slew, which the resizer failed to
   buffer (`RSZ-0075`) in every repair. Next: a scripted stage on the routed database that
   gives such a driver a strong buffer beside it for its far load.
+- Run 020 misses DRC on one rule, `M2Fil.h`: Metal2 with its fill under 25% coverage in one
+  800 um window (reported at 1,200, 1,600 um), where release 1.1 passed; the fill stage was
+  not changed.
 - Run 020 misses `shift` output setup by 0.048 ns on four port B transmit outputs (`b1_txd`),
   against the shift budget of 10 ns at the pad: the tree stage's latency balancing put 10
   delay buffers on `tx_clk_b` (6 in run 017), which shift mode does not cancel. Next: bound

@@ -282,8 +282,13 @@ corners, bench 19 of 19, constrained, macros, sdc, exceptions, coverage, power (
 release 1.1: 111.9), IR drop, rtl, mutants, LVS 24 of 24 and goals; routing was open on
 ``top_layer`` under its tool row. The project's checks beside it: scan shift, the
 four-state reset simulation, utilization 52.9%, ``top_layer``, the views (every view read
-back) and the clock report passed. The checks that follow the run (current density, pad sheet,
-pad check) had not finished when this record was written.
+back) and the clock report passed. The checks that follow the run passed: current density
+(every supply wire and via within the kit's limits at both corners; static drop from the
+supply pads 0.62% at worst, VSS at the slow corner, release 1.1: 0.97%), the pad sheet
+(every pin meets its window at both corners; transmit window worst setup 0.55 ns on
+``b0_txd[0]`` and worst hold 1.07 ns, slow corner, release 1.1: 0.89 and 0.72 ns; ACK
+latency with lane a0's pad and tree delays 12.32 lane cycles, release 1.1: 12.36) and the
+pad check. ``make signoff`` ended with ``signoff: FAIL signoff_run``.
 
 Experiment: a strong buffer for a weak driver's far load
 --------------------------------------------------------

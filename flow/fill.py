@@ -53,13 +53,18 @@ def fill_passes(layout, target, region, patterns):
     placed = 0
     for cell, footprint in patterns:
         remaining = kdb.Region()
+        unfilled = kdb.Region()
         step_x = kdb.Vector(footprint.width(), 0)
         step_y = kdb.Vector(0, footprint.height())
         before = target.child_instances()
         target.fill_region(region, cell.cell_index(), footprint, step_x, step_y, None,
-                           remaining, kdb.Vector(0, 0), None, kdb.Box())
+                           remaining, kdb.Vector(0, 0), unfilled, kdb.Box())
         placed += target.child_instances() - before
-        region = remaining
+
+        # Pass on the polygons that took no pattern at all as well as the leftovers
+        # fill_region returns those two apart. Dropping the first lost every gap narrower
+        # than the largest pattern: in run 020 a 800 um window of Metal2 ended at 23%.
+        region = remaining + unfilled
     return placed
 
 

@@ -13,7 +13,7 @@ define check_routing
 	  --config $(SIGNOFF_CONFIG) || { mv $(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1).open.odb; exit 1; }
 endef
 
-.PHONY: cts route_global route eco touchup balance timing_eco finish clock_report clock_report_bad
+.PHONY: cts route_global route eco touchup balance timing_eco final_eco finish clock_report clock_report_bad
 
 cts: $(BUILD_DIR)/6_cts.odb
 route_global: $(BUILD_DIR)/7_route_global.odb
@@ -60,8 +60,16 @@ $(BUILD_DIR)/8_4_timing.odb: $(BUILD_DIR)/8_3_balance.odb flow/timing_eco.tcl fl
 
 timing_eco: $(BUILD_DIR)/8_4_timing.odb
 
-# The routed database goes to the finish stage as the timing repair on the final wires left it
-$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_4_timing.odb
+# Late transmit drive registers and far loads of weak drivers, routed incrementally
+$(BUILD_DIR)/8_5_final.odb: $(BUILD_DIR)/8_4_timing.odb flow/final_eco.tcl flow/eco.tcl flow/extract.tcl \
+  flow/scale_spef.py flow/repair.tcl
+	$(call run_stage,8_5_final,final_eco)
+	$(call check_routing,8_5_final)
+
+final_eco: $(BUILD_DIR)/8_5_final.odb
+
+# The routed database goes to the finish stage as the last fixes on the final wires left it
+$(BUILD_DIR)/8_route.odb: $(BUILD_DIR)/8_5_final.odb
 	cp $< $@
 
 eco: $(BUILD_DIR)/8_2_eco.odb

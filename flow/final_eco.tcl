@@ -1,0 +1,175 @@
+# Last fixes on the final wires
+
+# Run 020 ended the timing stage with two misses that its repairs do not reach. A
+# crossing path from rx_clk_b1 to tx_clk_b missed setup by 0.074 ns at the slow corner,
+# where an sg13g2_o21ai_1 drives 163 fF across port B's VC queue SRAM, and the resizer
+# failed to buffer the net in every round (RSZ-0075). Port B's transmit drive registers
+# were clocked 0.39 ns after the mean of their clock's port registers, behind the
+# latency balancing of the tree stage, so that four b1_txd outputs missed the shift
+# output budget by up to 0.048 ns and the shift port-register skew read 1.224 ns. This
+# stage reads the extraction of the timing stage, makes both edits, repairs hold where
+# it misses and routes only the changed nets. The routing check after it stops the flow
+# on any open.
+set build $::env(BUILD_DIR)
+set reports $::env(REPORT_DIR)
+read_db $build/8_4_timing.odb
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] eco.tcl]
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach corner $corner_names {
+  read_spef -corner $corner $build/8_timing_$corner.spef
+}
+
+# Keep the transmit outputs out of the repairs
+# With two corners loaded their forwarded clock mixes the corners' latencies.
+set_false_path -to [get_ports *_txd*]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+global_route -start_incremental
+set snapshot [eco_snapshot]
+
+# Find the transmit drive registers short of the shift output budget
+set shift_list $reports/8_5_shift_outputs.txt
+set ::env(SHIFT_DB) $build/8_4_timing.odb
+set ::env(SHIFT_SPEF) $build/8_timing_slow.spef
+set ::env(SHIFT_LIST) $shift_list
+set ::env(SHIFT_OUTPUT_MARGIN) [expr {[info exists ::env(SHIFT_OUTPUT_MARGIN)] ? $::env(SHIFT_OUTPUT_MARGIN) : 0.15}]
+exec openroad -no_init -threads $::env(NUM_CORES) -exit \
+  [file join [file dirname [info script]] shift_outputs.tcl] >@stdout 2>@stderr
+set channel [open $shift_list]
+set short [string map {\\ {}} [split [string trim [read $channel]] \n]]
+close $channel
+
+# Hang those registers one tree level up
+# Each register's clock pin, or the inverter that clocks it alone, moves from its leaf
+# buffer's net to the net that feeds the leaf, which takes one buffer delay (0.17 ns in
+# run 020) off those registers alone. A leaf left without loads is removed. Port B's
+# registers sat behind that clock's latency balancing, so they also set the shift
+# port-register skew.
+set moved 0
+foreach register $short {
+  set inst [$block findInst [string map {[ \\[ ] \\]} $register]]
+  if {$inst eq "NULL"} {
+    puts "final_eco: register $register not found"
+    exit 1
+  }
+  set pin [$inst findITerm CLK]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_inv_* [[[$driver getInst] getMaster] getName]]} {
+    if {[llength [[$driver getNet] getITerms]] != 2} {
+      puts "final_eco: $register kept, its clock inverter is shared"
+      continue
+    }
+    set pin [[$driver getInst] findITerm A]
+    set driver [[$pin getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    puts "final_eco: $register kept, no leaf buffer ahead of it"
+    continue
+  }
+  set leaf [$driver getInst]
+  set leaf_net [$pin getNet]
+  set parent_net [[$leaf findITerm A] getNet]
+  if {[llength [$parent_net getITerms]] > 8} {
+    puts "final_eco: $register kept, [$parent_net getName] is at its fanout limit"
+    continue
+  }
+  $pin disconnect
+  $pin connect $parent_net
+  incr moved
+  puts "final_eco: $register moved from [$leaf_net getName] to [$parent_net getName]"
+  if {[llength [$leaf_net getITerms]] == 1} {
+    puts "final_eco: leaf [$leaf getName] removed, no loads left"
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+}
+puts "final_eco: $moved registers moved up"
+
+# Buffer the far loads of weak drivers on the worst setup paths
+# A buffer beside the driver takes every load more than FAR_DISTANCE away, so that the
+# long wire is driven by an sg13g2_buf_8 and the near loads see a short one.
+set far_margin [expr {[info exists ::env(FAR_MARGIN)] ? $::env(FAR_MARGIN) : 0.05}]
+set far_distance [expr {[info exists ::env(FAR_DISTANCE)] ? $::env(FAR_DISTANCE) : 150}]
+set reach [expr {$far_distance * $dbu}]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set done {}
+set count 0
+foreach path_end [find_timing_paths -path_delay max -slack_max $far_margin -group_path_count 200 \
+                    -endpoint_path_count 1 -sort_by_slack] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_.*_1$} $master] || [dict exists $done [$driver getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far {}
+    foreach load [$net getITerms] {
+      if {$load eq $iterm || ![$load isInputSignal]} {
+        continue
+      }
+      set box [[$load getInst] getBBox]
+      set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($load_x - $x) + abs($load_y - $y) > $reach} {
+        lappend far $load
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    dict set done [$driver getName] 1
+    incr count
+    set name "far_load_buf_$count"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set new_net [odb::dbNet_create $block "${name}_net"]
+    foreach load $far {
+      $load disconnect
+      $load connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $new_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "final_eco: %s (%s) on a path with slack %.3f ns, %d loads over %s um away now on %s" \
+      [$driver getName] $master [get_property $path_end slack] [llength $far] $far_distance $name]
+  }
+}
+puts "final_eco: $count far-load buffers"
+
+# Repair hold where the edits left it short, on the shift paths too
+unset_case_analysis [get_ports scan_en]
+if {[catch {repair_timing -hold -hold_margin 0.04} message]} {
+  puts "final_eco: hold repair stopped: $message"
+}
+set_case_analysis 0 [get_ports scan_en]
+
+# Legalize and route the changed nets, then extract the final wires again
+eco_route $snapshot 8_5_final "final_eco"
+write_db $build/8_5_final.odb
+eco_extract $build/8_5_final.odb $build/8_final
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 5 -format end -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_5_after.rpt

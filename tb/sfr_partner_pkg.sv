@@ -495,7 +495,9 @@ package sfr_partner_pkg;
         end
         group[i] = tx_bits.pop_front();
         tag = tx_tags.pop_front();
-        if (tag > 0) begin
+
+        // Skip a frame that a NACK or lane restart has cancelled since its EDF was encoded
+        if (tag > 0 && 8'(far_expected - 8'(tag - 1)) != 0 && 8'(far_expected - 8'(tag - 1)) <= 128) begin
           latency_open[tag - 1] = 1;
           latency_start[tag - 1] = launch + quarter;
           latency_queue.push_back(tag - 1);

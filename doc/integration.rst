@@ -491,7 +491,7 @@ ending in ``_bad`` that shows it failing on a broken input.
    * - ``make cts``
      - Clock trees, forwarded clock delays, setup and hold repair
    * - ``make route``
-     - Global and detailed routing with antenna and timing repair, and the four repair
+     - Global and detailed routing with antenna and timing repair, and the five repair
        stages below; the routing check runs after each detailed route
    * - ``make finish``
      - Fill cells, seal ring, metal, Activ and GatPoly fill, and the GDS
@@ -507,6 +507,11 @@ ending in ``_bad`` that shows it failing on a broken input.
    * - ``make timing_eco``
      - Setup and hold repair on the final wires in up to two rounds, each with only the
        changed nets and the clock trunk routed again
+   * - ``make final_eco``
+     - The last fixes on the final wires: transmit drive registers short of the shift output
+       budget move one clock tree level up, and weak drivers on the worst setup paths get a
+       strong buffer for their far loads, with only the changed nets and the clock trunk
+       routed again
    * - ``make views``
      - The hand-off views above, each read back. ``make views_check`` reads back the views
        already written.

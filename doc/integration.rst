@@ -9,10 +9,11 @@ clock, an SPI master and four external serializers, one for each lane. The pads,
 link protocol and board timing are specified in the Dulnain-SFR interface specification, and
 the floorplan, clocking and budgets in the Dulnain-SFR specification.
 
-This is release 1.1 (run 017, commit e168013), and the chip is not signed off. Figures marked
-run 017 come from the release run, one ``make signoff`` from a clean checkout, whose layout
-equals that of run 016. Release 1.0 (run 014, commit 281954e) differs in the clock slew
-repair only. The open items are listed under Open items of run 017 below.
+This is release 1.2 (run 021, commit 5ffad3e), and the chip is not signed off, because one
+item of the sign-off tool stays open (see Open items of run 021 below). Figures marked run 021
+come from the release run. Release 1.1 (run 017, commit e168013) differs in the placement of
+lane 0's receive registers and of the scan lockup latches, in the last fixes on the final
+wires, in the metal fill and in the testbench's far-end model.
 
 
 Supplies and power-up
@@ -38,13 +39,13 @@ Supplies and power-up
 Every supply pad must be bonded. The core grid is fed from the VDD and VSS pads, and the pad
 ring supply (IOVDD, IOVSS) is separate from it. The chip's budget for static IR drop is 3 % of
 each supply, measured from the pad pins inward, so the drop in the package and the board
-comes on top of it. Run 017 reads 0.40 % on VDD and on VSS with ideal supplies at the pad
-pins, and at most 0.97 % with the grid fed from the supply bond pads (``make current_density``).
+comes on top of it. Run 021 reads 0.39 % with ideal supplies at the pad pins, and at most
+0.64 % (VSS, fast corner) with the grid fed from the supply bond pads (``make current_density``).
 
-Sign-off's power analysis of run 017 gives 111.9 mW for the sustained workload of the chip
+Sign-off's power analysis of run 021 gives 112.3 mW for the sustained workload of the chip
 testbench at the typical corner, most of it in the pad cells, which drive 10 pF on every
-output (78.5 mW). The core alone draws 27.1 mW at the slow corner and
-40.7 mW at the fast corner with the same activity (``make current_density``, run 017). The
+output (78.5 mW). The core alone draws 27.5 mW at the slow corner and
+41.1 mW at the fast corner with the same activity (``make current_density``, run 021). The
 activity comes from a simulation without cell delays, so glitch power is not included.
 
 The chip needs no supply sequence of its own. Hold ``rst_n`` low while the supplies ramp and
@@ -82,7 +83,7 @@ board timing.
 
 The clock trees inside the chip are part of the timing at the pads, so you do not need their
 insertion delays for the board. For reference, ``make clock_report`` measured the following
-on the extracted wires of run 017, from the outer pin of each clock pad to the latest flop or
+on the extracted wires of run 021, from the outer pin of each clock pad to the latest flop or
 SRAM clock pin (doc/clocks.rst has the whole report):
 
 .. list-table::
@@ -94,21 +95,21 @@ SRAM clock pin (doc/clocks.rst has the whole report):
      - Fast (ns)
      - Skew, slow (ns)
    * - ``core_clk``, SRAM pins included
-     - 3.354
-     - 1.477
-     - 0.521
+     - 3.351
+     - 1.445
+     - 0.560
    * - ``a0_rxclk`` to ``b1_rxclk``
-     - 1.579 to 2.278
-     - 0.655 to 0.970
-     - 0.202 to 0.400
+     - 1.497 to 1.824
+     - 0.636 to 0.786
+     - 0.171 to 0.361
    * - ``spi_sclk``
-     - 1.724
-     - 0.714
-     - 0.753
+     - 1.728
+     - 0.718
+     - 0.745
    * - Transmit clocks, from ``ref_clk``
-     - 4.531 to 4.709
-     - 1.975 to 2.068
-     - 0.417 to 0.450
+     - 4.083 to 4.414
+     - 1.788 to 1.919
+     - 0.334 to 0.749
 
 Reset
 =====
@@ -380,33 +381,22 @@ before the next rising edge, with up to 10 pF on each.
 
 Only shift is a signed-off test mode. A capture cycle (``scan_en`` low with ``test_mode``
 high) is not timed, and the hand-off includes no test patterns. The project's flush test
-shifts a pattern through every chain of the final netlist, and it passed on run 017.
+shifts a pattern through every chain of the final netlist, and it passed on run 021.
 
 
-Open items of run 017
+Open items of run 021
 =====================
 
-One item of run 017 (the release run) is still open inside the chip. It does not change the
-timing at the pads. The other open item concerns the sign-off tool, not the chip: its
-``top_layer`` item counts the bond pads on TopMetal2 as nets above Metal5, and the project's
-own check finds no signal or clock wire above Metal5.
+No item of run 021 (the release run) is open inside the chip. The one open item concerns the
+sign-off tool, not the chip: its ``top_layer`` item counts the bond pads on TopMetal2 as nets
+above Metal5, and the project's own check finds no signal or clock wire above Metal5.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 66
-
-   * - Item
-     - Run 017
-   * - Receive clock tree of lane a0
-     - The latest receive register of lane a0 is 2.145 ns after its clock pad at the slow
-       corner, against 2.0 ns in the plan (release 1.0: 2.374 ns). The receive window at
-       the pads is timed with this tree and met (see the pad sheet), and the receive lane
-       skew is within 0.5 ns.
-
-Core setup and hold are met at every corner in both modes in run 017 (run 011 missed core
-setup by 0.310 ns at the slow corner). The scan shift hold misses of runs 008 and 009 are
-closed: the lane data, loss-of-signal and ``spi_mosi`` inputs are held low inside the core
-while ``scan_en`` is high, so they may change at any time during shift.
+Core setup and hold are met at every corner in both modes in run 021, with +0.058 ns of
+setup at the slow corner and +0.041 ns of hold at the fast corner. The receive clock tree of
+lane a0, open in release 1.1 at 2.145 ns after its clock pad, is 1.544 ns (the plan allows
+2.0 ns). The scan shift hold misses of runs 008 and 009 are closed: the lane data,
+loss-of-signal and ``spi_mosi`` inputs are held low inside the core while ``scan_en`` is
+high, so they may change at any time during shift.
 
 Hand-off views
 ==============

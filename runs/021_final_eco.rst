@@ -71,8 +71,15 @@ Read in run 020's checked GDS, the 800 um window centred there held 13.6% drawn 
 a 1 um square. ``flow/fill.py`` passes the region left by each fill pattern on to the next,
 smaller one, but KLayout's ``fill_region`` returns the polygons that take no pattern at all
 apart from the leftovers of those that do, and the script dropped them. Every gap too narrow
-for a 4 um square was therefore never filled. Both are now passed on. On run 020's layout the
-window went from 23.1% to 29.6%, and Metal2 fill arrays from 28,983 to 55,746.
+for a 4 um square was therefore left empty. Both are now passed on. On run 020's layout the
+Metal2 fill arrays went from 28,983 to 55,746, and the window centred at (1,200, 1,600) um
+in the flow's GDS from 24.6% to 29.6%.
+
+The margin left is not known. A short KLayout script over 800 um windows at 400 um steps
+from (200, 200) um, Metal2 drawing and fill only, reads sign-off's checked GDS (which holds
+less Metal2 drawing than the flow's GDS, 16.1% against 22.2% in the window from 800 to 1,600
+um) at 19.6% at the lowest in run 020 and 25.0% in run 021. The deck flagged one window in
+run 020 and none in run 021, so it does not place or count its windows as the script does.
 
 Gate-level ACK miss
 -------------------

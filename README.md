@@ -66,7 +66,7 @@ ad6877b1ded463fe....
 | `shift` port-register skew (1.2 ns) | within | 1.224 ns, fail | 1.103 ns |
 | Hold buffers, share of cell area | 3.81% | 3.67% | 3.67% |
 | Gate-level runs | 20 of 20 | 18 of 20 | 20 of 20 |
-| DRC | clean | pass: density, fill, front end, wells and back end (880 markers where bond pads meet the kit's I/O cells are inside the kit's cells and not counted); run 020 failed `M2Fil.h` in one window | whole `signoff run` |
+| DRC | pass | fail (`M2Fil.h`, one window) | pass |
 | Project clock report | fails lane a0's tree | every target met | every target met |
 | Whole `signoff run` | OPEN: routing (tool row) only | FAIL, 23 passed | OPEN: routing (tool row) only, 27 passed |
 
@@ -144,6 +144,9 @@ Open, each with its row in `signoff/pending` or listed here:
   tree stage's latency balancing, which put 10 delay buffers ahead of `tx_clk_b`'s register
   subtree in run 020 (6 in run 017), is not bounded by the `shift` output budget. The
   `shift` port-register skew is 1.103 ns against 1.2, so a later layout can miss it again.
+- The Metal2 fill margin is not known: the deck passes, but a rough own measure of sign-off's
+  checked GDS puts the lowest 800 um window at 25.0% against the 25% minimum (run 021
+  record). The fill is limited by room, not by its target, in the dense core windows.
 - Two mutants of the all-module draw survive: the transmit link synchronizer's first stage
   without reset, and the test input of lane b0's receive reset multiplexer. Neither changes
   anything at the pins that the specification defines (reasons in

@@ -165,6 +165,10 @@ Wire length (um)                                2,815,378         2,815,454
 
 Not done: the tree stage's latency balancing on ``tx_clk_b`` is unchanged, so its register
 subtree still starts behind three delay buffers, and the moved registers are the only
-correction. No run of commit 5ffad3e from an empty build folder was made. Sign-off's bench item
+correction. No whole ``make signoff`` from an empty build folder was made. A rerun of
+commit fe2959a from an empty folder (``make timing_eco NUM_CORES=8`` in a clean clone) wrote
+every database from the floorplan to ``8_3_touchup.odb`` with the same SHA-256 as run 020's
+(``7_route_global`` 17019808c1a5de60..., ``8_2_eco`` d226717430cc0efd..., ``8_3_touchup``
+8630781f2a10e6b7...); its balance and timing stages had not finished when this was written. Sign-off's bench item
 runs the chip bench only; the edge-case bench, which uses the same far-end model, passed 11
 of 11 with the fix by hand (``tests/run_edge_bench.sh`` at 5ffad3e).

@@ -53,7 +53,12 @@ clone of 6d69ce9 into an empty folder, because no commit since changes an input 
 stages and runs repeat exactly at eight threads. The new stage and the finish ran in a first
 clone of 1e12bba, whose whole `signoff run` was stopped in DRC for the bench fix. `make`
 then found every stage up to the GDS up to date. The final database's SHA-256 is
-ad6877b1ded463fe....
+ad6877b1ded463fe.... A rerun of commit fe2959a from an empty build folder (`make timing_eco
+NUM_CORES=8` in a clean clone) wrote the floorplan, power grid, placement, tree, global
+route, detailed route, repair (`8_2_eco`) and final-wire repair (`8_3_touchup`) databases
+with the same SHA-256 as run 020's; its balance and timing stages had not finished when this
+was written, so the reuse of run 020's `8_3_balance.odb` and `8_4_timing.odb` rests on the
+repeatability seen up to there.
 
 | Figure, slow corner unless named | Release 1.1 (run 017) | Run 020 (6d69ce9) | Release 1.2 (run 021) |
 |---|---|---|---|
@@ -138,8 +143,10 @@ Open, each with its row in `signoff/pending` or listed here:
   to 021: unchanged.
 - The release run (run 021) passes every check but that tool row, so release 1.2 is not
   signed off. It is one `make signoff` from a clean checkout on a build folder that held run
-  020's databases up to the timing stage (Status, above), not from an empty folder; no clean
-  run of 5ffad3e from an empty folder was made.
+  020's databases up to the timing stage (Status, above), not from an empty folder. A rerun
+  from an empty folder matched run 020's databases bit for bit up to the final-wire repair
+  stage; the balance and timing stages and the rest of `make signoff` were not rerun from
+  empty.
 - The last-fix stage moves a transmit drive register's clock one tree level up only; the
   tree stage's latency balancing, which put 10 delay buffers ahead of `tx_clk_b`'s register
   subtree in run 020 (6 in run 017), is not bounded by the `shift` output budget. The

@@ -48,15 +48,18 @@ RX_SQUEEZE_BOXES ?= a0 360 362 1200 827 b0 1220 362 2061 827
 # Spare cells
 # Groups sit on a grid of SPARE_PITCH um and beside the SPI registers and each lane's
 # start unit, SPARE_GROUPS in all. Each stays SPARE_CLEARANCE um clear of the receive pads
-# (SPARE_RX_MARGIN um around each lane's receive group), the lane 0 receive boxes, and the
-# macro halos with SPARE_PIN_MARGIN um more on the pin edge. Every cell of a group lies
-# within SPARE_REACH um of its point.
+# (SPARE_RX_MARGIN um around each lane's receive group) and of the macro halos with
+# SPARE_PIN_MARGIN um more on the pin edge. Every cell of a group lies within SPARE_REACH um
+# of its point, and every logic cell within SPARE_DISTANCE um of a group.
+# SPARE_RX_MARGIN is the capture flops' 100 um reach from their pads, so a group and the
+# cells that it displaces stay clear of every place where a capture flop may sit.
 SPARE_PITCH ?= 280
-SPARE_GROUPS ?= 30
-SPARE_RX_MARGIN ?= 150
+SPARE_GROUPS ?= 42
+SPARE_RX_MARGIN ?= 100
 SPARE_PIN_MARGIN ?= 30
 SPARE_CLEARANCE ?= 10
 SPARE_REACH ?= 20
+SPARE_DISTANCE ?= 250
 
 STAGE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) BUILD_DIR=$(BUILD_DIR) \
   REPORT_DIR=$(REPORT_DIR) NETLIST=$(NETLIST) SDC_FILE=$(PNR_SDC) SCAN_SCRIPT=$(SCAN_SCRIPT) \
@@ -121,13 +124,19 @@ check_floorplan_bad:
 	  --settings tests/cases/check_floorplan_wrong_layer.mk > $(LOG_DIR)/check_floorplan_bad.log 2>&1
 	grep "FAIL routing layers" $(LOG_DIR)/check_floorplan_bad.log
 
-# Show it failing on settings that expect another spare group count
+# Show it failing on settings that expect another spare group count, and on a spare
+# distance below the one that the grid leaves
 check_floorplan_spares_bad:
 	@mkdir -p $(LOG_DIR)
 	! $(OPENROAD) -python -exit scripts/check_floorplan.py --placed $(CHECK_PLACED) \
 	  --floorplan $(BUILD_DIR)/2_floorplan.odb --settings flow/pnr.mk \
 	  --settings tests/cases/check_floorplan_spare_count.mk > $(LOG_DIR)/check_floorplan_spares_bad.log 2>&1
 	grep "FAIL spare count" $(LOG_DIR)/check_floorplan_spares_bad.log
+	echo "SPARE_DISTANCE := 150" > $(LOG_DIR)/spare_distance_150.mk
+	! $(OPENROAD) -python -exit scripts/check_floorplan.py --placed $(CHECK_PLACED) --spares-only \
+	  --settings flow/pnr.mk --settings $(LOG_DIR)/spare_distance_150.mk \
+	  > $(LOG_DIR)/check_floorplan_spares_distance_bad.log 2>&1
+	grep "FAIL spare distance" $(LOG_DIR)/check_floorplan_spares_distance_bad.log
 
 clean_pnr:
 	rm -rf $(BUILD_DIR)/*.odb $(LOG_DIR) $(REPORT_DIR)

@@ -7,8 +7,10 @@ set db [ord::get_db]
 
 # Collect the keep-outs
 # Hard keep-outs are the macro halos, which the legalizer never fills. Soft keep-outs
-# are the pin edge of each macro, the receive pads and the lane 0 receive boxes. A group
-# stays a clearance away from these, so that the cells it displaces stay out of them too.
+# are the pin edge of each macro and the receive pads. A group stays a clearance away
+# from these, so that the cells it displaces stay out of them too. The lane 0 receive
+# boxes are open to groups, because a group moves only the cells under its outline, by a
+# few sites, and the receive registers stay in their box.
 set hard {}
 set soft {}
 set pin_margin [expr {round($::env(SPARE_PIN_MARGIN) * $dbu)}]
@@ -58,11 +60,6 @@ foreach lane {a0 a1 b0 b1} {
   }
   lappend soft [list [expr {[tcl::mathfunc::min {*}$xs] - $rx_margin}] [expr {[tcl::mathfunc::min {*}$ys] - $rx_margin}] \
                      [expr {[tcl::mathfunc::max {*}$xs] + $rx_margin}] [expr {[tcl::mathfunc::max {*}$ys] + $rx_margin}]]
-}
-
-# Keep away from the lane 0 receive boxes
-foreach {lane box_x0 box_y0 box_x1 box_y1} $::env(RX_SQUEEZE_BOXES) {
-  lappend soft [lmap value [list $box_x0 $box_y0 $box_x1 $box_y1] {expr {round($value * $dbu)}}]
 }
 
 # Make one group's cells

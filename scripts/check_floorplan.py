@@ -373,27 +373,25 @@ def check_supplies(block):
            + (f" (first {', '.join(open_pins[:5])})" if open_pins else ""))
 
 
-# Spare cell groups: count, mix, spread, keep-outs, ties and holds
+# Spare cell groups: count, mix, spread, keep-outs, distance, ties and holds
 SPARE_MIX = {"sdfrbp": "sg13g2_sdfrbp_1", "sdfbbp": "sg13g2_sdfbbp_1", "nand2": "sg13g2_nand2_1",
              "nor2": "sg13g2_nor2_1", "inv_0": "sg13g2_inv_1", "inv_1": "sg13g2_inv_1",
              "a21oi": "sg13g2_a21oi_1", "mux2": "sg13g2_mux2_1", "xor2": "sg13g2_xor2_1",
              "buf": "sg13g2_buf_4"}
 SPARE_NAME = re.compile(r"(spare_g\d+)_(tielo_\d+|tiehi_\d+|\w+)")
 TIE_FANOUT = 8
+NOT_LOGIC = re.compile(r"sg13g2_(tie|fill|decap|antenna)\w*")
+NOT_LOGIC_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "CORE_TIEHIGH", "CORE_TIELOW", "CORE_ANTENNACELL", "ENDCAP")
 
 
 def spare_settings(paths):
     settings = read_settings(paths)
     values = {}
-    for key in ("SPARE_GROUPS", "SPARE_REACH", "SPARE_RX_MARGIN", "SPARE_PIN_MARGIN"):
+    for key in ("SPARE_GROUPS", "SPARE_REACH", "SPARE_RX_MARGIN", "SPARE_PIN_MARGIN", "SPARE_DISTANCE"):
         try:
             values[key] = float(settings[key])
         except (KeyError, ValueError):
             raise RuntimeError(f"{' '.join(paths)} sets no number for {key}")
-    boxes = settings.get("RX_SQUEEZE_BOXES", "").split()
-    if not boxes or len(boxes) % 5:
-        raise RuntimeError(f"{' '.join(paths)} sets no RX_SQUEEZE_BOXES")
-    values["boxes"] = [(boxes[i], tuple(float(v) for v in boxes[i + 1:i + 5])) for i in range(0, len(boxes), 5)]
     return values
 
 
@@ -425,8 +423,6 @@ def spare_keepouts(block, values):
         margin = values["SPARE_RX_MARGIN"]
         keepouts.append((f"receive pads {lane}", (min(p[0] for p in pins) - margin, min(p[1] for p in pins) - margin,
                                                   max(p[2] for p in pins) + margin, max(p[3] for p in pins) + margin)))
-    for lane, box in values["boxes"]:
-        keepouts.append((f"receive box {lane}", box))
     return keepouts
 
 
@@ -445,8 +441,9 @@ def check_spares(block, paths, used=()):
     cells = [inst for group in groups.values() for inst in group.values()]
     ties = [inst for inst in cells if inst.getMaster().getName().startswith("sg13g2_tie")]
     want = int(values["SPARE_GROUPS"])
+    area = sum(um(inst.getMaster().getWidth(), block) * um(inst.getMaster().getHeight(), block) for inst in cells)
     report("spare count", len(groups) == want and not strays,
-           f"{len(groups)} groups, {len(cells) - len(ties)} spare cells and {len(ties)} tie cells, "
+           f"{len(groups)} groups, {len(cells) - len(ties)} spare cells and {len(ties)} tie cells in {area:,.0f} um2, "
            f"want {want} groups of {len(SPARE_MIX)}" + (f", stray {strays[:3]}" if strays else ""))
     if not groups:
         return
@@ -500,6 +497,41 @@ def check_spares(block, paths, used=()):
            f"{len(keepouts)} keep-outs, nearest spare cell {nearest[0]:.1f} um from one beyond the halos "
            f"({nearest[1]}, {nearest[2]})"
            + (f", {len(inside)} cells inside (first {inside[:3]})" if inside else ""))
+
+    # Distance from every logic cell to the centre of its nearest group
+    centres = {}
+    for name, group in groups.items():
+        boxes = [box_um(inst.getBBox(), block) for inst in group.values() if inst.isPlaced()]
+        if boxes:
+            centres[name] = (sum(b[0] + b[2] for b in boxes) / (2 * len(boxes)),
+                             sum(b[1] + b[3] for b in boxes) / (2 * len(boxes)))
+    if not centres:
+        raise RuntimeError("no placed spare group to measure the logic cells against")
+    logic = 0
+    loose = []
+    farthest = (-1.0, None, None, None)
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isCore() or master.getType() in NOT_LOGIC_TYPES or NOT_LOGIC.match(master.getName()) or \
+                inst.getName().startswith("spare_"):
+            continue
+        if not inst.isPlaced():
+            loose.append(inst.getName())
+            continue
+        logic += 1
+        box = box_um(inst.getBBox(), block)
+        x = (box[0] + box[2]) / 2
+        y = (box[1] + box[3]) / 2
+        distance, group = min((math.hypot(x - cx, y - cy), name) for name, (cx, cy) in centres.items())
+        if distance > farthest[0]:
+            farthest = (distance, inst.getName(), (x, y), group)
+    if not logic:
+        raise RuntimeError("no placed logic cells to measure against the spare groups")
+    distance, cell, (x, y), group = farthest
+    report("spare distance", not loose and distance <= values["SPARE_DISTANCE"],
+           f"{logic} logic cells, farthest {distance:.1f} um from a group ({cell} at ({x:.1f} {y:.1f}), "
+           f"nearest {group}), at most {values['SPARE_DISTANCE']:.0f} um"
+           + (f", {len(loose)} not placed (first {loose[:3]})" if loose else ""))
 
     # Ties and open outputs
     # A spare that a change in the metal layers has used must be named in the used list. Its

@@ -1,3 +1,3 @@
 # Spare settings that expect one group more than the flow places
 
-SPARE_GROUPS := 31
+SPARE_GROUPS := 43

@@ -66,8 +66,9 @@ set split_cell {sg13g2_buf_4 0.15}
 # Clock pin slew limit at the slow corner, and the reach of one new buffer
 # The clock check holds clock pins to 150 ps at the typical corner; run 011's and run
 # 012's slow pins read 1.30 to 1.38 times their typical slew at the slow corner (0.232
-# against 0.179 ns, 0.220 against 0.159 ns).
-set slew_limit 0.18
+# against 0.179 ns, 0.220 against 0.159 ns), run 026's worst 1.25 times (0.184 against
+# 0.148 ns). The tree stage's target of 0.16 ns holds here too.
+set slew_limit 0.16
 set slew_reach 120
 
 # Least detour, in um, that moves a tree buffer

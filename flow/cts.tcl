@@ -85,7 +85,10 @@ repair_clock_inverters
 # Split each clock gate into one copy per group of nearby registers
 # Synthesis gives one gate to each enable, and some gates drive registers up to
 # 1 mm apart, whose branch then arrived 0.5 ns after the rest of the tree. Groups
-# are found by halving along the longer side until each spans 150 um or less.
+# are found by halving along the longer side until each spans 150 um or less. Groups of
+# two and three registers are split too: in run 026 a copy that clocked two registers
+# 280 um apart sat by one of them, and the other's pin had the worst clock slew (147.6
+# ps at the typical corner, behind 272 um of wire).
 proc split_sinks {points limit} {
   set xs {}
   set ys {}
@@ -95,7 +98,7 @@ proc split_sinks {points limit} {
   }
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$dx + $dy <= $limit || [llength $points] < 4} {
+  if {$dx + $dy <= $limit || [llength $points] < 2} {
     return [list $points]
   }
   set axis [expr {$dx >= $dy ? 1 : 2}]
@@ -425,7 +428,14 @@ foreach port {a b} {
 # Each trunk net has a single load, so the tree builder passes over the trunk and
 # starts at the tap net. The forwarded clock muxes drive pads and get no tree.
 # The kit's fanout limit of 8 binds clock nets too, so clusters hold 8 sinks at most.
+# Latency balancing is off. It put 10 and 5 sg13g2_buf_8 on tx_clk_b and tx_clk_a in run
+# 026 (3 and 1 ahead of the ungated registers' subtree, the rest ahead of single clock
+# gates) to bring the ungated registers level with those behind the gates. Those clocks
+# run at 20 ns, so the skew costs only hold buffers, while the delay raised the clocks'
+# mean arrival 0.76 ns above the drive registers' branch. The core and receive clocks
+# took none, and the balance stage evens out skew on the final wires.
 clock_tree_synthesis \
+  -delay_buffer_derate 0.0 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -root_buf sg13g2_buf_8 \
   -sink_clustering_enable \
@@ -648,8 +658,27 @@ set_propagated_clock [all_clocks]
 # placement estimates, from the clock mux output to the drive registers' clock pins.
 # Under 0.45 ns port B's forwarded clock would need fewer than no delay cells to sit in
 # the middle of its data eye, and over 1.10 ns the shift output paths lose their margin
-# once routed. A branch under the window takes delay cells ahead of its root buffer.
+# once routed. The lower end also rises to the clock's mean register latency less
+# DRIVE_SKEW_BUDGET, so that the func port-register skew (0.6 ns) keeps its margin once
+# routed. A branch under the window takes delay cells ahead of its root buffer.
 set drive_window {0.45 1.10}
+set drive_skew_budget [expr {[info exists ::env(DRIVE_SKEW_BUDGET)] ? $::env(DRIVE_SKEW_BUDGET) : 0.30}]
+proc tx_mean_latency {port} {
+  set mux_pin [get_pins u_core.u_clock_ctrl.u_tx_clk_${port}_mux.u_mux/X]
+  set total 0.0
+  set count 0
+  foreach {edge option} {rise -rise_clock fall -fall_clock} {
+    set source [get_property $mux_pin arrival_max_$edge]
+    foreach pin [all_registers $option [get_clocks tx_clk_$port] -edge_triggered -clock_pins] {
+      set total [expr {$total + [get_property $pin arrival_max_rise] - $source}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no registers on tx_clk_$port"
+  }
+  return [list [expr {$total / $count}] $count]
+}
 proc drive_latencies {port flops} {
   set mux_pin [get_pins u_core.u_clock_ctrl.u_tx_clk_${port}_mux.u_mux/X]
   set latencies {}
@@ -665,18 +694,34 @@ proc drive_latencies {port flops} {
   return [lsort -real $latencies]
 }
 foreach port {a b} {
+  lassign [tx_mean_latency $port] mean registers
+  set window [list [expr {max([lindex $drive_window 0], $mean - $drive_skew_budget)}] [lindex $drive_window 1]]
   set latencies [drive_latencies $port $drive_flops]
   set earliest [lindex $latencies 0]
   set latest [lindex $latencies end]
+  puts [format "cts: port %s, tx_clk_%s mean latency %.3f ns over %d registers" $port $port $mean $registers]
   puts [format "cts: port %s transmit drive branch %.3f to %.3f ns, window %.2f to %.2f ns" \
-    $port $earliest $latest {*}$drive_window]
+    $port $earliest $latest {*}$window]
   set delayed 0
-  while {$earliest < [lindex $drive_window 0]} {
+  while {$earliest < [lindex $window 0]} {
     if {$delayed >= 6} {
       error [format "port %s transmit drive branch still at %.3f ns after %d delay cells" $port $earliest $delayed]
     }
-    set need [expr {[lindex $drive_window 0] - $earliest}]
-    set cell [expr {$need > 0.4 ? "sg13g2_dlygate4sd3_1" : ($need > 0.2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_1")}]
+    # Take the shortest cell that covers the need within the room above the branch, or
+    # else the longest that fits, with its delay on placement estimates
+    set need [expr {[lindex $window 0] - $earliest}]
+    set room [expr {[lindex $window 1] - $latest - 0.02}]
+    set cell ""
+    foreach {master delay} {sg13g2_buf_1 0.09 sg13g2_dlygate4sd1_1 0.24 sg13g2_dlygate4sd2_1 0.32 \
+                            sg13g2_dlygate4sd3_1 0.60} {
+      if {$delay <= $room && ($cell eq "" || [lindex $cell 1] < $need)} {
+        set cell [list $master $delay]
+      }
+    }
+    if {$cell eq ""} {
+      error [format "port %s transmit drive branch %.3f to %.3f ns, no delay cell fits its window" $port $earliest $latest]
+    }
+    set cell [lindex $cell 0]
     set root [$block findInst tx_drive_${port}_root]
     lassign [$root getLocation] x y
     insert_buffer -buffer_cell $cell -net [[[$root findITerm A] getNet] getName] \
@@ -691,7 +736,10 @@ foreach port {a b} {
     puts [format "cts: port %s, %d delay cells ahead of the drive branch, %.3f to %.3f ns" \
       $port $delayed $earliest $latest]
   }
-  if {$latest > [lindex $drive_window 1]} {
+  lassign [tx_mean_latency $port] mean registers
+  puts [format "cts: port %s drive branch from %.3f ns, %.3f ns ahead of the tx_clk_%s mean" \
+    $port $earliest [expr {$mean - $earliest}] $port]
+  if {$latest > [lindex $window 1]} {
     error [format "port %s transmit drive branch reaches %.3f ns, past its window" $port $latest]
   }
 }
@@ -959,10 +1007,11 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # Repair the clock pins over their slew limit
-# Sign-off holds clock pins to 150 ps at the typical corner; 180 ps at the slow corner
-# leaves room for the routed wires.
+# Sign-off holds clock pins to 150 ps at the typical corner, about 190 ps at the slow
+# corner (run 026: 147.6 ps against 184 ps). The tree is built to 160 ps at the slow
+# corner, which leaves room for the routed wires.
 source [file join [file dirname [info script]] clock_slew.tcl]
-repair_clock_slew 0.18 {detailed_placement}
+repair_clock_slew 0.16 {detailed_placement}
 estimate_parasitics -placement
 
 # Hold the transmit outputs and forwarded clocks out of repair
@@ -986,7 +1035,10 @@ foreach inst [$block getInsts] {
 
 # Repair slew and capacitance, setup, then hold with the scan enable free
 # Leaving scan_en free lets hold repair see the shift paths too. The read data nets
-# are held only for hold repair, so that their load is still repaired.
+# are held only for hold repair, so that their load is still repaired. Data nets are
+# repaired to 1.0 ns here and at global route, where run 026's weak drivers of far loads
+# read up to 1.45 ns once routed.
+set ::data_slew_limit 1.0
 repair_design_free_scan_outs
 repair_timing -setup -repair_tns 100
 foreach net $read_nets {

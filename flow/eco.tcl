@@ -106,3 +106,87 @@ proc eco_extract {db spef_prefix} {
     read_spef -corner $corner ${spef_prefix}_$corner.spef
   }
 }
+
+# Delay the earliest core clock leaves into the core skew target
+# The balance stage leaves a leaf early where the paths that its registers launch had no
+# setup room then. In run 024 that left clkbuf_leaf_212, _195 and _196 at 2.534 to
+# 2.560 ns, 0.676 ns before the latest core clock sink at the slow corner, against the
+# 0.6 ns core skew of the requirements. A leaf whose registers lie more than TARGET
+# before the latest sink gets a buffer, or a delay cell where a buffer is too short,
+# ahead of it, where those paths keep 0.05 ns of setup slack. Scan lockup latches are
+# left out, as in the clock report, and the hold repair after it mends the paths that
+# the delay leaves short. Returns the number of leaves delayed.
+proc core_latency {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc delay_early_core_leaves {tag core_target} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "core_clk" &&
+        [get_property $pin lib_pin_name] in {CLK A_CLK B_CLK}} {
+      lappend core_pins $pin
+    }
+  }
+  set latest 0.0
+  foreach pin $core_pins {
+    set latest [expr {max($latest, [core_latency $pin])}]
+  }
+  set floor [expr {$latest - $core_target}]
+  set leaves [dict create]
+  foreach pin $core_pins {
+    if {[core_latency $pin] >= $floor} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set leaves [[$driver getInst] getName] 1
+    }
+  }
+  set delayed_leaves 0
+  foreach leaf_name [dict keys $leaves] {
+    set leaf [$block findInst $leaf_name]
+    if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+      puts "$tag: $leaf_name ([[$leaf getMaster] getName]) kept, not a clock buffer"
+      continue
+    }
+    set sinks {}
+    set earliest 1e9
+    foreach iterm [[[$leaf getFirstOutput] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend sinks [get_cells [[$iterm getInst] getName]]
+        if {[core_latency $pin] < $earliest} {
+          set earliest [core_latency $pin]
+          set earliest_pin $pin
+        }
+      }
+    }
+    set need [expr {$floor - $earliest}]
+    set path [lindex [find_timing_paths -from $sinks -path_delay max] 0]
+    set room [expr {$path eq "" ? 1e9 : [get_property $path slack] - 0.05}]
+    if {$room < $need} {
+      puts [format "%s: %s kept, %d sinks need %.3f ns and have %.3f ns of setup room" $tag $leaf_name \
+        [llength $sinks] $need $room]
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    set buffer_name ${leaf_name}_skew
+    insert_buffer -buffer_cell sg13g2_buf_1 -net [[[$leaf findITerm A] getNet] getName] \
+      -load_pins [get_pins $leaf_name/A] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    set buffer [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+    if {[core_latency $earliest_pin] - $earliest < $need} {
+      $buffer swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+    }
+    incr delayed_leaves
+    puts [format "%s: %s, %d sinks from %.3f ns, need %.3f ns, room %.3f ns, %s %s ahead of it" \
+      $tag $leaf_name [llength $sinks] $earliest $need $room [$buffer getName] [[$buffer getMaster] getName]]
+  }
+  puts [format "%s: core clock latest sink %.3f ns, %d early leaves delayed" $tag $latest $delayed_leaves]
+  return $delayed_leaves
+}

@@ -6,7 +6,22 @@
 # constraints hold test_mode and scan_en at 0, and repair skips a constant net, so both
 # are freed while repairing to give their loads a buffer tree (test_mode's pad drove
 # a 3.7 ns slew in run 007).
+#
+# A stage that sets ::data_slew_limit repairs data nets to it rather than to the kit's
+# 2.5 ns, and the limit is lifted again after the repair, so that hold repair and the
+# reports see the kit's limits.
+proc set_repair_limits {} {
+  if {[info exists ::data_slew_limit]} {
+    set_max_transition $::data_slew_limit [current_design]
+  }
+}
+
+proc lift_repair_limits {} {
+  set_max_transition 10.0 [current_design]
+}
+
 proc repair_design_free_scan_outs {args} {
+  set_repair_limits
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match *u_scan_out* [$inst getName]] && [$inst isDoNotTouch]} {
@@ -17,6 +32,7 @@ proc repair_design_free_scan_outs {args} {
   set modes [get_ports {test_mode scan_en}]
   unset_case_analysis $modes
   repair_design {*}$args
+  lift_repair_limits
   set_case_analysis 0 $modes
   foreach inst $held {
     $inst setDoNotTouch 1
@@ -118,4 +134,20 @@ proc size_up_over_limits {limits prefix} {
   }
   close $channel
   return [dict size $sized]
+}
+
+# Count the pins that the extraction shows over their slew or capacitance limits
+# Pads and ports are left out. The report goes to LIMITS.
+proc limit_violators {limits} {
+  report_check_types -max_slew -max_capacitance -violators > $limits
+  set channel [open $limits]
+  set count 0
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && ![string match u_pad_* $name] &&
+        [string first / $name] >= 0} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
 }

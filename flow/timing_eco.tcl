@@ -35,6 +35,7 @@ foreach corner $corner_names {
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+set core_target [expr {[info exists ::env(CORE_SKEW_TARGET)] ? $::env(CORE_SKEW_TARGET) : 0.56}]
 
 # Repair setup, then hold, on the final extraction, with the SRAM read data nets held for hold
 # The transmit outputs stay out, as in the other repairs: with two corners loaded their
@@ -89,6 +90,11 @@ for {set round 1} {$round <= 2} {incr round} {
   set sized_count [size_up_over_limits $reports/8_4_limits_$round.rpt timing_eco]
   puts "timing_eco: round $round, $sized_count drivers and SRAM pins over their limits on the extraction sized up or buffered"
 
+  # Delay the early core clock leaves where the setup repair has made room
+  # The balance stage left three leaves early in run 026 (need 0.147 ns, room 0.073 ns),
+  # and this repair made the room that the last-fix stage then used.
+  delay_early_core_leaves "timing_eco: round $round" $core_target
+
   foreach net $read_nets {
     set_dont_touch $net
   }
@@ -100,6 +106,32 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach net $read_nets {
     unset_dont_touch $net
   }
+
+  # Place each new cell that drives an SRAM input alone beside the pin
+  # Hold repair put a delay cell 230 um from a queue SRAM's data input in run 024, and
+  # the pin ended over its slew limit on the new wire, which only the next extraction
+  # shows.
+  set at_pins 0
+  set masters [lindex $snapshot 1]
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]] || [$inst getFirstOutput] eq "NULL" ||
+        [[$inst getFirstOutput] getNet] eq "NULL"} {
+      continue
+    }
+    set loads [[[$inst getFirstOutput] getNet] getITerms]
+    if {[llength $loads] != 2} {
+      continue
+    }
+    foreach load $loads {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] getType] eq "BLOCK"} {
+        set box [$load getBBox]
+        $inst setLocation [$box xCenter] [$box yCenter]
+        incr at_pins
+        break
+      }
+    }
+  }
+  puts "timing_eco: round $round, $at_pins new cells moved beside the SRAM inputs they drive"
   foreach net $held_nets {
     unset_dont_touch [get_nets $net]
   }
@@ -113,8 +145,10 @@ for {set round 1} {$round <= 2} {incr round} {
   eco_extract $build/8_4_timing.odb $build/8_timing
   set setup [worst_slack -max]
   set hold [worst_slack -min]
-  puts [format "timing_eco: round %d, worst setup slack %.3f ns, hold %.3f ns on the extraction" $round $setup $hold]
-  if {$setup >= 0.0 && $hold >= 0.0} {
+  set over [limit_violators $reports/8_4_limits_after_$round.rpt]
+  puts [format "timing_eco: round %d, worst setup slack %.3f ns, hold %.3f ns, %d pins over their limits on the extraction" \
+    $round $setup $hold $over]
+  if {$setup >= 0.0 && $hold >= 0.0 && $over == 0} {
     break
   }
 }

@@ -1,5 +1,8 @@
 Revision B testbenches: lanes started by a CONTROL write, reset values and disabled start tested
 
+Made file by file with diff -u --label a/tb/FILE --label b/tb/FILE, from the release's tb/FILE to
+revision B's, for every bench file that differs, in name order.
+
 --- a/tb/dulnain_edge_tb.sv
 +++ b/tb/dulnain_edge_tb.sv
 @@ -19,7 +19,7 @@
@@ -731,20 +734,3 @@ Revision B testbenches: lanes started by a CONTROL write, reset values and disab
        default: fail("test_name", $sformatf("unknown test %s", test_name));
      endcase
  
---- a/tb/sfr_partner_pkg.sv
-+++ b/tb/sfr_partner_pkg.sv
-@@ -272,10 +272,14 @@
-     endfunction
- 
-     // Drop the bit stream and the alignment taken from it
-+    // Start the first-FCT watch again too, because IDLEs counted before a chip reset say nothing
-+    // of the START sequence after it
-     function void restart_receiver();
-       rx_shift = 0;
-       rx_aligned = 0;
-       rx_position = -1;
-+      far_pattern = 0;
-+      far_idles = 0;
-     endfunction
- 
-     // Lane start states

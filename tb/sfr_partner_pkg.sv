@@ -272,10 +272,14 @@ package sfr_partner_pkg;
     endfunction
 
     // Drop the bit stream and the alignment taken from it
+    // Start the first-FCT watch again too, because IDLEs counted before a chip reset say nothing
+    // of the START sequence after it
     function void restart_receiver();
       rx_shift = 0;
       rx_aligned = 0;
       rx_position = -1;
+      far_pattern = 0;
+      far_idles = 0;
     endfunction
 
     // Lane start states

@@ -165,8 +165,10 @@ Open, each with its row in `signoff/pending` or listed here:
   modelled without delays.
 - The clock-pin slew at the typical corner is 147.6 ps against 150 (trial; release 1.2: 125
   ps), on a receive data register of lane a1; the cause was not looked into.
-- The release bench's far end does not restart its first-FCT watch at a chip reset; it
-  passes because of where the resets fall. Revision B's patched bench has the fix.
+- The bench's far end keeps its receive running disparity across a chip reset. Where the last
+  symbol before the reset left it positive, the far end takes the chip's first INIT after the
+  reset, which begins at negative disparity, as a disparity error and drops it, so its checks
+  of that INIT and its first-FCT watch start at the next INIT, 16 lane cycles later.
 
 ## Building
 

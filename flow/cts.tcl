@@ -85,10 +85,7 @@ repair_clock_inverters
 # Split each clock gate into one copy per group of nearby registers
 # Synthesis gives one gate to each enable, and some gates drive registers up to
 # 1 mm apart, whose branch then arrived 0.5 ns after the rest of the tree. Groups
-# are found by halving along the longer side until each spans 150 um or less. Groups of
-# two and three registers are split too: in run 026 a copy that clocked two registers
-# 280 um apart sat by one of them, and the other's pin had the worst clock slew (147.6
-# ps at the typical corner, behind 272 um of wire).
+# are found by halving along the longer side until each spans 150 um or less.
 proc split_sinks {points limit} {
   set xs {}
   set ys {}
@@ -98,7 +95,7 @@ proc split_sinks {points limit} {
   }
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$dx + $dy <= $limit || [llength $points] < 2} {
+  if {$dx + $dy <= $limit || [llength $points] < 4} {
     return [list $points]
   }
   set axis [expr {$dx >= $dy ? 1 : 2}]
@@ -428,14 +425,10 @@ foreach port {a b} {
 # Each trunk net has a single load, so the tree builder passes over the trunk and
 # starts at the tap net. The forwarded clock muxes drive pads and get no tree.
 # The kit's fanout limit of 8 binds clock nets too, so clusters hold 8 sinks at most.
-# Latency balancing is off. It put 10 and 5 sg13g2_buf_8 on tx_clk_b and tx_clk_a in run
-# 026 (3 and 1 ahead of the ungated registers' subtree, the rest ahead of single clock
-# gates) to bring the ungated registers level with those behind the gates. Those clocks
-# run at 20 ns, so the skew costs only hold buffers, while the delay raised the clocks'
-# mean arrival 0.76 ns above the drive registers' branch. The core and receive clocks
-# took none, and the balance stage evens out skew on the final wires.
+# The latency balancing stays on. Without it (-no_insertion_delay) the builder leaves
+# the gated subtrees out of its clustering, and a trial on the spare-cell placement put
+# the core clock's latest sink at 3.73 ns on placement estimates, over the 3.5 ns cap.
 clock_tree_synthesis \
-  -delay_buffer_derate 0.0 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -root_buf sg13g2_buf_8 \
   -sink_clustering_enable \

@@ -103,3 +103,25 @@ $(REV_B_PNR)/final.gds: export FILL_MARGIN := $(FILL_MARGIN)
 $(REV_B_PNR)/final.gds: $(REV_B_PNR)/8_eco_b.odb flow/finish.tcl flow/stream.py flow/fill.py
 	cp $< $(REV_B_PNR)/8_route.odb
 	$(call run_stage,final,finish)
+
+# Hold every net outside the ECO's list to the release's wires, vias and pins
+# The ECO writes the nets that it changed into its own folder. The check joins
+# revision B's checks in make signoff.
+REV_B_CHANGED_NETS = $(REV_B_PNR)/8_eco_b_changed_nets.txt
+REV_B_CHECK_VARS += CHECKS_LAYOUT="$(CHECKS_LAYOUT) unchanged_nets"
+UNCHANGED_NETS = env $(CHECK_ENV) $(OPENROAD) -python -no_init -threads 1 -exit scripts/unchanged_nets.py
+
+.PHONY: unchanged_nets unchanged_nets_bad
+
+unchanged_nets:
+	$(UNCHANGED_NETS) $(REV_B_START_DB) $(REV_B_PNR)/final.odb $(REV_B_CHANGED_NETS)
+
+# Show it failing on a copy of the revision with a trunk wire removed and a signal wire cut and moved
+unchanged_nets_bad:
+	@mkdir -p $(REV_B_CHECK_DIR)
+	$(UNCHANGED_NETS) $(REV_B_START_DB) $(REV_B_PNR)/final.odb $(REV_B_CHANGED_NETS) \
+	  --damage $(REV_B_CHECK_DIR)/unchanged_nets_bad.odb
+	! $(UNCHANGED_NETS) $(REV_B_START_DB) $(REV_B_CHECK_DIR)/unchanged_nets_bad.odb $(REV_B_CHANGED_NETS) \
+	  > $(REV_B_CHECK_DIR)/unchanged_nets_bad.log 2>&1
+	grep "FAIL net core_clk_trunk_4:" $(REV_B_CHECK_DIR)/unchanged_nets_bad.log
+	grep "FAIL 2 nets outside the ECO's list" $(REV_B_CHECK_DIR)/unchanged_nets_bad.log

@@ -288,6 +288,127 @@ proc reconnect {iterm net} {
   $iterm connect $net
 }
 
+# A routed wire as a list of its operations
+# The decoder reads no patch offsets in Tcl, so they come from the wire's own data,
+# which holds the four offsets from the patch's index on.
+proc wire_operations {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set operations {}
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    set id [$decoder getJunctionId]
+    switch -- $opcode \
+      $::odb::dbWireDecoder_PATH {
+        lappend operations [list path $id [$decoder getLayer] [$decoder getWireType]]
+      } $::odb::dbWireDecoder_JUNCTION {
+        lappend operations [list junction $id [$decoder getJunctionValue] [$decoder getWireType]]
+      } $::odb::dbWireDecoder_SHORT {
+        lappend operations [list short $id [$decoder getJunctionValue] [$decoder getLayer] \
+          [$decoder getWireType]]
+      } $::odb::dbWireDecoder_VWIRE {
+        lappend operations [list vwire $id [$decoder getJunctionValue] [$decoder getLayer] \
+          [$decoder getWireType]]
+      } $::odb::dbWireDecoder_POINT {
+        lappend operations [list point $id {*}[$decoder getPoint] [$decoder getProperty]]
+      } $::odb::dbWireDecoder_POINT_EXT {
+        lappend operations [list point_ext $id {*}[$decoder getPoint_ext] [$decoder getProperty]]
+      } $::odb::dbWireDecoder_VIA {
+        lappend operations [list via $id [$decoder getVia]]
+      } $::odb::dbWireDecoder_TECH_VIA {
+        lappend operations [list tech_via $id [$decoder getTechVia]]
+      } $::odb::dbWireDecoder_RECT {
+        set offsets {}
+        for {set index $id} {$index < $id + 4} {incr index} {
+          lappend offsets [$wire getData $index]
+        }
+        lappend operations [list rect $id {*}$offsets]
+      } $::odb::dbWireDecoder_ITERM {
+        lappend operations [list iterm $id [$decoder getITerm]]
+      } $::odb::dbWireDecoder_BTERM {
+        lappend operations [list bterm $id [$decoder getBTerm]]
+      } $::odb::dbWireDecoder_RULE {
+        lappend operations [list rule $id [$decoder getRule]]
+      } default {
+        fail "net [[$wire getNet] getName]: wire opcode $opcode not read"
+      }
+  }
+  return $operations
+}
+
+# Write a wire again from its operations, every path with the given type or its own
+# The encoder takes three coordinates as a point with an extension, so a point with a
+# property would be written wrong and stops the script.
+proc write_wire {wire operations type} {
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set junctions [dict create]
+  set count [llength $operations]
+  for {set i 0} {$i < $count} {incr i} {
+    set operation [lindex $operations $i]
+    set rule {}
+    if {[lindex $operations [expr {$i + 1}] 0] eq "rule"} {
+      set rule [list [lindex $operations [expr {$i + 1}] 2]]
+    }
+    set path_type [expr {$type eq "" ? [lindex $operation end] : $type}]
+    switch -- [lindex $operation 0] {
+      path {
+        $encoder newPath [lindex $operation 2] $path_type {*}$rule
+      }
+      junction {
+        $encoder newPath [dict get $junctions [lindex $operation 2]] $path_type {*}$rule
+      }
+      short {
+        $encoder newPathShort [dict get $junctions [lindex $operation 2]] [lindex $operation 3] \
+          $path_type {*}$rule
+      }
+      vwire {
+        $encoder newPathVirtualWire [dict get $junctions [lindex $operation 2]] [lindex $operation 3] \
+          $path_type {*}$rule
+      }
+      point {
+        lassign $operation - id x y property
+        if {$property != 0} {
+          fail "net [[$wire getNet] getName]: a point with property $property"
+        }
+        dict set junctions $id [$encoder addPoint $x $y]
+      }
+      point_ext {
+        lassign $operation - id x y extension property
+        if {$property != 0} {
+          fail "net [[$wire getNet] getName]: a point with property $property"
+        }
+        dict set junctions $id [$encoder addPoint $x $y $extension]
+      }
+      via {
+        dict set junctions [lindex $operation 1] [$encoder addVia [lindex $operation 2]]
+      }
+      tech_via {
+        dict set junctions [lindex $operation 1] [$encoder addTechVia [lindex $operation 2]]
+      }
+      rect {
+        $encoder addRect {*}[lrange $operation 2 5]
+      }
+      iterm {
+        $encoder addITerm [lindex $operation 2]
+      }
+      bterm {
+        $encoder addBTerm [lindex $operation 2]
+      }
+    }
+  }
+  $encoder end
+}
+
+# A wire's raw opcodes and data, to compare two wires exactly
+proc raw_wire {wire} {
+  set raw {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    lappend raw [$wire getOpcode $i] [$wire getData $i]
+  }
+  return $raw
+}
+
 # Worst setup slack at the slow corner and hold slack at the fast corner through a pin
 proc pin_slacks {pin_name side} {
   set pin [sta::find_pin $pin_name]
@@ -688,26 +809,61 @@ dict for {name pins} $now_nets {
     lappend touched $name
   }
 }
+set removed {}
 foreach name [dict keys $start_nets] {
   if {![dict exists $now_nets $name]} {
     puts "eco_b: net $name removed"
+    lappend removed $name
   }
 }
 puts "eco_b: [llength $touched] nets changed: [join $touched {, }]"
 
-# Lay the wide-rule nets again whole
-# The incremental detailed route rips up wide-rule nets beside the changed ones and can
-# leave them open, as the later repair stages found. A trial on the release 1.3
-# candidate's first detailed route opened core_clk_trunk_4 this way.
+# List the changed and removed nets for the check of the unchanged ones
+set channel [open $build/8_eco_b_changed_nets.txt w]
+puts $channel [join [concat $touched $removed] \n]
+close $channel
+
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_eco_b_congestion.rpt
+
+# Hold every other net's wires as FIXED during the detailed route
+# With ROUTED wires the incremental route rips up and lays again neighbours of the
+# changed nets, the six wide-rule nets of the core clock trunk among them. The router
+# neither moves nor writes back a FIXED wire. Each held wire is written again after the
+# route with its own types and must then equal the release's, opcode for opcode.
+set held {}
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    lappend touched [$net getName]
-    puts "eco_b: wide-rule net [$net getName] routed again"
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getName] in $touched} {
+    continue
+  }
+  set raw [raw_wire $wire]
+  set operations [wire_operations $wire]
+  write_wire $wire $operations FIXED
+  lappend held [list $net $raw $operations [raw_wire $wire]]
+}
+puts "eco_b: [llength $held] nets held with FIXED wires during the route"
+
+detailed_route -output_drc $reports/8_eco_b_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Give the held nets their own wire types again
+set moved {}
+foreach entry $held {
+  lassign $entry net raw operations fixed
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [raw_wire $wire] ne $fixed} {
+    lappend moved [$net getName]
+    continue
+  }
+  write_wire $wire $operations ""
+  if {[raw_wire $wire] ne $raw} {
+    lappend moved [$net getName]
   }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_eco_b_congestion.rpt
-detailed_route -output_drc $reports/8_eco_b_route_drc.rpt -droute_end_iter 64 -verbose 1
+puts "eco_b: [expr {[llength $held] - [llength $moved]}] of [llength $held] held nets keep the release's wires and vias"
+if {[llength $moved]} {
+  fail "the route changed [llength $moved] held nets: [join [lrange $moved 0 19] {, }]"
+}
+
 # Check the antenna rules on the changed nets and on the whole design
 # A diode would add a cell, so a violation on a changed net stops the script.
 set changed_antennas 0

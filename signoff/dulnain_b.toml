@@ -44,6 +44,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The ECO changes the pins of 24 nets and routes no other net
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 30

@@ -42,3 +42,33 @@ top_layer_bad:
 	! env $(CHECK_ENV) $(OPENROAD) -python -no_init -threads 1 -exit scripts/top_layer.py $(TOP_LAYER_BAD_DB) \
 	  > $(CHECK_DIR)/top_layer_bad.log 2>&1
 	grep "FAIL net .* on TopMetal1" $(CHECK_DIR)/top_layer_bad.log
+
+# Workload power by group at the typical corner
+# The activity is the sign-off run's workload, so signoff_run must come first.
+POWER_GROUPS_DB ?= $(SIGNOFF_DB)
+POWER_GROUPS_SPEF ?= $(BUILD_DIR)/8_final_nominal.spef
+POWER_GROUPS_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+POWER_GROUPS_SDC ?= constraints/dulnain_func.sdc
+POWER_GROUPS_DIR ?= $(REPORT_DIR)
+POWER_GROUPS_ENV = env $(CHECK_ENV) POWER_DB=$(POWER_GROUPS_DB) POWER_SPEF=$(POWER_GROUPS_SPEF) \
+  POWER_SDC=$(POWER_GROUPS_SDC)
+POWER_GROUPS_RUN = $(OPENROAD) -no_init -threads 4 -exit scripts/power_groups.tcl
+
+.PHONY: power_groups power_groups_bad
+
+power_groups:
+	$(POWER_GROUPS_ENV) POWER_ACTIVITY=$(POWER_GROUPS_ACTIVITY) POWER_REPORT_DIR=$(POWER_GROUPS_DIR) \
+	  $(POWER_GROUPS_RUN)
+
+# Show it failing without the activity file, and with the activity of only a fifth of the pins
+power_groups_bad:
+	@mkdir -p $(CHECK_DIR)/power_groups_bad
+	rm -f $(CHECK_DIR)/power_groups_bad/missing.tcl
+	! $(POWER_GROUPS_ENV) POWER_ACTIVITY=$(CHECK_DIR)/power_groups_bad/missing.tcl \
+	  POWER_REPORT_DIR=$(CHECK_DIR)/power_groups_bad $(POWER_GROUPS_RUN) > $(CHECK_DIR)/power_groups_missing.log 2>&1
+	grep "FAIL cannot read POWER_ACTIVITY" $(CHECK_DIR)/power_groups_missing.log
+	{ grep '^set "::so::activity' $(POWER_GROUPS_ACTIVITY) | awk 'NR % 5 == 0'; \
+	  grep -v '^set "::so::activity' $(POWER_GROUPS_ACTIVITY); } > $(CHECK_DIR)/power_groups_bad/fifth.tcl
+	! $(POWER_GROUPS_ENV) POWER_ACTIVITY=$(CHECK_DIR)/power_groups_bad/fifth.tcl \
+	  POWER_REPORT_DIR=$(CHECK_DIR)/power_groups_bad $(POWER_GROUPS_RUN) > $(CHECK_DIR)/power_groups_fifth.log 2>&1
+	grep "FAIL the activity covers" $(CHECK_DIR)/power_groups_fifth.log

@@ -11,7 +11,7 @@ CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) QT_QPA_PLATFORM=of
 # The first list needs only the layout; the second reads the bench log and the activity
 # of the whole sign-off run
 CHECKS_LAYOUT = scan_shift reset_xsim edge_gatesim clock_report utilization top_layer views_set spares capture_table
-CHECKS_AFTER_RUN = pad_sheet current_density pad_check
+CHECKS_AFTER_RUN = pad_sheet current_density pad_check power_groups
 CHECKS = signoff_run $(CHECKS_LAYOUT) $(CHECKS_AFTER_RUN)
 
 # Revision B's checks
@@ -24,7 +24,8 @@ REV_B_CHECK_VARS = SIGNOFF_NAME=dulnain_b SIGNOFF_CONFIG=$(REV_B_CONFIG) SIGNOFF
   SIGNOFF_DB=$(REV_B_PNR)/final.odb SIGNOFF_GDS=$(REV_B_PNR)/final.gds CHECK_DIR=$(REV_B_CHECK_DIR) \
   RESET_XSIM_RTL=$(REV_B_DIR)/rtl CLOCK_RST=$(REV_B_CHECK_DIR)/clocks.rst PAD_SHEET=$(REV_B_CHECK_DIR)/pads.rst \
   PAD_SHEET_WORK=$(REV_B_CHECK_DIR)/pad_sheet DENSITY_SPEF=$(REV_B_PNR)/8_eco_b_CORNER.spef \
-  VIEWS_DIR=$(REV_B_PNR)/views SPARES_USED=$(REV_B_PNR)/8_eco_b_spares.txt
+  VIEWS_DIR=$(REV_B_PNR)/views SPARES_USED=$(REV_B_PNR)/8_eco_b_spares.txt \
+  POWER_GROUPS_SPEF=$(REV_B_PNR)/8_eco_b_nominal.spef POWER_GROUPS_DIR=$(REV_B_CHECK_DIR)
 
 .PHONY: signoff signoff_checks signoff_checks_b signoff_run scan_shift scan_shift_bad reset_xsim reset_xsim_bad \
   current_density current_density_bad pad_check pad_check_bad utilization utilization_bad

@@ -1029,8 +1029,8 @@ foreach inst [$block getInsts] {
 # Repair slew and capacitance, setup, then hold with the scan enable free
 # Leaving scan_en free lets hold repair see the shift paths too. The read data nets
 # are held only for hold repair, so that their load is still repaired. Data nets are
-# repaired to 1.0 ns here and at global route, where run 026's weak drivers of far loads
-# read up to 1.45 ns once routed.
+# repaired to 1.0 ns here, since run 026's weak drivers of far loads read up to 1.45 ns
+# once routed.
 set ::data_slew_limit 1.0
 repair_design_free_scan_outs
 repair_timing -setup -repair_tns 100

@@ -105,12 +105,10 @@ if {$step eq "global"} {
   # Repair slew, setup and hold on the global routes
   # The SRAM inputs need 0.9 ns of hold at the slow corner, and the routed clock
   # wires to the SRAM pins add up to 0.4 ns, so hold is repaired again here.
-  # Diodes and jumpers load some weak gates, so slew is repaired first, with data nets
-  # to 1.0 ns: in run 026 an sg13g2_nand2_2 drove a load 240 um away over a 1.3 mm global
-  # route (262 fF), at 1.45 ns once routed. The read data nets are held only for hold
-  # repair.
+  # Diodes and jumpers load some weak gates, so slew is repaired first. The read data nets
+  # are held only for hold repair. Data nets keep the kit's limits here: with 1.0 ns the
+  # repair's incremental global route stopped on congestion (GRT-0232) in run 027.
   estimate_parasitics -global_routing
-  set ::data_slew_limit 1.0
   repair_design_free_scan_outs
   repair_timing -setup -repair_tns 100
   foreach net $read_nets {

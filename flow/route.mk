@@ -102,9 +102,12 @@ fill_report_bad:
 clock_report:
 	env $(STAGE_ENV) python3 scripts/clock_report.py $(CLOCK_INPUTS) --rst $(CLOCK_RST)
 
-# Show the report failing on a core insertion target that no tree meets
+# Show the report failing on a core insertion target and a clock-pin slew limit that no tree meets
 clock_report_bad:
 	@mkdir -p $(LOG_DIR)
 	! env $(STAGE_ENV) python3 scripts/clock_report.py $(CLOCK_INPUTS) --core-insertion 1.0 \
 	  > $(LOG_DIR)/clock_report_bad.log 2>&1
 	grep "FAIL core_clk insertion" $(LOG_DIR)/clock_report_bad.log
+	! env $(STAGE_ENV) python3 scripts/clock_report.py $(CLOCK_INPUTS) --clock-slew 0.05 \
+	  > $(LOG_DIR)/clock_report_slew_bad.log 2>&1
+	grep "FAIL .* clock-pin slew" $(LOG_DIR)/clock_report_slew_bad.log

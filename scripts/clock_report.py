@@ -298,7 +298,9 @@ def worker(args):
             latency = arrival(iterm, "fall" if pin == "GATE_N" else "rise") - edges[edge] - clock["drive"][edge]
             if latency < 0.0 or latency > clock["period"]:
                 raise RuntimeError(f"latency {latency:.3f} ns at {pin_name} of {name} is outside one period")
-            sinks.append({"pin": pin_name, "kind": kind, "latency": latency, "tree": latency - root[edge]})
+            slew = timing.getPinSlew(iterm, Timing.Max) * NANO
+            sinks.append({"pin": pin_name, "kind": kind, "latency": latency, "tree": latency - root[edge],
+                          "slew": slew})
             latency_of[pin_name] = latency
         # Lockup latches only pass scan data, so they are counted but left out of the figures
         sinks = [sink for sink in sinks if sink["kind"] != "latches"]
@@ -309,7 +311,10 @@ def worker(args):
         trees = [sink["tree"] for sink in sinks]
         sram = [sink["latency"] for sink in sinks if sink["kind"] == "srams"]
         ordered = sorted(sinks, key=lambda sink: sink["latency"])
+        slowest = max(sinks, key=lambda sink: sink["slew"])
         result.update({
+            "slew_max": slowest["slew"],
+            "slew_pin": slowest["pin"],
             "root": root["rise"],
             "insertion_min": min(latencies),
             "insertion_max": max(latencies),
@@ -489,6 +494,14 @@ def judge(args, results):
            [f"core_clk skew with SRAM pins {d['skew']:.3f} ns over {args.core_skew} ns at {c}"
             for c, r in func.items() for n, d in r["domains"].items()
             if n == "core_clk" and d.get("skew", 0.0) > args.core_skew])
+    slews = [(domain["slew_max"], f"{plain(domain['slew_pin'])}, {name}") for name, domain in
+             func["slow"]["domains"].items() if "slew_max" in domain]
+    value, where = max(slews) if slews else (None, "not measured")
+    target("Clock-pin slew, slow corner", f"{args.clock_slew:.2f} ns", value, where,
+           value is not None and value <= args.clock_slew,
+           [f"{plain(d['slew_pin'])} clock-pin slew {d['slew_max']:.3f} ns over {args.clock_slew} ns at slow"
+            for n, d in func["slow"]["domains"].items() if d.get("slew_max", 0.0) > args.clock_slew]
+           + ([] if slews else ["no clock-pin slew measured at slow"]))
     value, where = worst(RECEIVE_CLOCKS, "skew")
     target("Receive-lane skew", f"{args.rx_skew:.1f} ns", value, where,
            value is not None and value <= args.rx_skew,
@@ -711,6 +724,7 @@ def main():
     parser.add_argument("--rx-after-pad", type=float, default=2.0)
     parser.add_argument("--rx-skew", type=float, default=0.5)
     parser.add_argument("--hold-share", type=float, default=8.0)
+    parser.add_argument("--clock-slew", type=float, default=0.17)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--worker", action="store_true")

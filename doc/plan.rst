@@ -492,7 +492,7 @@ south band alone took 0.97 ns of setup at global route and left the core clock's
 Spare cells
 -----------
 
-The layout holds 30 groups of spare cells, so that a later functional fix can be made in
+The layout holds 42 groups of spare cells, so that a later functional fix can be made in
 the metal layers alone. Each group contains the cells below. The widths are from the kit's
 LEF, and every cell is one row (3.78 um) high.
 
@@ -541,15 +541,15 @@ LEF, and every cell is one row (3.78 um) high.
      - 1.92
      - The group's own ties
 
-A group takes 243.1 um\ :sup:`2`, of which 214.1 um\ :sup:`2` are spare cells. The 30
-groups hold 300 spare cells, about 1 % of the 29,400 logic cells, and 120 tie cells in
-7,294 um\ :sup:`2`. That is 1.1 % of the frozen cell area and adds 0.25 % to the core
+A group takes 243.1 um\ :sup:`2`, of which 214.1 um\ :sup:`2` are spare cells. The 42
+groups hold 420 spare cells, about 1.4 % of the 29,400 logic cells, and 168 tie cells in
+10,211 um\ :sup:`2`. That is 1.6 % of the frozen cell area and adds 0.35 % to the core
 utilization.
 
 Six groups stand where a register or decode change is most likely to land: two beside the
 SPI register file (``u_core.u_spi_regs``, whose cells are split at their median x) and one
 beside each lane's start unit (``u_core.u_port_*.u_lane*.u_start``). Each takes the free
-point nearest to the centre of its cells after global placement. The other 24 lie on a
+point nearest to the centre of its cells after global placement. The other 36 lie on a
 grid with a pitch of 280 um (``SPARE_PITCH``). A grid point may slide up or down by up to
 half a pitch, in row steps, to reach a free band, and is dropped if none is in reach. A
 group is packed into four rows about 21 um wide around its point, on legal sites.
@@ -557,18 +557,25 @@ group is packed into four rows about 21 um wide around its point, on legal sites
 No group comes within 10 um (``SPARE_CLEARANCE``) of the following keep-outs, so that the
 legalizer moves nothing that closure depends on:
 
-- A box reaching 150 um (``SPARE_RX_MARGIN``) beyond each lane's receive pads, where the
-  capture flops must stay within 100 um of their pads.
-- The lane 0 receive boxes (``RX_SQUEEZE_BOXES``), which hold the receive trees of lanes a0
-  and b0 within 2.0 ns.
+- A box reaching 100 um (``SPARE_RX_MARGIN``) beyond each lane's receive pads, which is
+  where the capture flops must stay (within 100 um of their pads).
 - The macro halos, and 30 um (``SPARE_PIN_MARGIN``) beyond the halo on each macro's pin
   edge, where the SRAM pins are routed and the read data capture flops sit.
 
-The groups therefore lie in the middle band, the switch band, the north band and the
-spine above the lane 0 receive boxes. Note that the south band, the lane 0 replay buffer
-row and the transmit band lie inside the receive boxes and hold no group. A fix in the
-transmit band must use a spare in the middle band or in the spine above the boxes, which
-can be up to about 400 um away.
+The lane 0 receive boxes (``RX_SQUEEZE_BOXES``), which hold the receive trees of lanes a0
+and b0 within 2.0 ns, are open to groups. A group moves only the cells under its outline of
+about 21 by 15 um, by a few sites, and on the first placement with these groups none of the
+190 ``rx_clk_a0`` and ``rx_clk_b0`` registers and clock gates moved (132 cells moved in
+all, at most 12.3 um).
+
+Every logic cell must have a group within 250 um (``SPARE_DISTANCE``), measured from the
+cell's centre to the centre of the nearest group's cells. The grid's columns stand 280 um
+apart, and its rows at most 318 um apart (the south band row and the transmit band row), so
+a cell between four points is at most 212 um from one. The farthest point of the core, its
+northeast corner, lies 225 um from the last point, and the limit keeps 25 um above that. On
+the placement of the first layout with 42 groups the farthest logic cell was 207.7 um from a
+group, against 648.2 um with the 30 groups of release 1.3, whose grid left the south band,
+the lane 0 replay buffer row and the transmit band empty.
 
 The groups are made after global placement and scan stitching, before the clock tree is
 built. Their cells are fixed in place (FIRM), and the detailed placement that follows moves
@@ -606,10 +613,11 @@ spare touches, and no timed path passes through a spare.
 
 ``make check_floorplan`` holds the spares to their count (``SPARE_GROUPS``), their mix,
 their spread (every cell within 20 um of its group's point, ``SPARE_REACH``), the keep-outs,
-their ties and their holds (dont_touch and fixed placement). You can run it on a later
+the distance from every logic cell (``SPARE_DISTANCE``), their ties and their holds
+(dont_touch and fixed placement). You can run it on a later
 database with ``CHECK_PLACED``, for example on ``final.odb``, to show that every spare
 survived. ``make check_floorplan_spares_bad`` shows the check failing on settings that
-expect 31 groups.
+expect 43 groups and on a distance limit of 150 um.
 
 To make a change in the metal layers alone, you take the cells it needs from the nearest
 group:
@@ -659,18 +667,27 @@ register alone. The read data registers load only on a read, through the clock g
 ``read_event`` enables, so the mux changes nothing between reads. If no net decoded the
 address, the script would stop, since the decode would need more spare gates.
 
-The changed nets are routed incrementally on Metal2 to Metal5. The wide-rule nets of the
-core clock trunk are removed and laid again whole from their guides, because an incremental
-detailed route rips up wide-rule nets beside the changed ones and can leave them open, as
-the earlier repair stages found. The script stops if a cell of the database differs from the
-start, or if a changed net breaks the antenna rule, since a diode would be a new cell. The
-routing check then runs on the new database, and the finish stage fills the metals again and
-writes the GDS.
+The changed nets are routed incrementally on Metal2 to Metal5, and every other net keeps
+the release's wires and vias. For the detailed route the script writes the wires of every
+other routed net with the wire type FIXED, which the router of OpenROAD 26Q2 neither rips up
+nor writes back, and then gives them their own types again. Without that hold, a trial that
+kept the trunk's wires saw the router lay 12 unchanged nets again, the six core clock trunk
+nets among them, and the earlier ECO removed the trunk's wires and laid them again whole,
+because an incremental detailed route had once left ``core_clk_trunk_4`` open. The script
+stops if a held wire then differs from the release's in any opcode, if a cell of the
+database differs from the start, or if a changed net breaks the antenna rule, since a diode
+would be a new cell. It writes the changed nets to ``8_eco_b_changed_nets.txt``. The
+routing check then runs on the new database, and the finish stage fills the metals again
+and writes the GDS. ``make unchanged_nets`` compares every net outside that list, with its
+wire segments, vias, patches, special wires and pins, between the release's final database
+and revision B's, and fails on any difference or on a net that appears or goes. Because the
+core clock trunk and every other clock net keep their wires, the release's clock figures
+hold for revision B.
 
 The number of rerouted nets that sign-off may count is set from the change. The edits
-change the pins of 24 nets (below), the core clock trunk adds its 6 wide-rule nets, and up to
-10 more are allowed for nets beside them that the detailed router rips up and lays again,
-so ``signoff/dulnain_b.toml`` sets ``nets_rerouted`` to at most 40.
+change the pins of 24 nets (below), and no other net is routed again, so 24 nets are
+rerouted. ``signoff/dulnain_b.toml`` sets ``nets_rerouted`` to at most 30, which leaves room
+for a different choice of spares on a rebuilt release database.
 
 .. list-table::
    :header-rows: 1
@@ -742,13 +759,16 @@ latest sinks and the insertion stay as they were. A reorder buffer read clock st
 least 0.12 ns ahead of its capture flops at the slow corner, whose window rises with it.
 
 A leaf is left early where the paths that its registers launch have no setup room at the
-balance stage. The last-fix stage (``make final_eco``) looks again on the extraction of the
-timing stage, after its repairs, and gives each leaf of ``core_clk`` whose flops or SRAM
-pins lie more than 0.56 ns (``CORE_SKEW_TARGET``) before the latest sink an
-``sg13g2_buf_1``, or an ``sg13g2_dlygate4sd1_1`` where the buffer is too short, ahead of it,
-where those paths keep 0.05 ns of setup slack. Its hold repair follows. In the trial of run
-024's databases it delayed five leaves (27 registers) and brought the core skew from 0.676 to
-0.552 ns at the slow corner.
+balance stage. The timing stage (``make timing_eco``) looks again in each round on its own
+extraction, right after its setup repair has made that room, and gives each leaf of
+``core_clk`` whose flops or SRAM pins lie more than 0.56 ns (``CORE_SKEW_TARGET``) before the
+latest sink an ``sg13g2_buf_1``, or an ``sg13g2_dlygate4sd1_1`` where the buffer is too
+short, ahead of it, where those paths keep 0.05 ns of setup slack. Its hold repair follows.
+The target keeps 0.04 ns below the 0.6 ns cap for the incremental route after it. On run
+026's balanced database the stage delayed the same five leaves (27 registers) that the
+last-fix stage had delayed in release 1.3, where the balance stage had found only 0.073 ns of
+room for three of them. The last-fix stage runs the same step again and logs any leaf that
+is still early with its setup room.
 
 Each receive tree stays within its band. The ``ref_clk``
 pad is on the north side, and ``ref_clk`` is routed to the dividers of both ports, where each
@@ -756,7 +776,16 @@ transmit tree covers the transmit band, the middle band and the two replay read 
 The forwarded clock path from its divider to the ``x_txclk`` pad is delayed to match the
 transmit tree. In shift mode each domain is driven from the ``core_clk`` pad through its
 ``clock_mux``. The clock-pin slew at the typical corner is held to 150 ps by the sign-off
-check, and the tree is built to meet it at the slow corner.
+check. The tree is built to 160 ps at the slow corner, in the tree stage on placement
+estimates and in the balance stage on the extraction. The slow corner's clock-pin slew
+runs 1.25 to 1.38 times the typical one on this tree (run 026: 184 ps slow against 147.6 ps
+typical at ``u_core.u_port_a.u_lane1.u_rx.rx_data[6]``), so 160 ps holds the typical slew
+near 128 ps, 22 ps inside the check. The clock report holds every register and SRAM clock pin
+to 170 ps at the slow corner on the final extraction, which is at most 136 ps at the typical
+corner at the lowest ratio seen, and so keeps 14 ps of margin under the check. Run 026's
+database fails it (184 ps). That pin of run 026 sat 272 um from the leaf buffer of
+its clock gate copy, because a gate copy was made only for groups of four registers or
+more, and its group of two spanned 280 um. Groups of two and three are now split too.
 
 
 Power plan
@@ -804,6 +833,101 @@ Densities) for 11 years at 105 C. The kit's technology LEF carries them as follo
 A via array's limit is the per-cut figure times its number of cuts. The cuts of an array are
 taken to share its current equally. The rail under a 14-cut array is about 1.7 ohm from end
 to end against 20 ohm per cut, so the end cuts carry only slightly more than the middle ones.
+
+Workload power by group
+-----------------------
+
+On the sign-off workload the chip draws 112.1 mW at the typical corner. The pad cells take
+78.5 mW of it, almost all in the 24 output drivers, which switch their 10 pF board loads from
+IOVDD. Of the 33.6 mW left in the core, 26.5 mW goes to the clock trees and the clock pins that
+they drive. The table gives each group. Leakage is counted within each group, and the last
+column is kept for the next release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - Group
+     - Release 1.3 (run 026)
+     - Release 1.5
+   * - Pads (76 pad cells, with the corners, fillers and bond pads)
+     - 78.546 mW (70.07 %)
+     -
+   * - SRAM reads and writes (8 macros)
+     - 1.862 mW (1.66 %)
+     -
+   * - Clock trees (2,812 buffers and inverters, 577 clock gates, 10 clock muxes and 4 dividers)
+     - 16.712 mW (14.91 %)
+     -
+   * - Clock pins of the registers and SRAMs (6,422, with the SRAMs' 16 tied test clocks)
+     - 9.826 mW (8.77 %), of which 0.090 mW in the SRAMs is an estimate
+     -
+   * - Registers without their clock pins (6,373 flops and 17 scan lockup latches)
+     - 2.238 mW (2.00 %)
+     -
+   * - Combinational logic (26,913 cells)
+     - 2.172 mW (1.94 %)
+     -
+   * - Hold and delay cells (1,960)
+     - 0.743 mW (0.66 %)
+     -
+   * - Spare, tie, filler and antenna cells (93,696)
+     - 0.3 uW, all leakage
+     -
+   * - Leakage of all groups
+     - 0.013 mW
+     -
+   * - Total
+     - 112.099 mW
+     -
+
+The activity is that of the sign-off run's workload test on the final netlist. It runs for
+124.05 us with the core clock at 8.47 ns and gives the toggle rate and duty of every pin. The
+run has no cell delays, so glitches are not counted. The power is OpenSTA's, taken instance by
+instance in OpenROAD at the typical corner (1.20 V, 25 C) with the cell, pad and SRAM views
+that the flow reads for that corner, the final nominal extraction, and the port loads and
+drivers of the functional SDC. The SDC's clocks and case analysis are not read, because they
+would replace the workload's activity on the clock and test pins.
+
+Every instance falls in exactly one group:
+
+- The pads are the cells of the pad ring.
+- The clock trees are the cells that a walk reaches from every Liberty clock pin upward through
+  buffers, inverters, clock gates and the data inputs of clock muxes. The dividers at which the
+  walk stops belong to them, and so do the forwarded clock muxes, which lie below a clock net
+  and drive pads only.
+- The clock pin row holds the internal power of each register's clock pin, found with every
+  other pin of the register held still at its own duty. Of an SRAM's clock pin only the edges
+  with the port's enable low are counted here, and its reads and writes stay with the SRAM.
+  The timer weights those edges as if the enable were independent of the read and write
+  selects, so the SRAMs' 0.090 mW in this row is an estimate.
+- The hold and delay cells are the hold repair cells, every delay cell, and the delay
+  buffers that the tree, balance and last-fix stages insert, wherever they sit. 120 of them lie on clock paths
+  and draw 0.385 mW.
+- Spare cells count as such while their outputs drive nothing.
+
+The SRAM views of the kit are characterized at the slow, typical and fast corners, so no
+figure here rests on a typical-only model.
+
+The groups add up to 112.099 mW, which is 0.115 mW (0.10 %) under the 112.2 mW of the whole
+``signoff run`` of run 026. The sign-off power check reads SRAM views in which the arcs from
+the clock to the read data are combinational. With the kit's views, which the flow reads, the
+timer leaves the read data nets without the workload's activity: 1,296 of the 142,646 pins,
+the 512 read data pins and the flops, buffers and antenna diodes that they drive, so 99.09 %
+of the pins are annotated. With the sign-off check's SRAM views in their place the same
+measurement gives 112.214 mW with every pin annotated. The 0.115 mW is read data switching in
+the SRAMs (0.021 mW), capture registers (0.076 mW) and read data buffers (0.017 mW). The flow's
+nominal extraction and the sign-off check's own give the same figures, since both use the
+kit's extraction rules.
+
+You can rerun the figures with ``make power_groups`` after the sign-off run, which provides the
+activity. It takes about 40 s and writes the table and each instance with its group and clock
+pin share to ``build/pnr/reports``. ``POWER_GROUPS_DB``, ``POWER_GROUPS_SPEF``,
+``POWER_GROUPS_ACTIVITY`` and ``POWER_GROUPS_DIR`` point it at another run's folder. It fails
+when an input is missing, when the activity reaches fewer than 95 % of the pins or of the
+driver pins, when the extraction covers fewer than 95 % of the connected nets, and when an
+instance falls in no group or in two. ``make power_groups_bad`` shows it failing without the
+activity file and with a fifth of it.
 
 Currents
 --------
@@ -1147,18 +1271,96 @@ ones at 2.957 to 3.049 ns, about 0.4 ns either side of their mean. The release r
 a ``shift`` output slack of at least 0.2 ns and a ``shift`` port-register skew of at most 1.0
 ns, each 0.2 ns inside its limit, with no register moved by the last fix.
 
-The window leaves out the port-register skew of ``func``, which the sign-off check takes
+The lower end also keeps the port-register skew of ``func``, which the sign-off check takes
 against the mean clock arrival over every register of the transmit clock, with a limit of
 0.6 ns. The drive registers are the port registers of ``tx_clk_a`` and ``tx_clk_b``, and the
-other registers of each clock sit behind its clock gates and inverters, later than the
-branch. In run 024 port B's drive registers lay 0.760 ns ahead of the mean of ``tx_clk_b``
-(4.190 ns) at the slow corner, and port A's 0.517 ns. The last-fix stage therefore measures
-this on the timing stage's extraction, with the slow corner alone loaded
-(``flow/drive_skew.tcl``), and puts an ``sg13g2_dlygate4sd3_1`` (0.54 ns at the slow corner)
-ahead of the root of a branch more than 0.4 ns ahead, 0.2 ns inside the limit. Every
-transmit output then keeps setup slack, because in run 024 the worst was 1.046 ns in
-``shift`` and 1.133 ns in ``func`` before the delay. After it, run 024's drive registers lay
--0.161 ns (port A) and 0.180 ns (port B) ahead of their clocks' means.
+other 628 registers of each clock sit deeper in its tree, behind its clock gates and
+inverters. The tree stage therefore measures the mean latency M of all 648 registers of each
+transmit clock from the clock mux output, on the same placement estimates, and raises the
+lower end to M - 0.30 ns (``DRIVE_SKEW_BUDGET``). The budget leaves 0.3 ns to the limit, of
+which 0.1 ns is for the routed wires and 0.2 ns is the margin that the release keeps, so that
+the last-fix stage's check (``flow/drive_skew.tcl``, a delay cell ahead of a branch more than
+0.4 ns ahead of the mean on the timing stage's extraction) finds nothing to do. A branch
+under the window takes the shortest of ``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1``,
+``sg13g2_dlygate4sd2_1`` and ``sg13g2_dlygate4sd3_1`` that covers the rest of the lower end
+within the room below the upper end, or else the longest that fits, until it is inside.
+
+In release 1.3 the window was 0.45 to 1.10 ns, the branches lay 0.522 to 0.552 ns (port A)
+and 0.431 to 0.528 ns (port B) on placement estimates, and the last-fix stage had to put an
+``sg13g2_dlygate4sd3_1`` ahead of each root (port B 0.760 ns ahead of the mean before it,
+0.180 ns after it). The table gives the tree stage of run 027, on the placement with 42 spare
+groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Mean M (ns)
+     - Window (ns)
+     - Branch before (ns)
+     - Cells ahead of the root
+     - Branch after (ns)
+     - Ahead of M (ns)
+   * - A
+     - 1.068
+     - 0.77 to 1.10
+     - 0.522 to 0.552
+     - ``sg13g2_dlygate4sd2_1``
+     - 0.851 to 0.914
+     - 0.219
+   * - B
+     - 1.231
+     - 0.93 to 1.10
+     - 0.431 to 0.528
+     - ``sg13g2_dlygate4sd2_1``, two ``sg13g2_buf_1``
+     - 0.943 to 1.074
+     - 0.295
+
+The drive registers then arrive later in ``shift`` too, where they lie after the mean of
+``scan_clk``, so the ``shift`` port-register skew grows by the same delay. In release 1.3 the
+last fix's delay cells had the same effect and the skew was 0.923 ns, within the 1.0 ns that
+the plan keeps.
+
+The tree builder's latency balancing puts delay buffers on the transmit clocks alone: 11 on
+``tx_clk_b`` and 5 on ``tx_clk_a`` in run 027 (10 and 5 in run 026), and none on the core
+and receive clocks. Each is an ``sg13g2_buf_8`` that brings a subtree level with those behind
+the deepest clock gates. In run 026, three in a chain on ``tx_clk_b`` and one on ``tx_clk_a``
+sit ahead of the subtree of the ungated registers (``clkbuf_regs_*``), whose leaves lie one
+gate and one buffer level above the gated ones, and the others sit ahead of single clock
+gates near the tree's root (two chains of two on ``tx_clk_b``). They stay, for two reasons.
+Turned off (``-no_insertion_delay``, the only switch, since ``-delay_buffer_derate 0`` left
+them in), the builder leaves the gated subtrees out of its clustering for every clock, and
+the core clock's latest sink rose to 3.73 ns on placement estimates in a trial, over the 3.5
+ns cap. The transmit clocks run at 20 ns, so the buffers cost only area and power, and the
+drive branch window above now follows the mean that they set.
+
+Design repair
+-------------
+
+The kit's Liberty lets a data pin reach 2.5 ns of slew and an output drive 300 fF, and each
+repair of the flow held only those limits until release 1.3. Weak gates on long or detoured
+wires then passed every repair and showed up only on the final wires. In release 1.3 the
+last-fix stage buffered the far loads of 14 drive-1 and drive-2 cells, among them an
+``sg13g2_nand2_2`` whose one load lies 240 um away but whose global route took about 1.3 mm
+around the queue SRAM of port B (262 fF, 1.45 ns at the slow corner on the final wires,
+0.47 ns on the tree stage's placement estimates). On the timing stage's extraction of run
+026, 2,565 pins lay over 1.0 ns, 649 over 1.5 ns and 83 over 2.0 ns at the slow corner.
+
+The tree stage therefore repairs data nets to 1.0 ns (``::data_slew_limit``), the SRAM
+views' own default and about an eighth of the core period, and lifts the limit again before
+its setup and hold repair, because hold repair under it took many more buffers. The
+placement stage keeps the kit's limits, since with 1.0 ns its repair added 186 buffers and
+left ``core_clk`` 0.36 ns worse on placement estimates in a trial. The global-route stage
+keeps them too: with 1.0 ns there, the repair's incremental global route stopped on
+congestion (GRT-0232) in run 027. The routed stages size up or buffer only what the
+extraction shows over the kit's limits.
+
+The SRAM data inputs have a limit of 0.595 ns. In release 1.3 two of them ended the timing
+stage over it, one on a hold delay cell placed 230 um from the pin and one on a buffer 1.5
+mm away, because the timing stage checked the limits before its hold repair and ran its
+second round only for setup or hold. Each round of the timing stage now places every new
+cell that drives an SRAM input alone beside that pin, and a second round follows while any
+pin stays over its limit on the new extraction.
 
 ACK latency
 -----------

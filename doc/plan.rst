@@ -837,11 +837,12 @@ to end against 20 ohm per cut, so the end cuts carry only slightly more than the
 Workload power by group
 -----------------------
 
-On the sign-off workload the chip draws 112.1 mW at the typical corner. The pad cells take
+On the sign-off workload release 1.3 draws 112.1 mW at the typical corner. The pad cells take
 78.5 mW of it, almost all in the 24 output drivers, which switch their 10 pF board loads from
 IOVDD. Of the 33.6 mW left in the core, 26.5 mW goes to the clock trees and the clock pins that
-they drive. The table gives each group. Leakage is counted within each group, and the last
-column is kept for the next release.
+they drive. The table gives each group. Leakage is counted within each group. Run 027, the
+trial of release 1.5's stage changes, has 14 more cells in its clock trees and 141 more hold
+and delay cells, and its clock trees take 0.38 mW more.
 
 .. list-table::
    :header-rows: 1
@@ -849,37 +850,37 @@ column is kept for the next release.
 
    * - Group
      - Release 1.3 (run 026)
-     - Release 1.5
+     - Run 027 (trial of release 1.5)
    * - Pads (76 pad cells, with the corners, fillers and bond pads)
      - 78.546 mW (70.07 %)
-     -
+     - 78.547 mW (69.75 %)
    * - SRAM reads and writes (8 macros)
      - 1.862 mW (1.66 %)
-     -
+     - 1.862 mW (1.65 %)
    * - Clock trees (2,812 buffers and inverters, 577 clock gates, 10 clock muxes and 4 dividers)
      - 16.712 mW (14.91 %)
-     -
+     - 17.092 mW (15.18 %)
    * - Clock pins of the registers and SRAMs (6,422, with the SRAMs' 16 tied test clocks)
      - 9.826 mW (8.77 %), of which 0.090 mW in the SRAMs is an estimate
-     -
+     - 9.825 mW (8.73 %)
    * - Registers without their clock pins (6,373 flops and 17 scan lockup latches)
      - 2.238 mW (2.00 %)
-     -
+     - 2.233 mW (1.98 %)
    * - Combinational logic (26,913 cells)
      - 2.172 mW (1.94 %)
-     -
+     - 2.221 mW (1.97 %)
    * - Hold and delay cells (1,960)
      - 0.743 mW (0.66 %)
-     -
+     - 0.825 mW (0.73 %)
    * - Spare, tie, filler and antenna cells (93,696)
      - 0.3 uW, all leakage
-     -
+     - 0.4 uW, all leakage
    * - Leakage of all groups
      - 0.013 mW
-     -
+     - 0.013 mW
    * - Total
      - 112.099 mW
-     -
+     - 112.605 mW
 
 The activity is that of the sign-off run's workload test on the final netlist. It runs for
 124.05 us with the core clock at 8.47 ns and gives the toggle rate and duty of every pin. The

@@ -24,3 +24,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 024,370ad89,GDS and whole sign-off (trial),+0.100,0,+0.041,0,0,806058,"release 1.3 candidate from an empty folder on a new machine (OpenROAD 26Q2): the timing stage's repair_timing -setup crashed (signal 11 in Resizer::stitchTrees, buffer removal); continued in its folder with the timing, last-fix and finish stages and the checks of commits 3f9de3d to dca6e58 as the trial of run 026: timing stage -0.155 ns on an rx_clk_a1 to tx_clk_a crossing mended by far-load buffers; first whole signoff run failed clocks (tx_clk_b drive registers 0.760 ns ahead of the mean, 0.6 allowed), electrical (two SRAM data inputs at 0.669 and 0.610 ns against 0.595) and the clock report core skew (0.676 ns); with the last-fix stage of c01a3ca: SIGNOFF OPEN, 27 passed, open: routing (tool row); shift output +0.384 ns, shift port skew 0.923 ns, core skew 0.552 ns, no register moved; revision B made on it: equiv and frozen pass, 29 nets rerouted"
 025,7d2c436,detailed route (stopped),,,,0,,,"make signoff of the release and revision B from an empty folder; stopped in the first repair stage once run 024 showed the timing stage crash, which it would have met with the same inputs"
 026,18a51b9,GDS and whole sign-off,+0.100,0,+0.041,0,0,806058,"release 1.3 and revision B (release 1.4): make signoff in a clean clone of 18a51b9 into an empty folder, fast-forwarded to 6362fcb and 7c3ed01 in global routing, to c01a3ca in the first repair and to dca6e58 in the final-wire repair, each before the run reached a stage or check that the commit changes; every database, the GDS and revision B equal to the trial of run 024, byte for byte; release: SIGNOFF OPEN, 27 passed, open: routing (tool row), signoff: dulnain PASS every check, figures as the trial; revision B: SIGNOFF OPEN, 28 passed (lock not applicable in the clone), open: routing (tool row), frozen and equiv pass, 29 nets rerouted, signoff: dulnain_b PASS every check; signoff: PASS every check"
+027,8eb346f,GDS and whole sign-off (trial),-0.024,-0.024,+0.039,0,0,813982,"trial of release 1.5's stage changes: make signoff in a clean clone of 8de307b with run 026's synthesis and the 42-group spare placement, restarted at the tree stage (38ba493) and at global route (b1f3a51, after a 1.0 ns slew limit there stopped the repair's global route on congestion, GRT-0232), fast-forwarded to 8eb346f before revision B and the checks; tree stage: 11 and 5 delay buffers on tx_clk_b and tx_clk_a, drive branches 0.219 and 0.295 ns ahead of their clocks' means; balance stage alone brought core skew to 0.543 ns, no leaf delayed later; last-fix stage: 1 delay cell on port B (0.435 ns ahead), 0 SRAM inputs, 28 far-load buffers; SIGNOFF FAIL: antenna (far_load_buf_13_net, ratio 202.43), slack (-0.024 ns on an rx_clk_a1 to tx_clk_a crossing, _32340_ sg13g2_nand2_2 on 274 fF); open: routing (tool row); shift output +0.007 ns, shift port skew 1.153 ns; clock-pin slew 127.7 ps typical; core skew 0.546 ns; every project check on the release passed"

@@ -4,7 +4,7 @@ Dulnain-SFR is a two-port, lane-bonded SpaceFibre routing switch on IHP SG13G2. 
 bonds two lanes, and each lane drives an external serializer through a 5-bit double-data-rate
 symbol interface at 50 MHz with a forwarded clock, so 8b/10b coding, comma alignment, CRCs,
 lane replay, resequencing and routing are done on chip. The core runs at 118 MHz and holds
-about 29,000 logic cells, 300 spare cells and eight two-port SRAMs in a 76-pad ring for an 80-lead ceramic
+about 29,000 logic cells, 420 spare cells and eight two-port SRAMs in a 76-pad ring for an 80-lead ceramic
 quad flat pack. It is built flat as one sign-off level, `dulnain`, with the modes `func` and
 `shift`.
 
@@ -21,35 +21,44 @@ design review table in [doc/design_review.rst](doc/design_review.rst).
 **Release 1.3** is the chip as `make signoff` builds it at commit dca6e58, and **release 1.4**
 is revision B, made from it in the metal layers alone by the same run (`make eco_b`). Neither
 is signed off: signoff's `top_layer` item, which counts the bond-pad ports on TopMetal2,
-stays open under a 'tool:' row in `signoff/pending` for each.
+stays open under a 'tool:' row in `signoff/pending` for each. They remain the released
+layouts.
 
-The release run is run 026: one `make signoff NUM_CORES=8 RUN_NAME="run 026"
+**Release 1.5** is in progress. Its stage changes, spare groups, revision B that leaves
+unchanged nets alone, bench fix and power by group have landed (commits 232e9be to the
+head), and run 027 is their trial ([runs/027_trial.rst](runs/027_trial.rst)), not a
+release run. The trial's figures below come from the flow of commit 8eb346f, which the
+head's flow equals. Its whole `signoff run` gave `SIGNOFF FAIL dulnain (not signed off): 26 passed; failed:
+antenna, slack; open: routing`, and every check of the project's own on the release passed. The release run of one
+commit from an empty build folder has not been made.
+
+| Figure, slow corner unless named | Release 1.3 (run 026) | Run 027 (trial of release 1.5) |
+|---|---|---|
+| `func` setup, slow / typical / fast | +0.100 / +0.903 / +1.195 ns | -0.024 / +1.223 / +1.464 ns |
+| `shift` setup, slow (plan: 0.2 ns) | +0.384 ns | +0.007 ns |
+| Hold, fast, `func` / `shift` | +0.041 / +0.044 ns | +0.039 / +0.041 ns |
+| Core insertion and skew (3.5 and 0.6 ns) | 3.209 and 0.552 ns | 3.282 and 0.546 ns |
+| Clock-pin slew, typical (150 ps) and slow | 147.6 and 184 ps | 127.7 and 170 ps |
+| Port-register skew, `func` (0.6 ns) and `shift` (1.2 ns, plan 1.0) | 0.288 and 0.923 ns | 0.389 and 1.153 ns |
+| Last-fix stage: delay cells on a transmit clock, early leaves, SRAM inputs, far loads | 2, 5, 2, 14 | 1, 0, 0, 28 |
+| Spare groups, farthest logic cell from a group | 30, 648.2 um | 42, 207.7 um |
+| Hold buffers, share of cell area | 3.74% | 3.98% |
+| Lowest metal fill window (deck: 25%) | 29.81% (Metal2) | 29.77% (Metal2) |
+| Power, workload, typical | 112.2 mW | 112.7 mW |
+| Revision B, nets rerouted | 29 (clock trunk laid again) | 24 (every other net as the release) |
+| Whole `signoff run` | OPEN: routing (tool row) only, 27 passed | FAIL: antenna (1 net, ratio 202), slack (-0.024 ns); open: routing (tool row); 26 passed |
+
+The release 1.3 and 1.4 run is run 026: one `make signoff NUM_CORES=8 RUN_NAME="run 026"
 SIGNOFF_FLAGS=--record` in a clean clone of 18a51b9 into an empty build folder, fast-forwarded
 while it ran to commits that change only stages and checks it had not yet reached (record:
 [runs/026_release.rst](runs/026_release.rst)). Its databases from the floorplan to the final one and its GDS
 are equal to the trial's, byte for byte (`final.odb` SHA-256 61c7d07fca25fcb5...,
 `final.gds` 93a200d484ca571a...). The release's whole `signoff run` in run 026 gave `SIGNOFF
-OPEN dulnain (not signed off): 27 passed; open: routing` (LVS 24 of 24, DRC 3 of 3) with the
-trial's figures (`runs/signoff.csv` unchanged by its `--record`), and every check of the
-project's own passed (`signoff: dulnain PASS every check`). Its revision B, made by `make eco_b` in the same run, is equal to
-the trial's too (`final.odb` 1a6d06ba31402771..., `final.gds` dd5d6cb251a30b4b...); its whole
-`signoff run` gave `SIGNOFF OPEN dulnain_b (not signed off): 28 passed; open: routing`
-(`frozen`, `equiv`, LVS and DRC passing; the lock item is not applicable in a clone), and
-every check of the project's own on it passed. The run ended with `signoff: PASS every
-check`.
-
-The figures below come from the trial of those commits, which run 026 repeats: run 024's build folder, made from a
-clean clone of 370ad89 in an empty folder up to the balance stage, continued with the
-timing, last-fix and finish stages and checked with the scripts of commit dca6e58, and
-revision B made on it with `make eco_b` and checked with `make signoff_checks_b` in the
-project's checkout. The trial's whole `signoff run` gave `SIGNOFF OPEN dulnain (not signed off): 27
-passed; open: routing` (LVS 24 of 24, DRC 3 of 3), and every check of the project's own
-passed but `views`, which failed on the spare cells' open outputs; `make views_check` with
-the read-back of dca6e58 passed on the same views. Revision B's whole `signoff run` on the trial gave `SIGNOFF OPEN
-dulnain_b (not signed off): 29 passed; open: routing`, with `frozen` (29 nets rerouted, no
-cell added, removed, moved or resized), `equiv`, LVS and DRC passing, and every check of the
-project's own on it passed (`signoff: dulnain_b PASS every check`; record:
-[runs/026_eco_b.rst](runs/026_eco_b.rst)).
+OPEN dulnain (not signed off): 27 passed; open: routing` (LVS 24 of 24, DRC 3 of 3), and every
+check of the project's own passed. Its revision B gave `SIGNOFF OPEN dulnain_b (not signed
+off): 28 passed; open: routing` (`frozen`, `equiv`, LVS and DRC passing; the lock item is not
+applicable in a clone), and every check of the project's own on it passed. The run ended with
+`signoff: PASS every check`. Revision B's record is [runs/026_eco_b.rst](runs/026_eco_b.rst).
 
 Release 1.3 differs from release 1.2 (run 021, commit 5ffad3e) in its layout and checks; the
 RTL is the locked one:
@@ -126,13 +135,28 @@ Closed:
   port-register skew in both modes, slew and capacitance, in releases 1.2 and 1.3 (trial)
   and revision B (trial).
 - Every target of the project's clock report, with the core skew at 0.552 ns (0.6) after
-  the last-fix stage delayed five early leaves (trial; 0.676 ns without).
+  the last-fix stage delayed five early leaves (release 1.3). In run 027 the balance stage
+  reached 0.543 ns itself and no stage after it delayed a leaf (clock report: 0.546 ns,
+  insertion 3.282 ns).
+- Clock-pin slew: the cause of release 1.3's 147.6 ps at the typical corner (a gate copy
+  whose two registers lay 280 um apart) is in the plan, the tree is built to 160 ps at the
+  slow corner, and the clock report holds every clock pin to 170 ps there (run 027: 170
+  ps).
 - The transmit drive registers on a branch of their own: no register moved by the last-fix
   stage, `shift` output slack +0.384 ns (plan: 0.2 ns at least).
 - Every metal window of the GDS 3 points or more over the deck's minimum (trial: Metal1
   30.17% lowest); GDS written without time stamps.
 - Revision B as a metal-only ECO with two spare muxes, 24 changed nets and no cell added,
-  removed, moved or resized; `frozen` and `equiv` pass (trial).
+  removed, moved or resized; `frozen` and `equiv` pass (trial). Since d0c0883 it routes
+  only the nets that it changes, and every other net, the core clock trunk included, keeps
+  the release's wires and vias (`make unchanged_nets`; 24 nets rerouted on run 026's and on
+  run 027's release database).
+- 42 spare groups, with every logic cell within 250 um of one (207.7 um in run 027), held
+  by the floorplan check in CI.
+- The release bench's far end starts its first-FCT watch again at every chip reset (revision
+  B's bench patch no longer carries the fix).
+- Workload power by group at the typical corner (`make power_groups`, plan section Workload
+  power by group), for release 1.3 and run 027.
 - Hand-off views of both revisions, the pad list and board timing sheet, the per-domain
   clock report and the integration notes.
 
@@ -143,17 +167,20 @@ Open, each with its row in `signoff/pending` or listed here:
 - Run 026 was fast-forwarded four times while it ran (Status), each time before it reached
   what the new commit changes, so it is one `make signoff` from an empty folder but not of
   one commit throughout.
-- The tree stage's drive branch window leaves out the `func` port-register skew, which the
-  last-fix stage then mends with a delay cell of 0.54 ns; the window's derivation in the
-  plan does not yet include it, and the tree builder still puts 10 and 5 delay buffers on
-  the other registers of the transmit clocks.
-- The core skew rests on the last-fix stage, which delays early leaves only where the paths
-  that they launch keep setup room; the balance stage left them early.
-- No spare group stands in the south band, the lane 0 replay buffer row or the transmit band;
-  a fix there takes a spare up to about 400 um away.
-- The ECO lays the six wide-rule nets of the core clock trunk again whole, so that revision
-  B's metal masks also change the trunk's wires; its clock figures are those of its own
-  run, not the release's.
+- Release 1.5 has no release run yet: run 027 is a trial, restarted twice and
+  fast-forwarded, and its sign-off misses (below) must be closed first.
+- Port B's transmit drive branch: the tree stage builds it into a window that now keeps the
+  `func` port-register skew, but its branch drifted 0.14 ns by the final wires in run 027
+  (0.435 ns ahead of `tx_clk_b`'s mean, trigger 0.4), the last-fix stage added its delay
+  cell, and the `shift` output `b1_txd[4]` kept only +0.007 ns (plan: 0.2 ns). The window
+  is 0.17 ns wide against a branch spread of 0.13 ns. The transmit trees keep 11 and 5
+  latency-balancing buffers, with their reason in the plan.
+- Far loads: in run 027 the last-fix stage still buffered 28 weak drivers whose loads lie
+  across an SRAM, and one path of the `rx_clk_a1` to `tx_clk_a` crossing ended at -0.024 ns
+  (`_32340_`, the same net as in run 026), with one far-load net over the antenna ratio. A
+  1.0 ns slew limit at global route stopped on congestion, and the far-load rule at global
+  route and a pin-slack search in the last-fix stage were tried but not routed to the end
+  ([runs/027_trial.rst](runs/027_trial.rst)).
 - Two mutants of the all-module draw survive: the transmit link synchronizer's first stage
   without reset, and the test input of lane b0's receive reset multiplexer. Neither changes
   anything at the pins that the specification defines (reasons in
@@ -163,8 +190,6 @@ Open, each with its row in `signoff/pending` or listed here:
   seed are not comparable. In the edge-case bench on the netlist the random starts make no
   visible difference, since the bench holds `rst_n` low from time 0, and the cells are
   modelled without delays.
-- The clock-pin slew at the typical corner is 147.6 ps against 150 (trial; release 1.2: 125
-  ps), on a receive data register of lane a1; the cause was not looked into.
 - The bench's far end keeps its receive running disparity across a chip reset. Where the last
   symbol before the reset left it positive, the far end takes the chip's first INIT after the
   reset, which begins at negative disparity, as a disparity error and drops it, so its checks
@@ -189,10 +214,12 @@ IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and ORFS from `$FLOW_HOME`.
 | `make route` | global routing with diodes, the first detailed route, the repair on its extracted wires (`make eco`) and on the final wires (`make touchup`), each with the whole design routed again, then the clock skew balancing on the final wires (`make balance`) the setup and hold repair on the final wires in up to two rounds (`make timing_eco`) and the last fixes (`make final_eco`: late transmit drive registers one clock tree level up, a delay cell ahead of a transmit drive branch too far ahead of its clock's mean, SRAM inputs over their slew limit buffered at the pin, far loads of drive-1 and drive-2 cells buffered, early core clock leaves delayed), each with only the changed nets and the clock trunk routed again; the routing check runs after each detailed route |
 | `make finish` | fill cells, seal ring, metal, Activ and GatPoly fill and GDS |
 | `make signoff` | rebuilds the chip to GDS, then runs the release's whole `signoff run` and every check of the project's own below in the background, while it makes revision B on the release (`make eco_b`) and runs the same on it, with one verdict line for each (`RUN_NAME`, and `SIGNOFF_FLAGS=--record` for a recorded run) |
-| `make clock_report` | insertion, skew, SRAM read clocks and hold-buffer share of every clock at both corners on the extracted wires, into `doc/clocks.rst` |
+| `make clock_report` | insertion, skew, SRAM read clocks, the slow corner's clock-pin slew and hold-buffer share of every clock at both corners on the extracted wires, into `doc/clocks.rst` |
 | `make pad_sheet` | pad list and board timing sheet into `doc/pads.rst` |
 | `make views` | hand-off views in `build/pnr/views`, and revision B's in `build/rev_b/pnr/views` (`make views_b` alone), each read back by its tool |
 | `make scan_shift`, `reset_xsim`, `edge_gatesim`, `pad_check`, `utilization`, `current_density`, `top_layer`, `fill_report` | the project's own checks; each has a `_bad` target that shows it failing |
+| `make unchanged_nets` | every net outside the list of changed nets that `make eco_b` writes keeps the release's wire segments, vias, patches, special wires and pins in revision B's final database (`make unchanged_nets_bad` shows it failing on a copy with `core_clk_trunk_4`'s wire removed and another wire cut and moved) |
+| `make power_groups` | the workload's power at the typical corner by group (pads, SRAMs, clock trees, their clock pins, registers, logic, hold and delay cells), from the sign-off run's activity (`make power_groups_bad`) |
 | `make spares`, `capture_table` | the spare cells of the final database (`SPARES_USED` names those that a metal change uses; `make check_floorplan_spares_bad`, `make spares_used_bad`), and each receive capture flop's distance from its pad, placed and final |
 | `make rev_b_rtl`, `rev_b_tb`, `rev_b_bench`, `rev_b_synth`, `function_b` | revision B's patched RTL and benches in `build/rev_b`, both benches on them (`make rev_b_bench_bad` runs its new tests on the release RTL), the synthesis of the patched RTL, and its sign-off design and bench checks |
 | `make eco_b` | revision B on the release's final database, in the metal layers, with its fill and GDS in `build/rev_b/pnr` |

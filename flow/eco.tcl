@@ -80,11 +80,15 @@ proc eco_route {snapshot stage tag} {
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
   detailed_route -output_drc $reports/${stage}_route_drc.rpt -droute_end_iter 64 -verbose 1
   set violations [check_antennas -report_file $reports/${stage}_antenna.rpt]
-  if {$violations > 0} {
+
+  # Repair antennas in up to three rounds
+  # One round left the new wire of a far-load buffer over the ratio in run 027's last-fix
+  # stage (far_load_buf_13_net).
+  for {set round 2} {$violations > 0 && $round <= 4} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
     check_placement -verbose
-    detailed_route -output_drc $reports/${stage}_route_drc_2.rpt -droute_end_iter 64 -verbose 1
-    set violations [check_antennas -report_file $reports/${stage}_antenna_2.rpt]
+    detailed_route -output_drc $reports/${stage}_route_drc_$round.rpt -droute_end_iter 64 -verbose 1
+    set violations [check_antennas -report_file $reports/${stage}_antenna_$round.rpt]
   }
   puts "$tag: $violations nets break the antenna rules"
   return $violations

@@ -135,72 +135,12 @@ set sized_count [size_up_over_limits $reports/8_5_limits.rpt final_eco]
 puts "final_eco: $sized_count drivers and SRAM pins over their limits on the extraction sized up or buffered"
 
 # Buffer the far loads of weak drivers on the worst setup paths
-# A buffer beside the driver takes every load more than FAR_DISTANCE away, so that the
-# long wire is driven by an sg13g2_buf_8 and the near loads see a short one. Drivers of
-# drive 1 and 2 are taken: in run 024 an sg13g2_nand2_2 drove 262 fF at a 1.45 ns slew
-# on a crossing path from rx_clk_a1 to tx_clk_a, 0.156 ns short of its 8.0 ns bound.
 # Paths up to 0.25 ns over their bound are taken too, because the incremental route moves
-# their neighbours: with 0.05 ns, another path of that crossing fell to -0.039 ns, where an
-# sg13g2_xnor2_1 drives a repair buffer 470 um away.
+# their neighbours: with 0.05 ns, another path of an rx_clk_a1 to tx_clk_a crossing fell to
+# -0.039 ns in run 024, where an sg13g2_xnor2_1 drives a repair buffer 470 um away.
 set far_margin [expr {[info exists ::env(FAR_MARGIN)] ? $::env(FAR_MARGIN) : 0.25}]
 set far_distance [expr {[info exists ::env(FAR_DISTANCE)] ? $::env(FAR_DISTANCE) : 150}]
-set reach [expr {$far_distance * $dbu}]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set done {}
-set count 0
-foreach path_end [find_timing_paths -path_delay max -slack_max $far_margin -group_path_count 200 \
-                    -endpoint_path_count 1 -sort_by_slack] {
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      continue
-    }
-    set driver [$iterm getInst]
-    set master [[$driver getMaster] getName]
-    if {![regexp {^sg13g2_.*_[12]$} $master] || [dict exists $done [$driver getName]]} {
-      continue
-    }
-    set net [$iterm getNet]
-    set box [$driver getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set far {}
-    foreach load [$net getITerms] {
-      if {$load eq $iterm || ![$load isInputSignal]} {
-        continue
-      }
-      set box [[$load getInst] getBBox]
-      set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {abs($load_x - $x) + abs($load_y - $y) > $reach} {
-        lappend far $load
-      }
-    }
-    if {![llength $far]} {
-      continue
-    }
-    dict set done [$driver getName] 1
-    incr count
-    set name "far_load_buf_$count"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set new_net [odb::dbNet_create $block "${name}_net"]
-    foreach load $far {
-      $load disconnect
-      $load connect $new_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $new_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "final_eco: %s (%s) on a path with slack %.3f ns, %d loads over %s um away now on %s" \
-      [$driver getName] $master [get_property $path_end slack] [llength $far] $far_distance $name]
-  }
-}
-puts "final_eco: $count far-load buffers"
+buffer_far_loads final_eco far_load_buf $far_margin $far_distance
 
 # Delay the earliest core clock leaves into the core skew target
 # The timing stage does this after its setup repair; any leaf still early here is

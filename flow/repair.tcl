@@ -151,3 +151,64 @@ proc limit_violators {limits} {
   close $channel
   return $count
 }
+
+# Buffer the far loads of weak drivers on the worst setup paths
+# A buffer beside the driver takes every load more than DISTANCE um away, so that the long
+# wire is driven by an sg13g2_buf_8 and the near loads see a short one. Every driver of
+# drive 1 or 2 whose output lies on a path within MARGIN ns of its bound is taken. A search
+# of the 200 worst paths missed the sg13g2_nand2_2 on a path to current_byte3[0] of lane a1
+# at -0.058 ns in run 027, because more than 200 paths of that crossing were worse; its
+# one load lies 240 um away, over a route of 1.3 mm around an SRAM (274 fF, 1.41 ns), and
+# the path ended at -0.024 ns. New buffers are named PREFIX_N. Returns their number.
+proc buffer_far_loads {tag prefix margin distance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$distance * $dbu}]
+  set count 0
+  foreach driver [$block getInsts] {
+    set master [[$driver getMaster] getName]
+    if {![regexp {^sg13g2_.*_[12]$} $master] || [$driver isDoNotTouch]} {
+      continue
+    }
+    set iterm [$driver getFirstOutput]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far {}
+    foreach load [$net getITerms] {
+      if {$load eq $iterm || ![$load isInputSignal]} {
+        continue
+      }
+      set box [[$load getInst] getBBox]
+      set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set load_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($load_x - $x) + abs($load_y - $y) > $reach} {
+        lappend far [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set pin [get_pins [$driver getName]/[[$iterm getMTerm] getName]]
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF" || $slack > $margin} {
+      continue
+    }
+    incr count
+    set name ${prefix}_$count
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $far \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    puts [format "%s: %s (%s) on a path with slack %.3f ns, %d loads over %s um away now on %s" \
+      $tag [$driver getName] $master $slack [llength $far] $distance $name]
+  }
+  puts "$tag: $count far-load buffers"
+  return $count
+}

@@ -1356,6 +1356,16 @@ keeps them too: with 1.0 ns there, the repair's incremental global route stopped
 congestion (GRT-0232) in run 027. The routed stages size up or buffer only what the
 extraction shows over the kit's limits.
 
+Weak gates whose loads lie across an SRAM or its halo are still left to the last-fix stage,
+because the placement estimates take their wires as straight while the routes go around the
+macro. That stage buffers the far loads (over 150 um) of every driver of drive 1 or 2 whose
+output has under 0.25 ns of setup slack on the timing stage's extraction, with an
+``sg13g2_buf_8`` beside the driver, and repairs antennas in up to three rounds. In run 027
+it placed 29 such buffers. The same rule at the global-route stage took 117 buffers and
+brought run 027's worst crossing from -2.80 to -0.74 ns on the global routes, but left
+``core_clk`` at -0.831 ns (against -0.211) and hold at -0.175 ns, and it was not routed to
+the end, so it is not in the flow.
+
 The SRAM data inputs have a limit of 0.595 ns. In release 1.3 two of them ended the timing
 stage over it, one on a hold delay cell placed 230 um from the pin and one on a buffer 1.5
 mm away, because the timing stage checked the limits before its hold repair and ran its

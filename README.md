@@ -27,26 +27,31 @@ layouts.
 **Release 1.5** is in progress. Its stage changes, spare groups, revision B that leaves
 unchanged nets alone, bench fix and power by group have landed (commits 232e9be to the
 head), and run 027 is their trial ([runs/027_trial.rst](runs/027_trial.rst)), not a
-release run. The trial's figures below come from the flow of commit 8eb346f, which the
-head's flow equals. Its whole `signoff run` gave `SIGNOFF FAIL dulnain (not signed off): 26 passed; failed:
-antenna, slack; open: routing`, and every check of the project's own on the release passed. The release run of one
+release run. The trial's figures below come from the flow of commit 8eb346f, except where a row
+names the last-fix stage of b41dd9c. Its whole `signoff run` gave `SIGNOFF FAIL dulnain (not signed off): 26 passed; failed:
+antenna, slack; open: routing`, and every check of the project's own on the release passed.
+The last-fix stage of b41dd9c, run again on run 027's timing database and finished, cleared
+both misses: its whole `signoff run` passed every antenna and slack item (`func` setup +0.228
+ns, hold +0.035 ns) and failed only on the two `signoff/pending` rows that the first run had
+put there, which are now removed (revision B and the project's checks were not run again on
+it). The head's flow is that of b41dd9c. The release run of one
 commit from an empty build folder has not been made.
 
 | Figure, slow corner unless named | Release 1.3 (run 026) | Run 027 (trial of release 1.5) |
 |---|---|---|
-| `func` setup, slow / typical / fast | +0.100 / +0.903 / +1.195 ns | -0.024 / +1.223 / +1.464 ns |
+| `func` setup, slow / typical / fast | +0.100 / +0.903 / +1.195 ns | -0.024 / +1.223 / +1.464 ns; +0.228 / +1.224 / +1.459 ns with the last fix of b41dd9c |
 | `shift` setup, slow (plan: 0.2 ns) | +0.384 ns | +0.007 ns |
 | Hold, fast, `func` / `shift` | +0.041 / +0.044 ns | +0.039 / +0.041 ns |
 | Core insertion and skew (3.5 and 0.6 ns) | 3.209 and 0.552 ns | 3.282 and 0.546 ns |
 | Clock-pin slew, typical (150 ps) and slow | 147.6 and 184 ps | 127.7 and 170 ps |
 | Port-register skew, `func` (0.6 ns) and `shift` (1.2 ns, plan 1.0) | 0.288 and 0.923 ns | 0.389 and 1.153 ns |
-| Last-fix stage: delay cells on a transmit clock, early leaves, SRAM inputs, far loads | 2, 5, 2, 14 | 1, 0, 0, 28 |
+| Last-fix stage: delay cells on a transmit clock, early leaves, SRAM inputs, far loads | 2, 5, 2, 14 | 1, 0, 0, 28 (29 with b41dd9c) |
 | Spare groups, farthest logic cell from a group | 30, 648.2 um | 42, 207.7 um |
 | Hold buffers, share of cell area | 3.74% | 3.98% |
 | Lowest metal fill window (deck: 25%) | 29.81% (Metal2) | 29.77% (Metal2) |
 | Power, workload, typical | 112.2 mW | 112.7 mW |
 | Revision B, nets rerouted | 29 (clock trunk laid again) | 24 (every other net as the release) |
-| Whole `signoff run` | OPEN: routing (tool row) only, 27 passed | FAIL: antenna (1 net, ratio 202), slack (-0.024 ns); open: routing (tool row); 26 passed |
+| Whole `signoff run` | OPEN: routing (tool row) only, 27 passed | FAIL: antenna (1 net, ratio 202), slack (-0.024 ns); open: routing (tool row); 26 passed. With the last fix of b41dd9c every antenna and slack item passes |
 
 The release 1.3 and 1.4 run is run 026: one `make signoff NUM_CORES=8 RUN_NAME="run 026"
 SIGNOFF_FLAGS=--record` in a clean clone of 18a51b9 into an empty build folder, fast-forwarded
@@ -175,12 +180,10 @@ Open, each with its row in `signoff/pending` or listed here:
   cell, and the `shift` output `b1_txd[4]` kept only +0.007 ns (plan: 0.2 ns). The window
   is 0.17 ns wide against a branch spread of 0.13 ns. The transmit trees keep 11 and 5
   latency-balancing buffers, with their reason in the plan.
-- Far loads: in run 027 the last-fix stage still buffered 28 weak drivers whose loads lie
-  across an SRAM, and one path of the `rx_clk_a1` to `tx_clk_a` crossing ended at -0.024 ns
-  (`_32340_`, the same net as in run 026), with one far-load net over the antenna ratio. A
-  1.0 ns slew limit at global route stopped on congestion, and the far-load rule at global
-  route and a pin-slack search in the last-fix stage were tried but not routed to the end
-  ([runs/027_trial.rst](runs/027_trial.rst)).
+- Far loads: weak drivers whose loads lie across an SRAM are still buffered by the last-fix
+  stage (29 in run 027), since the earlier repairs see their wires as straight. A 1.0 ns
+  slew limit at global route stopped on congestion, and the far-load rule at global route
+  was tried but not routed to the end ([runs/027_trial.rst](runs/027_trial.rst)).
 - Two mutants of the all-module draw survive: the transmit link synchronizer's first stage
   without reset, and the test input of lane b0's receive reset multiplexer. Neither changes
   anything at the pins that the specification defines (reasons in

@@ -173,7 +173,7 @@ Open, each with its row in `signoff/pending` or listed here:
   what the new commit changes, so it is one `make signoff` from an empty folder but not of
   one commit throughout.
 - Release 1.5 has no release run yet: run 027 is a trial, restarted twice and
-  fast-forwarded, and its sign-off misses (below) must be closed first.
+  fast-forwarded, and port B's `shift` output budget (below) is not yet met.
 - Port B's transmit drive branch: the tree stage builds it into a window that now keeps the
   `func` port-register skew, but its branch drifted 0.14 ns by the final wires in run 027
   (0.435 ns ahead of `tx_clk_b`'s mean, trigger 0.4), the last-fix stage added its delay

@@ -587,19 +587,37 @@ Sizing parameter.
 
 The far-end ``dist`` keeps its next link sequence number N, the last valid R it received
 (R_far), and the lane and payload length of each frame in [R_far, N). The outstanding words
-of a lane are the sum of payload length plus one over its frames in [R_far, N). ``dist`` sends
-frame N on lane L only if (N - R_far) mod 256 is less than ``RESEQ_WINDOW`` and the
-outstanding words of lane L plus the frame's length plus one are at most 191. The first frame
-that ``dist`` sends after a lane of its port has entered RUN may instead fill lane L up to 256
-words. When R_far advances, the frames that it passes leave the outstanding counts. A lane
-start clears none of this.
+of a lane are the sum of payload length plus one over its charged frames in [R_far, N). ``dist``
+sends frame N on lane L only if (N - R_far) mod 256 is less than ``RESEQ_WINDOW`` and the
+outstanding words of lane L plus the frame's length plus one are at most 256. Each frame is
+charged when it is sent. When R_far advances, the charged frames that it passes leave the
+outstanding counts. A lane start clears none of this.
 
-Frames discarded by the hold limit stay in the outstanding counts until R_far passes them,
-because the far end may already hold them committed when only their ACK was lost. The 65
-words held in reserve, one frame of 64 words with its header, let a frame with a later link
-number reach the far end after such a discard, or after a chip reset of the far end that
-this end does not take as a link reset. The far end then skips the numbers that it never
-received (see Release).
+Frames lost by a hold-limit discard or by a chip reset of the far end that this end does not
+take as a link reset stay charged, because the far end may already hold them committed when
+only their ACK was lost. The far end skips a missing number only when a later frame is
+committed behind it (see Release), so a lane filled with lost frames would never be released.
+``dist`` therefore recovers its credit when all of the following hold:
+
+* A frame that it has picked waits only for credit, on a lane in RUN with room in its replay
+  buffer.
+* R_far lies before a frame that was in flight when a lane of the port last entered RUN or at
+  the last recovery, or before a frame sent after the last recovery while R_far still lay
+  before the frames in flight at that recovery.
+* R_far has not changed for 2 x TIMERS.skip + 2 skip units (282.0 us at 118 MHz with the reset
+  value), counted in this end's core cycles.
+
+A recovery releases the charge of every frame in [R_far, N) on both lanes, and the frame that
+waited is sent. Any frame committed at the far end behind a missing number would have been
+skipped to and its release reported by FCT within that time, so the far lane FIFOs then hold
+none of these frames, and the later number lets the far end skip the ones it lacks. The rule
+holds for any number of discards and far resets, provided that the far end's skip timeout is
+at most 2 x TIMERS.skip of this end. Set the same TIMERS.skip at both ends.
+
+When the far end cannot release the frame at its R for that long (its router waits for room in
+a full VC region), the frames sent after a recovery can find a full lane FIFO there. The far end
+then drops them and counts them as dropped frames. They stay charged, and the same rule
+recovers the credit again once the far end has released what it holds.
 
 FCT
 ---

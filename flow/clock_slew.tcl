@@ -200,3 +200,64 @@ proc repair_clock_slew {limit {refresh {}}} {
     [llength [concat {*}[dict values $slow]]] $count [dict size $slow] $limit $worst $resized $inserted]
   return [dict size $slow]
 }
+
+# Take out clock slew buffers that legalization moved far from their driver and loads
+# In run 028 the touchup stage's slew repair put clock_slew_buf_109 beside port A's drive
+# branch delay cell, and legalization around the locked cells moved it 200 um south, so
+# the delay cell drove 187 fF and the branch lost 1.0 ns. A buffer more than 100 um from
+# its driver and from each of its loads, whose loads all lie within 100 um of the driver,
+# hands its loads back to its input net.
+proc inst_distance {first second} {
+  set a [$first getBBox]
+  set b [$second getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set dx [expr {([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) / 2.0}]
+  set dy [expr {([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax]) / 2.0}]
+  return [expr {(abs($dx) + abs($dy)) / double($dbu)}]
+}
+
+proc remove_clock_slew_detours {stage {detour_limit 100.0}} {
+  set detours 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_slew_buf_* [$inst getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [[$input getFirstOutput] getInst]
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0 || [inst_distance $inst $driver] <= $detour_limit} {
+      continue
+    }
+    set detour 1
+    foreach load $loads {
+      if {[inst_distance $inst [$load getInst]] <= $detour_limit ||
+          [inst_distance $driver [$load getInst]] > $detour_limit} {
+        set detour 0
+      }
+    }
+    if {!$detour} {
+      continue
+    }
+    puts [format "%s: %s lies %.1f um from its driver %s, its %d loads go back to %s" $stage [$inst getName] \
+      [inst_distance $inst $driver] [$driver getName] [llength $loads] [$input getName]]
+    foreach load $loads {
+      $load disconnect
+      $load connect $input
+    }
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr detours
+  }
+  puts "$stage: $detours clock slew buffers off their detour"
+  return $detours
+}

@@ -284,6 +284,7 @@ if {$step eq "global"} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  remove_clock_slew_detours eco
 
   # Route the changed nets globally
   # Every net whose pins changed or moved, and every net of a cell that was free to

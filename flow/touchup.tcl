@@ -117,6 +117,11 @@ foreach inst $unchanged {
 }
 check_placement -verbose
 
+# Take out the slew buffers that legalization moved off their branch
+# Run 028 showed the detour only at the last-fix stage, after the balance and timing stages
+# had tuned the branches on it.
+remove_clock_slew_detours touchup
+
 # Unroute the changed nets and route them again
 set held [dict create]
 foreach inst $unchanged {

@@ -339,8 +339,9 @@ words without an EDF, or an SDF or IDLE arrives inside it. A received control wo
 error, a disparity error, a bad CRC-8 or an unknown K code is dropped and counted as an ignored
 control word.
 
-A word whose first symbol has a code error is taken as a data word. Inside a frame it makes the
-frame bad, and outside a frame it is dropped and counted as an ignored control word. A control
+A word whose first symbol has a code error, or decodes as data with a disparity error, is taken
+as a data word. Inside a frame it makes the frame bad, and outside a frame it is dropped and
+counted as an ignored control word. A control
 word with an error in b1 to b3 between the words of a frame is dropped and counted, and the
 frame stays good. A word cut short by a K symbol makes an open frame bad. Payload words and
 intact EDF words with no frame open are dropped without a count.
@@ -1033,8 +1034,8 @@ Requests that meet
    * - NACK and replay timeout at once
      - One resend, from the NACK's number.
    * - ACK freeing frames while a resend is running
-     - The order is free. A freed frame whose SDF has not been sent may or may not be sent
-       again, and the far end treats it as a duplicate.
+     - The frames that the resend has not reached are skipped, and a frame that is being sent
+       is finished (section Replay).
    * - Link reset and a frame copy from ``reseq`` to the router
      - The copy finishes. ``reseq`` has cleared at the link reset, so an FCT sent during the copy
        carries R = 0.

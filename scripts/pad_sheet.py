@@ -553,7 +553,9 @@ def write_sheet(args, layout, timing, figure_name, figure_value, figure, digest)
         f"{source}. Each corner is timed in a separate OpenSTA session: "
         f"{CORNER_NAMES['slow']} with wire capacitance scaled by {CAPACITANCE_SCALE['slow']}, and "
         f"{CORNER_NAMES['fast']} with {CAPACITANCE_SCALE['fast']}. The constraints add 5 % on-chip "
-        "variation, 250 ps of setup uncertainty and 50 ps of hold uncertainty. Setup is the margin "
+        "variation, 250 ps of setup uncertainty and 50 ps of hold uncertainty. In func mode they add "
+        "0.5 ns more to both between each transmit clock and its forwarded clock, and across the two "
+        "edges of ref_clk, for the duty range of ref_clk. Setup is the margin "
         "against the late end of the window and hold against the early end. A negative margin is a "
         "violation, and a dash means that the pin has no such check.")
     missed = violations(timing)

@@ -173,8 +173,9 @@ After a chip reset the far end performs a link reset only if it has seen the chi
 flag clear since the previous one, which the FCT refresh brings about within about 256 word
 slots (20.48 us) of a link start. Without a link reset the frames in flight towards the chip
 are lost, and the chip skips their link numbers once the far end's next frame has arrived. A
-far end that keeps the credit rule of the interface specification, section Credit, can always
-send that frame.
+far end that keeps the credit rule of the interface specification, section Credit, sends that
+frame at the latest after its credit recovery, 2 x TIMERS.skip + 2 skip units after its release
+point last moved. Set the same TIMERS.skip at both ends.
 
 You can start an SPI transfer at any time after ``rst_n`` has risen. A transfer that overlaps
 ``rst_n`` low is lost, and ``spi_cs_n`` must then go high before the next one. A chip reset
@@ -204,8 +205,8 @@ The far end must:
 * Send an FCT when its lane enters RUN, because this chip gives no frame to a port whose
   link-reset flag is still set.
 * Keep within the credit of each receiving port, which is 256 words of reorder buffer per
-  lane, of which 65 are held in reserve as the interface specification, section Credit,
-  describes, and a window of 64 link sequence numbers.
+  lane and a window of 64 link sequence numbers, with the credit recovery that the interface
+  specification, section Credit, describes.
 * Send the frames of each lane in increasing link sequence order.
 * Answer each good frame with an ACK. This chip answers within 15 lane cycles, because the far
   end's replay buffer is sized to that. A frame of this chip that is not acknowledged within

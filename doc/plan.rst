@@ -1528,9 +1528,9 @@ planned 31,000. No logic is added or removed to reach a count.
 ``RESEQ_WINDOW`` is therefore 64, the default in every module. Even 64 misses 31,000, so the
 planned size of the chip is corrected to the measured 29,745 logic cells.
 
-The window limits the rate of short frames only. A 64-word frame is bounded by the 191 words
-of credit that a lane keeps in normal running (256 less a reserve of one 64-word frame with its
-header) long before 16 frames are outstanding, while a frame with one payload word
+The window limits the rate of short frames only. A 64-word frame is bounded by the 256 words
+of credit of a lane (three such frames with their headers) long before 16 frames are
+outstanding, while a frame with one payload word
 occupies three word slots, so a window of 16 allows about 16 such frames per FCT round trip.
 
 The hold limit relies on the window being much smaller than the sequence space. A lane that

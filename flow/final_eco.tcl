@@ -103,9 +103,11 @@ puts "final_eco: $moved registers moved up"
 # The tree stage builds their branch for the transmit window and the shift output
 # budget, and in run 024 that left port B's 0.760 ns ahead of tx_clk_b's mean arrival at
 # the slow corner, over the 0.6 ns that the port-register skew allows in func. A port
-# more than DRIVE_SKEW_TARGET ahead gets a delay cell (0.54 ns at the slow corner in the
-# tree stage) ahead of its branch root. Its transmit and shift outputs had over 1.0 ns of
-# setup slack in run 024.
+# more than DRIVE_SKEW_TARGET ahead gets the smallest delay cell that brings it within the
+# target ahead of its branch root (0.21, 0.28 or 0.54 ns at the slow corner, from the kit's
+# slow Liberty tables at the root buffer's load and scaled as the tree stage's 0.54 ns).
+# In run 028 the 0.54 ns cell, where 0.16 ns was needed, put port B's branch past the shift
+# output budget (-0.160 ns at b1_txd[4]).
 set skew_target [expr {[info exists ::env(DRIVE_SKEW_TARGET)] ? $::env(DRIVE_SKEW_TARGET) : 0.4}]
 set skew_list $reports/8_5_drive_skew.txt
 set ::env(SKEW_DB) $build/8_4_timing.odb
@@ -120,13 +122,21 @@ foreach row $skew_rows {
   lassign $row port ahead
   set delayed 0
   while {$ahead > $skew_target && $delayed < 2} {
+    set need [expr {$ahead - $skew_target}]
+    foreach {cell delay} {sg13g2_dlygate4sd1_1 0.207 sg13g2_dlygate4sd2_1 0.280 sg13g2_dlygate4sd3_1 0.544} {
+      if {$delay >= $need} {
+        break
+      }
+    }
     set root [$block findInst tx_drive_${port}_root]
     lassign [$root getLocation] x y
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [[[$root findITerm A] getNet] getName] \
+    insert_buffer -buffer_cell $cell -net [[[$root findITerm A] getNet] getName] \
       -load_pins [get_pins tx_drive_${port}_root/A] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name tx_drive_${port}_skew_$delayed -net_name tx_drive_${port}_skew_${delayed}_net
-    set ahead [expr {$ahead - 0.544}]
+    puts [format "final_eco: port %s %.3f ns ahead of its clock's mean, %s (%.3f ns) ahead of the branch" \
+      $port $ahead $cell $delay]
+    set ahead [expr {$ahead - $delay}]
     incr delayed
   }
   puts "final_eco: port $port, $delayed delay cells ahead of the transmit drive branch"

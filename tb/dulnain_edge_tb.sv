@@ -3093,6 +3093,356 @@ module dulnain_edge_tb;
     drain("phase 3", 40000.0);
   endtask
 
+  // Replay timer expiry against answers near it
+
+  localparam int EXPIRY_IGNORED = 0;
+  localparam int EXPIRY_ACK = 1;
+  localparam int EXPIRY_NACK = 2;
+  localparam real EXPIRY_TIME = 8.0 * 16.0 * LANE_CYCLE;
+
+  // Window of the resend SDF at the pins, from the EDF at the pins plus the timer length
+  // A resend that skips a frame freed just after the expiry starts up to two words later.
+  localparam real EXPIRY_EARLIEST = 0.0;
+  localparam real EXPIRY_LATEST = 10.0 * LANE_CYCLE;
+  localparam real EXPIRY_SKIP_LATEST = EXPIRY_LATEST + 8.0 * LANE_CYCLE;
+
+  typedef struct {
+    int kind;
+    int frames;
+    real arrival;
+    real lag;
+    int copies;
+    real first_copy;
+    bit [7:0] first_seq;
+    bit answer_first;
+    int retries;
+    int ignored;
+  } expiry_result_t;
+
+  expiry_result_t expiry_results[$];
+  int expiry_baseline[4];
+
+  function automatic string expiry_name(int kind, int frames);
+    case (kind)
+      EXPIRY_IGNORED: return "ACK(a - 1)";
+      EXPIRY_ACK: return frames == 1 ? "ACK(a)" : "ACK(a) with b outstanding";
+      default: return "NACK(a)";
+    endcase
+  endfunction
+
+  // Index of the n-th word of a kind sent on a0 from an index, -1 if none
+  function automatic int expiry_word(bit [7:0] kind, int from, int n);
+    for (int i = from; i < seen[0].size(); i++)
+      if (seen[0][i].word.k && seen[0][i].word.bytes[0] == kind) begin
+        if (n == 0)
+          return i;
+        n--;
+      end
+    return -1;
+  endfunction
+
+  // Free the held frames with ACK(last) once a resend has started, or at the limit
+  task automatic expiry_release(int from, real after, bit [7:0] last, real limit);
+    while (find_sent(0, K_SDF, after, -1, from) < 0 && $realtime < limit)
+      #20.0;
+    inject(0, control_word(K_ACK, last, 8'h00));
+  endtask
+
+  // One round: frames of 1 word leave a0 as lane numbers a (and b), the far end holds its own
+  // answers, and the answer under test leaves the far end offset ns from the expiry of a, which is
+  // taken as the EDF of a at the pins plus 2.56 us
+  task automatic expiry_round(int kind, int round, int frames, real offset);
+    int first;
+    int sdf_index;
+    int edf_index[2];
+    int arrived_index;
+    int start_counts[4];
+    int early[4];
+    int counts[4];
+    bit [7:0] lane_seq;
+    bit [7:0] last_seq;
+    word_t answer;
+    real expiry;
+    real pushed;
+    real restart_copy;
+    expiry_result_t result;
+    string what;
+
+    // Clear the counters well before they stop at 255
+    if (expiry_baseline[RETRIES] > 200 || expiry_baseline[IGNORED] > 200) begin
+      reg_write(REG_LANE_ERR, 32'h0);
+      read_lane(0, expiry_baseline);
+    end
+
+    // Send the frames and find their first sending on a0
+    first = seen[0].size();
+    start_counts = expiry_baseline;
+    for (int i = 0; i < frames; i++)
+      far(0).queue_frame(board.make_frame(0, 0, 1));
+    for (int waited = 0; waited < 1000 && expiry_word(K_EDF, first, frames - 1) < 0; waited++)
+      #20.0;
+    sdf_index = expiry_word(K_SDF, first, 0);
+    for (int i = 0; i < frames; i++)
+      edf_index[i] = expiry_word(K_EDF, first, i);
+    if (sdf_index < 0 || edf_index[frames - 1] < 0) begin
+      fail("expiry_setup", $sformatf("round %0d: %0d frames not sent on a0 within 20 us", round, frames));
+      return;
+    end
+    for (int i = 0; i < frames; i++)
+      if (seen[0][edf_index[i]].word.bytes[1] != 8'd1)
+        fail("expiry_setup", $sformatf("round %0d: frame %0d on a0 is not 1 word long", round, i));
+    lane_seq = seen[0][sdf_index].word.bytes[3];
+    last_seq = lane_seq + 8'(frames - 1);
+    expiry = seen[0][edf_index[0]].at + EXPIRY_TIME;
+    case (kind)
+      EXPIRY_IGNORED: answer = control_word(K_ACK, lane_seq - 8'd1, 8'h00);
+      EXPIRY_ACK: answer = control_word(K_ACK, lane_seq, 8'h00);
+      default: answer = control_word(K_NACK, lane_seq, 8'h00);
+    endcase
+
+    // Send the answer, then free the frames once they are sent again
+    if (expiry + offset > $realtime)
+      #(expiry + offset - $realtime);
+    pushed = $realtime;
+    inject(0, answer);
+    fork
+      if (kind != EXPIRY_ACK || frames > 1)
+        expiry_release(first, seen[0][edf_index[frames - 1]].at, last_seq, expiry + 2.0 * EXPIRY_TIME + 1000.0);
+
+      // Read the counters between the expiry and the next one
+      // The SPI slave takes the value about 0.85 us into the read.
+      if (kind == EXPIRY_IGNORED) begin
+        #(expiry + 400.0 - $realtime);
+        read_lane(0, early);
+      end
+    join
+
+    // A frame still held after the answers would be sent again during the last read
+    if ($realtime < expiry + EXPIRY_TIME + 800.0)
+      #(expiry + EXPIRY_TIME + 800.0 - $realtime);
+    read_lane(0, counts);
+    expiry_baseline = counts;
+
+    // Gather the round
+    arrived_index = find_arrived(0, answer.bytes[0], pushed - 1.0, answer.bytes[1]);
+    if (arrived_index < 0) begin
+      fail("expiry_setup", $sformatf("round %0d: %s not at the a0 pins", round, word_name(answer)));
+      return;
+    end
+    result.kind = kind;
+    result.frames = frames;
+    result.arrival = arrived[0][arrived_index].at - expiry;
+    result.lag = arrived[0][arrived_index].at - pushed;
+    result.copies = 0;
+    result.first_copy = 0.0;
+    result.first_seq = 0;
+    for (int i = edf_index[frames - 1] + 1; i < seen[0].size(); i++)
+      if (seen[0][i].word.k && seen[0][i].word.bytes[0] == K_SDF) begin
+        if (result.copies == 0) begin
+          result.first_copy = seen[0][i].at - expiry;
+          result.first_seq = seen[0][i].word.bytes[3];
+        end
+        result.copies++;
+      end
+    result.retries = counts[RETRIES] - start_counts[RETRIES];
+    result.ignored = counts[IGNORED] - start_counts[IGNORED];
+    case (kind)
+      EXPIRY_ACK: result.answer_first = frames == 1 ? result.retries == 0 : result.copies > 0 && result.first_copy > EXPIRY_TIME / 2.0;
+      EXPIRY_NACK: result.answer_first = result.retries == 1;
+      default: result.answer_first = 0;
+    endcase
+    expiry_results.push_back(result);
+    what = $sformatf("round %0d (%s at %0.0f ns)", round, expiry_name(kind, frames), result.arrival);
+    note($sformatf("%s: %0d resent copies%s, retransmissions %0d, ignored %0d", what, result.copies,
+                   result.copies > 0 ? $sformatf(", the first of %0d at %0.0f ns", result.first_seq, result.first_copy) : "",
+                   result.retries, result.ignored));
+
+    // Check the round against the replay rules
+    case (kind)
+      EXPIRY_IGNORED: begin
+        if (result.copies == 0)
+          fail("expiry_no_resend", $sformatf("%s: frame %0d not sent again within two timeouts", what, lane_seq));
+        else if (result.first_copy >= EXPIRY_TIME + EXPIRY_EARLIEST && result.first_copy <= EXPIRY_TIME + EXPIRY_LATEST)
+          fail("expiry_resend_late", $sformatf("%s: frame %0d sent again %0.0f ns after the expiry, one timeout late",
+                                               what, lane_seq, result.first_copy));
+        else if (result.first_copy < EXPIRY_EARLIEST || result.first_copy > EXPIRY_LATEST || result.first_seq != lane_seq)
+          fail("expiry_resend_time", $sformatf("%s: first resend is frame %0d at %0.0f ns from the expiry", what,
+                                               result.first_seq, result.first_copy));
+        if (result.copies > 1)
+          fail("expiry_resend_count", $sformatf("%s: frame %0d sent again %0d times", what, lane_seq, result.copies));
+        expect_count("expiry_retry_at_expiry", $sformatf("%s: retransmissions on a0 1.3 us after the expiry", what),
+                     early[RETRIES] - start_counts[RETRIES], 1, 1);
+        expect_count("expiry_ignored_count", $sformatf("%s: ignored control words on a0", what), result.ignored, 1, 1);
+        expect_count("expiry_retry_count", $sformatf("%s: retransmissions on a0", what), result.retries, 1, 1);
+      end
+
+      EXPIRY_ACK: begin
+        expect_count("expiry_ack_ignored", $sformatf("%s: ignored control words on a0", what), result.ignored, 0, 0);
+        if (frames == 1) begin
+          if (result.copies > result.retries || result.retries > 1)
+            fail("expiry_ack_outcome", $sformatf("%s: %0d resent copies and %0d retransmissions", what, result.copies,
+                                                 result.retries));
+          if (result.copies > 0 && (result.first_copy < EXPIRY_EARLIEST || result.first_copy > EXPIRY_LATEST))
+            fail("expiry_resend_time", $sformatf("%s: frame %0d sent again %0.0f ns from the expiry", what,
+                                                 result.first_seq, result.first_copy));
+        end
+        else begin
+          // An ACK taken first frees a and restarts the timer for b, else the resend at the expiry
+          // skips a if the ACK has freed it by then
+          restart_copy = result.first_copy - result.arrival - EXPIRY_TIME;
+          expect_count("expiry_ack_retry_count", $sformatf("%s: retransmissions on a0", what), result.retries, 1, 1);
+          if (result.copies == 0)
+            fail("expiry_no_resend", $sformatf("%s: frame %0d not sent again", what, last_seq));
+          else if (result.first_copy < EXPIRY_EARLIEST)
+            fail("expiry_resend_time", $sformatf("%s: frame %0d sent again %0.0f ns from the expiry", what,
+                                                 result.first_seq, result.first_copy));
+          else if (!result.answer_first) begin
+            if (!(result.first_seq == lane_seq && result.first_copy <= EXPIRY_LATEST)
+                && !(result.first_seq == last_seq && result.first_copy <= EXPIRY_SKIP_LATEST))
+              fail("expiry_resend_time", $sformatf("%s: frame %0d sent again %0.0f ns from the expiry", what,
+                                                   result.first_seq, result.first_copy));
+          end
+          else if (result.first_seq != last_seq || restart_copy < 0.0 || restart_copy > 400.0)
+            fail("expiry_ack_restart", $sformatf("%s: first resend is frame %0d at %0.0f ns from the expiry, %0.0f ns after the ACK plus one timeout",
+                                                 what, result.first_seq, result.first_copy, restart_copy));
+        end
+      end
+
+      default: begin
+        expect_count("expiry_nack_ignored", $sformatf("%s: ignored control words on a0", what), result.ignored, 0, 0);
+        if (result.copies < 1 || result.copies > result.retries || result.retries > 2 || result.first_seq != lane_seq)
+          fail("expiry_nack_outcome", $sformatf("%s: %0d resent copies from %0d and %0d retransmissions", what,
+                                                result.copies, result.first_seq, result.retries));
+        else if (result.first_copy > EXPIRY_LATEST)
+          fail("expiry_resend_time", $sformatf("%s: frame %0d sent again %0.0f ns after the expiry", what, lane_seq,
+                                               result.first_copy));
+      end
+    endcase
+  endtask
+
+  // The answers taken before the expiry must arrive before those taken after it, give or take the
+  // crossing into the transmit clock
+  task automatic expiry_order(int kind, int frames, output real last_first, output real first_after);
+    int first_count;
+    int after_count;
+
+    last_first = -1.0e9;
+    first_after = 1.0e9;
+    first_count = 0;
+    after_count = 0;
+    foreach (expiry_results[i])
+      if (expiry_results[i].kind == kind && expiry_results[i].frames == frames) begin
+        if (expiry_results[i].answer_first) begin
+          first_count++;
+          if (expiry_results[i].arrival > last_first)
+            last_first = expiry_results[i].arrival;
+        end
+        else begin
+          after_count++;
+          if (expiry_results[i].arrival < first_after)
+            first_after = expiry_results[i].arrival;
+        end
+      end
+    note($sformatf("%s: %0d rounds taken before the expiry or in its cycle, the latest arriving at %0.0f ns, %0d after it, the earliest at %0.0f ns",
+                   expiry_name(kind, frames), first_count, last_first, after_count, first_after));
+    if (first_count == 0 || after_count == 0)
+      fail("expiry_sweep", $sformatf("%s: the sweep does not reach both sides of the expiry", expiry_name(kind, frames)));
+    else if (last_first - first_after > 2.0 * LANE_CYCLE)
+      fail("expiry_order", $sformatf("%s: taken before the expiry at %0.0f ns but after it at %0.0f ns",
+                                     expiry_name(kind, frames), last_first, first_after));
+  endtask
+
+  // Offset of the answer from the expiry that brings it to the pins inside an arrival window, in 20
+  // steps with a random part
+  real expiry_lag_low;
+  real expiry_lag_high;
+
+  function automatic real expiry_offset(int step, real low, real high);
+    real first;
+    real last;
+    first = low - expiry_lag_low;
+    last = high - expiry_lag_high;
+    if (last < first)
+      last = first;
+    return first + (last - first) * (real'(step % 20) + real'($urandom_range(999, 0)) / 1000.0) / 20.0;
+  endfunction
+
+  task automatic test_expiry_ignored();
+    real boundary;
+    real last_first;
+    real first_after;
+    int near;
+
+    watchdog_ns = 6.0e6;
+    #200.0;
+    rst_n = 1'b1;
+    far(0).mark_chip_reset();
+    far(1).mark_chip_reset();
+    note("phase 0: chip reset released, lane a0 alone, port A VC 0 routed back to port A, replay timer 2.56 us");
+    set_route({ROUTE_DEFAULT[31:4], 4'h8});
+    set_timers(8, 64, 4);
+    reg_write(REG_CONTROL, 32'h1);
+    wait_running(4'b0001, 20000.0, "lane_start");
+    #2000.0;
+
+    note("phase 1: four frames through a0, acknowledged at once");
+    while (far(0).link_reset_flag && $realtime < 60000.0)
+      #200.0;
+    send(0, 4, 1, 8, 0);
+    drain("phase 1", 20000.0);
+    #2000.0;
+    reg_write(REG_IRQ_STATUS, 32'hFFFF);
+    read_lane(0, expiry_baseline);
+    far_lane(0).drop_ack = 1000000;
+
+    // The far end sends each answer at its next word boundary, and its clock drifts against the
+    // chip's by more than a word over a phase
+    expiry_lag_low = 100.0;
+    expiry_lag_high = 180.0;
+    note("phase 2: ACK(a) from 600 ns before the expiry to 200 ns after it, with a alone and with b outstanding, to find the boundary");
+    for (int round = 0; round < 60; round++)
+      expiry_round(EXPIRY_ACK, round, 1 + round % 2, expiry_offset(round / 2, -600.0, 200.0));
+    expiry_order(EXPIRY_ACK, 1, last_first, first_after);
+    boundary = last_first > -1.0e8 && first_after < 1.0e8 ? (last_first + first_after) / 2.0 : -200.0;
+
+    // Sweep the other answers over the boundary found for ACK(a), with the far end's own lag
+    expiry_lag_low = 1.0e9;
+    expiry_lag_high = -1.0e9;
+    foreach (expiry_results[i]) begin
+      if (expiry_results[i].lag < expiry_lag_low)
+        expiry_lag_low = expiry_results[i].lag;
+      if (expiry_results[i].lag > expiry_lag_high)
+        expiry_lag_high = expiry_results[i].lag;
+    end
+    note($sformatf("phase 3: ACK(a - 1) from 300 ns before the boundary at %0.0f ns to 80 ns after it, far end lag %0.0f to %0.0f ns",
+                   boundary, expiry_lag_low, expiry_lag_high));
+    for (int round = 0; round < 200; round++)
+      expiry_round(EXPIRY_IGNORED, round, 1, expiry_offset(round, boundary - 300.0, boundary + 80.0));
+    near = 0;
+    foreach (expiry_results[i])
+      if (expiry_results[i].kind == EXPIRY_IGNORED && expiry_results[i].arrival > boundary - LANE_CYCLE
+          && expiry_results[i].arrival <= boundary + LANE_CYCLE)
+        near++;
+    note($sformatf("ACK(a - 1): %0d of 200 rounds arrived within one lane cycle of the boundary", near));
+
+    note("phase 4: ACK(a) from 300 ns before the boundary to 80 ns after it");
+    for (int round = 0; round < 40; round++)
+      expiry_round(EXPIRY_ACK, round, 1 + round % 2, expiry_offset(round / 2, boundary - 300.0, boundary + 80.0));
+    expiry_order(EXPIRY_ACK, 1, last_first, first_after);
+    expiry_order(EXPIRY_ACK, 2, last_first, first_after);
+
+    note("phase 5: NACK(a) from 300 ns before the boundary to 80 ns after it");
+    for (int round = 0; round < 40; round++)
+      expiry_round(EXPIRY_NACK, round, 1, expiry_offset(round, boundary - 300.0, boundary + 80.0));
+    expiry_order(EXPIRY_NACK, 1, last_first, first_after);
+
+    note("phase 6: traffic with the far answers back");
+    far_lane(0).drop_ack = 0;
+    send(0, 8, 1, 16, 0);
+    drain("phase 6", 40000.0);
+    reg_expect(REG_IRQ_STATUS, 32'h0, "expiry_lane_left_run", 32'h1);
+  endtask
+
   // Watchdog
   real watchdog_ns;
 
@@ -3152,6 +3502,7 @@ module dulnain_edge_tb;
       "rearm_stall": test_rearm_stall();
       "resend_answers": test_resend_answers();
       "link_reset_entry": test_link_reset_entry();
+      "expiry_ignored": test_expiry_ignored();
       "scan_enable":
         if (gate_level)
           test_scan_enable_netlist();

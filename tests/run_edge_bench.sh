@@ -32,6 +32,7 @@ tests=(
   "+test=first_comma"
   "+test=resend_answers"
   "+test=link_reset_entry"
+  "+test=expiry_ignored"
 )
 
 # Select tests by name on the command line

@@ -1159,6 +1159,172 @@ module lane_loopback_tb;
     return count_b[i] - before_b[i];
   endfunction
 
+  // Replay events of lane A for the expiry rounds
+  localparam realtime TX_PERIOD_A = 2.0 * TX_HALF_A;
+  localparam realtime TX_PERIOD_B = 2.0 * TX_HALF_B;
+  localparam int EXPIRY_OUTSIDE = 0;
+  localparam int EXPIRY_ACK     = 1;
+  localparam int EXPIRY_NACK    = 2;
+
+  typedef struct {
+    realtime  at;
+    bit [7:0] sequence_number;
+    bit       accept;
+    bit       expiry;
+  } replay_event_t;
+
+  bit            expiry_watch = 1'b0;
+  replay_event_t expiry_answers [$];
+  replay_event_t expiry_sdfs [$];
+
+  always @(posedge tx_clk_a) begin
+    if (expiry_watch && u_lane_a.u_tx.remote_new) begin
+      expiry_answers.push_back('{$realtime, u_lane_a.u_tx.link_item[7:0], u_lane_a.u_tx.remote_accept,
+                                 u_lane_a.u_tx.timeout});
+    end
+    if (expiry_watch && u_lane_a.u_tx.send_sdf) begin
+      expiry_sdfs.push_back('{$realtime, u_lane_a.u_tx.next_sequence, 1'b0, 1'b0});
+    end
+  end
+
+  // Delay from B's send of an answer to its arrival in lane A's transmitter, 0 until measured
+  realtime  answer_delay = 0.0;
+  bit [7:0] answer_sequence;
+  int       expiry_rounds [3];
+  int       expiry_before [3];
+  int       expiry_hits [3];
+  int       expiry_after [3];
+  int       expiry_errors [3];
+
+  // One round: A sends a 1-word frame and B holds its ACK, then sends the answer of the given kind at
+  // the word boundary that brings it nearest to the expiry of A's replay timer
+  task automatic expiry_round(input int kind);
+    string         names [3] = '{"ACK(a - 1)", "ACK(a)", "NACK(a)"};
+    bit [7:0]      frame;
+    int            waited;
+    int            last;
+    int            units;
+    int            prescale;
+    int            offset;
+    int            copies;
+    int            retries_early;
+    int            ignored_early;
+    int            retries;
+    int            ignored;
+    int            retries_start;
+    int            ignored_start;
+    realtime       expiry;
+    realtime       send_at;
+    realtime       first_copy;
+    replay_event_t answer;
+    bit            good;
+
+    retries_start = count_a[1];
+    ignored_start = count_a[2];
+
+    // Send the frame and time its expiry from the timer's first running cycle
+    writer_a.length = 7'd1;
+    writer_a.target = writer_a.frames + 1;
+    waited = 0;
+    do begin
+      @(posedge tx_clk_a);
+      waited++;
+    end while ((u_lane_a.u_tx.timer_active !== 1'b1) && (waited < 20000));
+    frame    = u_lane_a.u_tx.target;
+    last     = u_lane_a.u_tx.timer_last;
+    units    = u_lane_a.u_tx.timer_units;
+    prescale = u_lane_a.u_tx.timer_prescale;
+    expiry   = $realtime + TX_PERIOD_A * ((last - units) * 16 + 15 - prescale);
+    expiry_answers.delete();
+    expiry_sdfs.delete();
+    expiry_watch = 1'b1;
+
+    // Let B's answer go at the chosen boundary, two B cycles after it is picked, so that the
+    // released send_ack is evaluated again before it counts
+    // The first round lands 1 us early to measure the delay.
+    forever begin
+      @(posedge tx_clk_b);
+      send_at = $realtime + 2.0 * TX_PERIOD_B;
+      if ((u_lane_b.u_tx.symbol_index == 2'd2)
+          && (send_at + answer_delay > ((answer_delay > 0.0) ? expiry : expiry - 1.0e6) - 2.0 * TX_PERIOD_A)) begin
+        break;
+      end
+    end
+    good = u_lane_b.u_tx.ack_pending && !u_lane_b.u_tx.ack_nack && (u_lane_b.u_tx.ack_sequence == frame);
+    if (kind == EXPIRY_OUTSIDE) begin
+      answer_sequence = frame - 8'd1;
+      force u_lane_b.u_tx.ack_choice_sequence = answer_sequence;
+    end else if (kind == EXPIRY_NACK) begin
+      force u_lane_b.u_tx.ack_choice_nack = 1'b1;
+    end
+    release u_lane_b.u_tx.send_ack;
+    repeat (2) @(posedge tx_clk_b);
+    #1;
+    force u_lane_b.u_tx.send_ack = 1'b0;
+    release u_lane_b.u_tx.ack_choice_sequence;
+    release u_lane_b.u_tx.ack_choice_nack;
+
+    // Take the counts shortly after the expiry, and the resends until just before a second expiry
+    #(expiry + 30.0 * TX_PERIOD_A - $realtime);
+    retries_early = count_a[1] - retries_start;
+    ignored_early = count_a[2] - ignored_start;
+    #(expiry + 100.0 * TX_PERIOD_A - $realtime);
+    retries = count_a[1] - retries_start;
+    ignored = count_a[2] - ignored_start;
+    expiry_watch = 1'b0;
+    copies     = 0;
+    first_copy = 0.0;
+    foreach (expiry_sdfs[i]) begin
+      if (expiry_sdfs[i].sequence_number == frame) begin
+        if (copies == 0) begin
+          first_copy = expiry_sdfs[i].at - expiry;
+        end
+        copies++;
+      end
+    end
+
+    // Judge the round by the cycle in which the answer reached the transmitter
+    expiry_rounds[kind]++;
+    good = good && (expiry_answers.size() == 1);
+    if (good) begin
+      answer        = expiry_answers[0];
+      offset        = $rtoi((answer.at - expiry) / TX_PERIOD_A + ((answer.at >= expiry) ? 0.5 : -0.5));
+      answer_delay  = answer.at - send_at;
+      good          = answer.expiry == (offset == 0);
+      expiry_before[kind] += offset < 0;
+      expiry_hits[kind]   += answer.expiry;
+      expiry_after[kind]  += offset > 0;
+      case (kind)
+        EXPIRY_OUTSIDE: good = good && !answer.accept && (copies == 1) && (first_copy > 0.0)
+                               && (first_copy <= 16.0 * TX_PERIOD_A) && (retries_early == 1) && (ignored_early == 1)
+                               && (retries == 1) && (ignored == 1);
+        EXPIRY_ACK:     good = good && answer.accept && (ignored == 0)
+                               && ((offset <= 0) ? ((copies == 0) && (retries == 0)) : ((copies <= 1) && (retries == 1)));
+        default:        good = good && answer.accept && (ignored == 0) && (copies >= 1)
+                               && ((offset <= 0) ? ((copies == 1) && (retries == 1)) : ((copies <= 2) && (retries == 2)));
+      endcase
+      if (answer.expiry || !good) begin
+        $display("[%0t] expiry round: %s of frame %0d reached A %0d cycles from the expiry%s, %0d copies, the first %0.0f cycles after it, retries %0d (%0d early), ignored %0d (%0d early)",
+                 $time, names[kind], frame, offset, answer.expiry ? " (in the expiry cycle)" : "", copies,
+                 first_copy / TX_PERIOD_A, retries, retries_early, ignored, ignored_early);
+      end
+    end else begin
+      $display("[%0t] ERROR expiry round: %s of frame %0d not taken once by A (%0d answers, B pending %0d)", $time,
+               names[kind], frame, expiry_answers.size(), u_lane_b.u_tx.ack_pending);
+    end
+    expiry_errors[kind] += !good;
+
+    // Let B acknowledge the copies, and wait until A holds nothing
+    release u_lane_b.u_tx.send_ack;
+    waited = 0;
+    while ((tx_space_a != 9'd255) && (waited < 20)) begin
+      wait_us(1);
+      waited++;
+    end
+    wait_us(1);
+    force u_lane_b.u_tx.send_ack = 1'b0;
+  endtask
+
   initial begin
     build_table();
     $display("[%0t] decode table built", $time);
@@ -1298,6 +1464,29 @@ module lane_loopback_tb;
     end
     release u_lane_b.u_tx.send_ack;
     replay_timeout = 8'h20;
+
+    // Land B's answers to held frames in the cycle in which A's replay timer expires
+    // B's word boundaries drift against A's cycles by one cycle in 40 us, so the rounds go on until each
+    // answer has met the expiry cycle a few times.
+    mark_counts();
+    replay_timeout = 8'h08;
+    force u_lane_b.u_tx.send_ack = 1'b0;
+    wait_us(2);
+    for (int round = 0; (round < 180) && ((round < 30) || (expiry_hits[0] < 3) || (expiry_hits[1] < 2)
+                                          || (expiry_hits[2] < 2)); round++) begin
+      expiry_round(round % 3);
+    end
+    release u_lane_b.u_tx.send_ack;
+    replay_timeout = 8'h20;
+    expect_that("expiry_outside_ack", (expiry_errors[0] == 0) && (expiry_hits[0] >= 3) && clean(),
+                $sformatf("(%0d rounds, %0d before the expiry cycle, %0d in it, %0d after it, %0d wrong) %s", expiry_rounds[0],
+                          expiry_before[0], expiry_hits[0], expiry_after[0], expiry_errors[0], totals()));
+    expect_that("expiry_valid_ack", (expiry_errors[1] == 0) && (expiry_hits[1] >= 2),
+                $sformatf("(%0d rounds, %0d before the expiry cycle, %0d in it, %0d after it, %0d wrong)", expiry_rounds[1],
+                          expiry_before[1], expiry_hits[1], expiry_after[1], expiry_errors[1]));
+    expect_that("expiry_valid_nack", (expiry_errors[2] == 0) && (expiry_hits[2] >= 2),
+                $sformatf("(%0d rounds, %0d before the expiry cycle, %0d in it, %0d after it, %0d wrong)", expiry_rounds[2],
+                          expiry_before[2], expiry_hits[2], expiry_after[2], expiry_errors[2]));
 
     // Advertise release points, including a jump back to 0
     fct_release_a = 8'h37;

@@ -605,8 +605,8 @@ committed behind it (see Release), so a lane filled with lost frames would never
 * R_far lies before a frame that was in flight when a lane of the port last entered RUN or at
   the last recovery, or before a frame sent after the last recovery while R_far still lay
   before the frames in flight at that recovery.
-* R_far has not changed for 2 x TIMERS.skip + 2 skip units (282.0 us at 118 MHz with the reset
-  value), counted in this end's core cycles.
+* R_far has not changed while that frame waited for 2 x TIMERS.skip + 2 skip units (282.0 us
+  at 118 MHz with the reset value), counted in this end's core cycles.
 
 A recovery releases the charge of every frame in [R_far, N) on both lanes, and the frame that
 waited is sent. Any frame committed at the far end behind a missing number would have been

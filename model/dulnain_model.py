@@ -272,7 +272,7 @@ DEFAULT_ROUTE = 0xBA98FEDC
 REGION_WORDS = 64
 LENGTH_ENTRIES = 4
 LANE_FIFO_WORDS = 256
-LARGEST_FRAME_WORDS = 65
+SKIP_UNIT_CYCLES = 256
 
 
 @dataclass
@@ -367,58 +367,104 @@ class VcQueue:
 
 
 class Dist:
-    """Striping of a port's outgoing frames over its two lanes."""
+    """Striping of a port's outgoing frames over its two lanes, with the credit rule.
 
-    def __init__(self, window=32):
+    Each frame is charged to its lane when it is sent and returned when R_far passes it. A credit
+    recovery releases the charge of every frame in flight once a frame has waited for credit alone
+    while R_far stood still for 2 x TIMERS.skip + 2 skip units, with R_far before a frame that was
+    in flight at the last lane entry or recovery. The wait is counted from the later of the start
+    of the credit wait and the last change of R_far. Each mark is closed once R_far reaches it, since
+    the link numbers wrap.
+    """
+
+    def __init__(self, window=32, skip=0x40):
         self.window = window
+        self.recovery_cycles = (2 * max(skip, 1) + 2) * SKIP_UNIT_CYCLES
         self.next_seq = 0
         self.far_release = 0
         self.outstanding = {}
         self.last_lane = 1
         self.next_vc = 0
         self.lane_up = [True, True]
-        self.reserve = False
+        self.doubt_end = None
+        self.recover_point = None
+        self.waiting_since = None
+        self.recoveries = 0
+
+    def _in_flight(self):
+        return (self.next_seq - self.far_release) % 256
+
+    def _lies_before(self, point):
+        return point is not None and point != self.far_release
 
     def enter_run(self):
-        """Open the credit reserve for the next frame once a lane has entered RUN."""
-        self.reserve = True
+        """A lane of the port entered RUN: the frames in flight may have been lost."""
+        self.doubt_end = self.next_seq if self._in_flight() else None
 
     def lane_words(self, lane):
-        return sum(words for owner, words in self.outstanding.values() if owner == lane)
+        return sum(words for owner, words, charged in self.outstanding.values() if owner == lane and charged)
+
+    def _room(self, lane, frame):
+        return self.lane_up[lane] and self._in_flight() < self.window
 
     def can_take(self, lane, frame):
-        limit = LANE_FIFO_WORDS if self.reserve else LANE_FIFO_WORDS - LARGEST_FRAME_WORDS
-        return (self.lane_up[lane]
-                and (self.next_seq - self.far_release) % 256 < self.window
-                and self.lane_words(lane) + len(frame.payload) + 1 <= limit)
+        return (self._room(lane, frame)
+                and self.lane_words(lane) + len(frame.payload) + 1 <= LANE_FIFO_WORDS)
 
     def take_fct(self, release_point):
         """Accept a far release point, or return False if it is ignored."""
         ahead = (release_point - self.far_release) % 256
-        if ahead > (self.next_seq - self.far_release) % 256:
+        if ahead > self._in_flight():
             return False
-        for step in range(ahead):
-            self.outstanding.pop((self.far_release + step) % 256, None)
-        self.far_release = release_point
+        for _ in range(ahead):
+            self.outstanding.pop(self.far_release, None)
+            self.far_release = (self.far_release + 1) % 256
+            if self.far_release == self.doubt_end:
+                self.doubt_end = None
+            if self.far_release == self.recover_point:
+                self.recover_point = None
+        if ahead:
+            self.waiting_since = None
         return True
 
-    def send(self, queue):
-        """Stripe one frame from the queue and return it, or None if none can go."""
+    def _recover(self):
+        self.outstanding = {seq: (lane, words, False) for seq, (lane, words, _) in self.outstanding.items()}
+        self.doubt_end = self.next_seq
+        self.recover_point = self.next_seq
+        self.waiting_since = None
+        self.recoveries += 1
+
+    def _usable(self, frame, now):
+        usable = [lane for lane in (0, 1) if self.can_take(lane, frame)]
+        credit_only = any(self._room(lane, frame) for lane in (0, 1))
+        if usable or not credit_only or not self._lies_before(self.doubt_end):
+            self.waiting_since = None
+            return usable
+        if self.waiting_since is None:
+            self.waiting_since = now
+        if now - self.waiting_since < self.recovery_cycles:
+            return []
+        self._recover()
+        return [lane for lane in (0, 1) if self.can_take(lane, frame)]
+
+    def send(self, queue, now=0):
+        """Stripe one frame from the queue at core cycle now and return it, or None if none can go."""
         for step in range(4):
             vc = (self.next_vc + step) % 4
             if not queue.frames[vc]:
                 continue
             frame = queue.frames[vc][0]
-            usable = [lane for lane in (0, 1) if self.can_take(lane, frame)]
+            usable = self._usable(frame, now)
             if not usable:
                 return None
             lane = usable[0] if len(usable) == 1 else 1 - self.last_lane
             queue.frames[vc].popleft()
             self.next_vc = (vc + 1) % 4
             self.last_lane = lane
-            self.reserve = False
+            if self._lies_before(self.recover_point):
+                self.doubt_end = (self.next_seq + 1) % 256
             frame = Frame(vc, frame.payload, self.next_seq, lane)
-            self.outstanding[self.next_seq] = (lane, len(frame.payload) + 1)
+            self.outstanding[self.next_seq] = (lane, len(frame.payload) + 1, True)
             self.next_seq = (self.next_seq + 1) % 256
             return frame
         return None
@@ -431,7 +477,8 @@ class Switch:
         self.route = route
         self.reseq = [Reseq(window, skip_cycles), Reseq(window, skip_cycles)]
         self.queues = [VcQueue(), VcQueue()]
-        self.dist = [Dist(window), Dist(window)]
+        skip = skip_cycles // SKIP_UNIT_CYCLES
+        self.dist = [Dist(window, skip), Dist(window, skip)]
         self.next_port = 0
         self.route_discards = [0, 0]
         self.now = 0
@@ -476,7 +523,7 @@ class Switch:
         """Frames that dist of a port stripes onto its lanes, in order."""
         sent = []
         while limit is None or len(sent) < limit:
-            frame = self.dist[port].send(self.queues[port])
+            frame = self.dist[port].send(self.queues[port], self.now)
             if frame is None:
                 break
             sent.append(frame)

@@ -229,24 +229,144 @@ def test_route_discard():
     assert switch.transmit(1) == []
 
 
+def fill(queue, length):
+    for vc in range(4):
+        if queue.has_room(vc, dm.Frame(vc, [0] * length)):
+            queue.push(vc, dm.Frame(vc, [0] * length))
+
+
+def send_all(dist, queue, length, now=0):
+    sent = []
+    while True:
+        fill(queue, length)
+        frame = dist.send(queue, now)
+        if frame is None:
+            return sent
+        sent.append(frame)
+
+
 def test_dist_credit_and_window():
     dist = dm.Dist(window=16)
     queue = dm.VcQueue()
-    sent = []
-    for _ in range(5):
-        for vc in range(4):
-            if queue.has_room(vc, dm.Frame(vc, [0] * 63)):
-                queue.push(vc, dm.Frame(vc, [0] * 63))
-        sent += [dist.send(queue) for _ in range(4)]
-    sent = [frame for frame in sent if frame]
 
-    # Two frames of 64 words fill each lane up to the reserve, and a lane entry opens it for one more
-    assert len(sent) == 4
-    assert dist.lane_words(0) == 128 and dist.lane_words(1) == 128
+    # Four frames of 63 words and their headers fill each lane to exactly 256 words
+    sent = send_all(dist, queue, 63)
+    assert [frame.lane for frame in sent] == [0, 1] * 4
+    assert dist.lane_words(0) == 256 and dist.lane_words(1) == 256
+
+    # A lane entry opens no credit, an FCT ahead of the frames sent is ignored
     dist.enter_run()
-    assert dist.send(queue).link_seq == 4
     assert dist.send(queue) is None
-    assert dist.lane_words(0) == 192
     assert not dist.take_fct(9)
     assert dist.take_fct(2)
-    assert dist.send(queue).link_seq == 5
+    assert [frame.link_seq for frame in send_all(dist, queue, 63)] == [8, 9]
+
+    # Short frames stop at the window
+    dist = dm.Dist(window=16)
+    sent = send_all(dist, dm.VcQueue(), 1)
+    assert len(sent) == 16
+
+
+def one_lane_dist(skip=1):
+    dist = dm.Dist(window=64, skip=skip)
+    dist.lane_up = [True, False]
+    return dist
+
+
+def send_one(dist, length, now=0):
+    queue = dm.VcQueue()
+    queue.push(0, dm.Frame(0, [0] * length))
+    return dist.send(queue, now)
+
+
+def test_dist_exact_fit():
+    dist = one_lane_dist()
+    for length in (60, 60, 60, 60, 11):
+        assert send_one(dist, length) is not None
+    assert dist.lane_words(0) == 256
+    assert send_one(dist, 1) is None
+
+
+def test_dist_recovery_after_lane_entry():
+    dist = one_lane_dist(skip=1)
+    queue = dm.VcQueue()
+    assert len(send_all(dist, queue, 63)) == 4
+
+    # No frame is in doubt before a lane entry, however long the wait
+    assert dist.send(queue, now=0) is None
+    assert dist.send(queue, now=100000) is None
+
+    # After the entry the waiting frame goes once R_far has stood for 4 skip units
+    dist.enter_run()
+    assert dist.send(queue, now=100001) is None
+    assert dist.send(queue, now=100001 + 4 * 256 - 1) is None
+    frame = dist.send(queue, now=100001 + 4 * 256)
+    assert frame is not None and frame.link_seq == 4
+    assert dist.recoveries == 1 and dist.lane_words(0) == 64
+
+    # R_far passing the recovered frames returns nothing for them
+    assert dist.take_fct(4)
+    assert dist.lane_words(0) == 64
+
+
+def test_dist_recovery_wait_restarts_on_fct():
+    dist = one_lane_dist(skip=1)
+    for _ in range(6):
+        assert send_one(dist, 40) is not None
+    assert dist.lane_words(0) == 246
+    dist.enter_run()
+    assert send_one(dist, 63, now=0) is None
+
+    # R_far moves by one frame, which does not make room for the next, and the wait starts again
+    assert dist.take_fct(1)
+    assert dist.lane_words(0) == 205
+    assert send_one(dist, 63, now=2000) is None
+    assert send_one(dist, 63, now=2000 + 1023) is None
+    assert send_one(dist, 63, now=2000 + 1024) is not None
+
+
+def test_dist_no_recovery_once_released():
+    dist = one_lane_dist(skip=1)
+    queue = dm.VcQueue()
+    send_all(dist, queue, 63)
+    dist.enter_run()
+
+    # R_far passes every frame in flight at the entry, and the frames sent after it are not in doubt
+    assert dist.take_fct(4)
+    assert len(send_all(dist, queue, 63)) == 4
+    assert dist.send(queue, now=0) is None
+    assert dist.send(queue, now=10 ** 6) is None
+    assert dist.recoveries == 0
+
+
+def test_dist_recovery_covers_both_lanes_and_chains():
+    dist = dm.Dist(window=64, skip=1)
+    queue = dm.VcQueue()
+    assert len(send_all(dist, queue, 63)) == 8
+    dist.enter_run()
+    assert dist.send(queue, now=0) is None
+    assert dist.send(queue, now=1024) is not None
+    assert dist.lane_words(0) + dist.lane_words(1) == 64
+
+    # The frames sent after the recovery stay in doubt while R_far lies before the recovery point,
+    # so a second recovery needs no lane entry
+    assert len(send_all(dist, queue, 63, now=1024)) == 7
+    assert dist.send(queue, now=2000) is None
+    assert dist.send(queue, now=2000 + 1024) is not None
+    assert dist.recoveries == 2
+
+
+def test_dist_no_recovery_after_wrap():
+    dist = one_lane_dist(skip=1)
+    dist.enter_run()
+
+    # Bring the link numbers round to 252, then fill the lane with frames around number 0
+    for _ in range(252):
+        assert send_one(dist, 1) is not None
+        assert dist.take_fct(dist.next_seq)
+    for length in (1, 1, 1, 64, 64, 64):
+        assert send_one(dist, length) is not None
+    assert dist.next_seq == 2 and dist.lane_words(0) == 201
+    assert send_one(dist, 64, now=0) is None
+    assert send_one(dist, 64, now=10 ** 6) is None
+    assert dist.recoveries == 0

@@ -144,28 +144,36 @@ module dulnain_edge_tb;
     forever #5.0 ref_clk = ~ref_clk;
   end
 
+  // Receive clocks within 100 ppm of 20 ns. A test may change a half period or move the phase of
+  // the next edge; the edges are placed on a real time line, so a fraction of a picosecond per
+  // cycle still adds up.
+  real rx_half[4] = '{9.999, 10.001, 10.001, 9.999};
+  real rx_edge[4] = '{13.699, 18.401, 23.101, 27.499};
+
+  task automatic run_rx_clock(int lane);
+    forever begin
+      #(rx_edge[lane] - $realtime);
+      rx_edge[lane] += rx_half[lane];
+      case (lane)
+        0: a0_rxclk = ~a0_rxclk;
+        1: a1_rxclk = ~a1_rxclk;
+        2: b0_rxclk = ~b0_rxclk;
+        default: b1_rxclk = ~b1_rxclk;
+      endcase
+    end
+  endtask
+
   initial begin
     a0_rxclk = 1'b0;
-    #3.7;
-    forever #9.999 a0_rxclk = ~a0_rxclk;
-  end
-
-  initial begin
     a1_rxclk = 1'b0;
-    #8.4;
-    forever #10.001 a1_rxclk = ~a1_rxclk;
-  end
-
-  initial begin
     b0_rxclk = 1'b0;
-    #13.1;
-    forever #10.001 b0_rxclk = ~b0_rxclk;
-  end
-
-  initial begin
     b1_rxclk = 1'b0;
-    #17.5;
-    forever #9.999 b1_rxclk = ~b1_rxclk;
+    fork
+      run_rx_clock(0);
+      run_rx_clock(1);
+      run_rx_clock(2);
+      run_rx_clock(3);
+    join_none
   end
 
   // Test inputs stay low in functional operation
@@ -346,8 +354,11 @@ module dulnain_edge_tb;
     board.route = value;
   endtask
 
+  // The far ends keep the same TIMERS.skip for the credit rule
   task automatic set_timers(int replay, int skip, int hold);
     reg_write(REG_TIMERS, {8'h00, 8'(hold), 8'(skip), 8'(replay)});
+    far(0).set_recovery(skip, core_period);
+    far(1).set_recovery(skip, core_period);
   endtask
 
   // Lanes stay in DISABLED after a chip reset until the route table and then CONTROL are written
@@ -2202,6 +2213,12 @@ module dulnain_edge_tb;
   // Recovery after held-frame discards
   localparam real HOLD_LOS = 20000.0;
   localparam real RECOVERY_LIMIT = 60000.0;
+  localparam real FRAME_TIME = 68.0 * WORD_TIME;
+
+  // TIMERS.skip of the next fresh start at both ends, and a shorter far skip timeout where a case
+  // asks for one (0 keeps TIMERS.skip)
+  int case_skip = 64;
+  real far_skip_ns = 0.0;
 
   // Restart the chip and both far ends at once, so that each case begins with a link reset on both ports
   task automatic fresh_start(bit [3:0] lanes);
@@ -2211,6 +2228,7 @@ module dulnain_edge_tb;
       far_lane(lane).deaf_to_run = 0;
       far_lane(lane).drop_ack = 0;
       far_lane(lane).hold_disabled = 0;
+      far_lane(lane).lose_frames = 0;
     end
     far(0).hold_release = 0;
     far(1).hold_release = 0;
@@ -2223,7 +2241,12 @@ module dulnain_edge_tb;
     far(0).mark_chip_reset();
     far(1).mark_chip_reset();
     set_route(ROUTE_DEFAULT);
-    set_timers(32, 64, 1);
+    set_timers(32, case_skip, 1);
+    for (int port = 0; port < 2; port++) begin
+      far(port).set_skip(case_skip, core_period);
+      if (far_skip_ns > 0.0)
+        far(port).skip_limit = int'(far_skip_ns / LANE_CYCLE);
+    end
     reg_write(REG_CONTROL, 32'(lanes));
     wait_running(lanes, 20000.0, "lane_start");
     #2000.0;
@@ -2248,6 +2271,14 @@ module dulnain_edge_tb;
       #10000.0;
     queue_for_a(frames, 1, 1, other_vc ? 1 : 0);
   endtask
+
+  // Time from queueing frames at far end B until all have reached far end A when port A must first
+  // recover its credit: the way through port B, the recovery wait, one skip timeout of far end A for
+  // each lost link number, and the line time of the frames on one lane with an FCT wait
+  function automatic real recovery_limit(int lost, int frames);
+    return 3.0 * FRAME_TIME + far(0).recovery_ns() + lost * far(0).skip_limit * LANE_CYCLE
+           + (frames + 2) * FRAME_TIME;
+  endfunction
 
   function automatic int edfs_seen(int lane);
     int count;
@@ -2306,16 +2337,47 @@ module dulnain_edge_tb;
         board.allow_loss_frame(frames[i].id);
     end
     else
-      note($sformatf("%s: %0d frames at far end A %0.1f us after %0.3f us (far skips %0d, PORT_ERR A ignored FCT %0d)",
-                     what, frames.size(), ($realtime - start) / 1000.0, start / 1000.0, far(0).skips,
-                     counts[FCT_IGNORED]));
+      note($sformatf("%s: %0d frames at far end A %0.1f us after %0.3f us, limit %0.1f us (far skips %0d, PORT_ERR A ignored FCT %0d)",
+                     what, frames.size(), ($realtime - start) / 1000.0, start / 1000.0, limit_ns / 1000.0,
+                     far(0).skips, counts[FCT_IGNORED]));
   endtask
 
-  // Lanes of port A out of RUN past the hold limit with frames that the far end never took
+  // Far end A skips exactly the link numbers that it never received
+  task automatic expect_skips(int skips_before, int lost, string what);
+    expect_count("far_skips", $sformatf("%s: link numbers skipped by far end A", what), far(0).skips - skips_before, lost,
+                 lost);
+  endtask
+
+  // A frame that waits for credit after since can leave only once R_far has stood for the recovery time
+  function automatic void expect_after_recovery(sfr_frame frames[$], real since, string what);
+    real first;
+    first = first_arrival(frames);
+    if (first >= 0.0 && first - since < far(0).recovery_ns())
+      fail("recovery_early", $sformatf("%s: first frame at far end A %0.1f us after it was queued, before the recovery time of %0.1f us",
+                                       what, (first - since) / 1000.0, far(0).recovery_ns() / 1000.0));
+  endfunction
+
+  // Time at which the first of the frames reached far end A
+  function automatic real first_arrival(sfr_frame frames[$]);
+    real first;
+    first = -1.0;
+    foreach (frames[i]) begin
+      real at;
+      at = board.records[frames[i].id].delivered_at;
+      if (board.records[frames[i].id].delivered && (first < 0.0 || at < first))
+        first = at;
+    end
+    return first;
+  endfunction
+
+  // Lanes of port A out of RUN past the hold limit with frames that the far end never took. The charge
+  // of those frames fills each lane, so the later frames wait for a credit recovery.
   task automatic hold_stall_case(int phase, bit [1:0] port_lanes, bit other_vc);
     sfr_frame first[$];
     sfr_frame later[$];
     bit [3:0] lanes;
+    int skips;
+    real queued;
 
     lanes = {2'b11, port_lanes};
     note($sformatf("phase %0d: three 64-word frames on each of lanes %02b of port A, far end deaf to them, then loss of signal, 1-word frame on VC %0d",
@@ -2343,33 +2405,43 @@ module dulnain_edge_tb;
     expect_irq(16'(port_lanes) << 12, "setup_hold_discard", "loss of signal past the hold limit");
     reg_expect(REG_STATUS, 32'(lanes), "status_after_los", 32'h0000000F);
 
-    // Port A must carry frames again
+    // Port A must carry frames again once the recovery is due
+    skips = far(0).skips;
+    queued = $realtime;
     queue_recovery(later, other_vc);
-    wait_delivered(later, RECOVERY_LIMIT, "frames_after_hold_discard", $sformatf("phase %0d", phase));
+    wait_delivered(later, recovery_limit(first.size(), later.size()), "frames_after_hold_discard",
+                   $sformatf("phase %0d", phase));
+    expect_skips(skips, first.size(), $sformatf("phase %0d", phase));
+    expect_after_recovery(later, queued, $sformatf("phase %0d", phase));
   endtask
 
+  // TIMERS.skip 4 (8.7 us) shortens the recovery wait from 282 us to 21.7 us. Far end A skips a lost
+  // number after 5 us, within twice the chip's skip timeout as the credit rule requires.
   task automatic test_hold_stall();
     watchdog_ns = 1.0e6;
     #200.0;
-    far(0).skip_limit = 250;
+    case_skip = 4;
+    far_skip_ns = 5000.0;
     hold_stall_case(1, 2'b01, 1);
     hold_stall_case(2, 2'b01, 0);
     hold_stall_case(3, 2'b11, 1);
   endtask
 
   // Frames committed at far end A and held there while their ACKs are lost, so the credit that they
-  // take must stay counted after the discard
+  // take must stay counted after the discard until R_far passes them or a recovery is due
   task automatic hold_credit_case(int phase, bit first_only);
     sfr_frame first[$];
     sfr_frame later[$];
     int committed;
     int taken;
+    int skips;
+    real released;
     string frames;
 
     if (first_only)
       frames = "a 1-word frame and three 64-word frames on a0, only the first";
     else
-      frames = "three 64-word frames on a0, the two that credit lets the chip send";
+      frames = "three 64-word frames on a0";
     note($sformatf("phase %0d: %s committed at far end A and held there, every ACK lost", phase, frames));
     fresh_start(4'hD);
     far(0).hold_release = 1;
@@ -2385,10 +2457,11 @@ module dulnain_edge_tb;
         @(a_txclk);
       far_lane(0).deaf_to_run = 1;
     end
-    // Credit keeps a lane at 191 words outside the reserve, so the third 64-word frame waits
-    wait_edfs(2'b01, first_only ? first.size() : 2, "setup_frames_sent");
+
+    // Three 64-word frames and their headers take 195 of the 256 words of credit, so all of them go
+    wait_edfs(2'b01, first.size(), "setup_frames_sent");
     #1000.0;
-    committed = first_only ? 2 : 130;
+    committed = first_only ? 2 : 195;
     expect_count("setup_committed", "words committed in the far FIFO of a0", far(0).stored_words[0], committed,
                  committed);
     foreach (first[i])
@@ -2400,26 +2473,92 @@ module dulnain_edge_tb;
     wait_running(4'hD, 20000.0, "lane_start_after_los");
     expect_irq(16'h1000, "setup_hold_discard", "loss of signal past the hold limit");
 
-    // The far credit check flags any frame past the words that the committed frames still take
+    // The far end fails any frame that overruns its FIFO or passes the chip's charged words early
+    skips = far(0).skips;
     queue_recovery(later, first_only);
     #20000.0;
     note($sformatf("phase %0d: far FIFO of a0 holds %0d words before its release", phase, far(0).stored_words[0]));
+    expect_count("committed_kept", "words in the far FIFO of a0 before its release", far(0).stored_words[0],
+                 committed, committed);
     far(0).hold_release = 0;
-    wait_delivered(later, RECOVERY_LIMIT, "frames_after_hold_discard", $sformatf("phase %0d", phase));
+
+    // The committed frames are released at once. With only the 1-word frame committed, R_far stops
+    // behind the lost frames, and the later frames wait for a recovery from the release on.
+    released = $realtime;
+    if (first_only) begin
+      wait_delivered(later, recovery_limit(3, later.size()), "frames_after_recovery", $sformatf("phase %0d", phase));
+      expect_after_recovery(later, released, $sformatf("phase %0d", phase));
+    end
+    else
+      wait_delivered(later, RECOVERY_LIMIT, "frames_after_release", $sformatf("phase %0d", phase));
+    expect_skips(skips, first_only ? 3 : 0, $sformatf("phase %0d", phase));
     committed = 0;
     foreach (first[i])
       if (board.records[first[i].id].delivered)
         committed++;
-    note($sformatf("phase %0d: %0d of the %0d discarded frames delivered from the far FIFO", phase, committed,
-                   first.size()));
+    note($sformatf("phase %0d: %0d of the %0d discarded frames delivered from the far FIFO, later frames %0.1f us after the release",
+                   phase, committed, first.size(), ($realtime - released) / 1000.0));
+    expect_count("committed_delivered", "discarded frames delivered from the far FIFO", committed,
+                 first_only ? 1 : 3, first_only ? 1 : 3);
   endtask
 
+  // Frames committed at far end A and held there past the recovery time, with no lane entry since the
+  // link reset, when no frame was in flight. The link numbers have wrapped, so that the frames held
+  // lie around number 0. No recovery is due, so no frame may pass the charged words. Then a0 is
+  // filled to exactly 256 words again, which shows that every charge has come back.
+  task automatic hold_wrap_case(int phase);
+    sfr_frame first[$];
+    sfr_frame held[$];
+    sfr_frame fill[$];
+    sfr_frame blocked[$];
+    real hold;
+
+    note($sformatf("phase %0d: frames around link number 0 committed at far end A and held there past the recovery time, no lane entry",
+                   phase));
+    fresh_start(4'hD);
+    queue_for_a(first, 252, 1, 0);
+    wait_delivered(first, 100000.0, "setup_frames_delivered", $sformatf("phase %0d", phase));
+    #(64.0 * WORD_TIME + 2000.0);
+
+    // Links 252 to 254 of one word and 255 to 1 of 64 words take 201 words, and link 2 must wait
+    far(0).hold_release = 1;
+    queue_for_a(held, 3, 1, 0);
+    queue_for_a(held, 4, 64, 0);
+    hold = 3.0 * far(0).recovery_ns() + 4.0 * FRAME_TIME;
+    #(hold);
+    expect_count("committed_kept", $sformatf("words in the far FIFO of a0 after %0.1f us", hold / 1000.0),
+                 far(0).stored_words[0], 201, 201);
+    far(0).hold_release = 0;
+    wait_delivered(held, RECOVERY_LIMIT, "frames_after_release", $sformatf("phase %0d", phase));
+    #(64.0 * WORD_TIME + 2000.0);
+
+    // Four frames of 63 words and their headers fill a0 to exactly 256 words, and one more word waits
+    far(0).hold_release = 1;
+    queue_for_a(fill, 4, 63, 1);
+    queue_for_a(blocked, 1, 1, 1);
+    #(8.0 * FRAME_TIME);
+    expect_count("credit_returned", "words in the far FIFO of a0 with four 64-word records", far(0).stored_words[0],
+                 256, 256);
+    far(0).hold_release = 0;
+    foreach (blocked[i])
+      fill.push_back(blocked[i]);
+    wait_delivered(fill, RECOVERY_LIMIT, "frames_after_fill", $sformatf("phase %0d", phase));
+  endtask
+
+  // TIMERS.skip 24 (52 us) makes the recovery wait 108 us, well beyond the time for which far end A
+  // holds the committed frames, and still keeps the case that needs a recovery short. Far end A skips
+  // a lost number after 5 us. The case without a lane entry sets TIMERS.skip 2, so that the far end
+  // can hold its frames for three recovery waits (13 us each) in a short run.
   task automatic test_hold_credit();
     watchdog_ns = 1.0e6;
     #200.0;
-    far(0).skip_limit = 250;
+    case_skip = 24;
+    far_skip_ns = 5000.0;
     hold_credit_case(1, 0);
     hold_credit_case(2, 1);
+    case_skip = 2;
+    far_skip_ns = 0.0;
+    hold_wrap_case(3);
   endtask
 
   // Far end A restarts soon after a link start, before this chip has re-armed, and its lanes stay
@@ -2431,6 +2570,7 @@ module dulnain_edge_tb;
     bit far_flag;
     bit [31:0] value;
     int skips;
+    real queued;
     string restart;
 
     if (long_reset)
@@ -2477,18 +2617,249 @@ module dulnain_edge_tb;
     if (!value[12])
       fail("setup_hold_discard", $sformatf("IRQ_STATUS %08h after the far restart, a0 discarded nothing", value));
 
+    // The three frames fit in the credit, so all of them have link numbers once dist has written
+    // them, about 2 us after the entry. They stay charged, and the first later frame waits for a
+    // recovery. Far end A skips each lost number.
     skips = far(0).skips;
+    queued = $realtime;
     queue_recovery(later, round == 2 || round == 3);
-    wait_delivered(later, RECOVERY_LIMIT, "frames_after_far_restart", $sformatf("phase %0d", round));
+    wait_delivered(later, recovery_limit(first.size(), later.size()), "frames_after_far_restart",
+                   $sformatf("phase %0d", round));
     note($sformatf("phase %0d: far end A skipped %0d link numbers", round, far(0).skips - skips));
+    expect_count("far_skips", $sformatf("phase %0d: link numbers skipped by far end A", round), far(0).skips - skips,
+                 offset < 1700.0 ? 1 : 3, 3);
+    if (far(0).skips - skips == 3)
+      expect_after_recovery(later, queued, $sformatf("phase %0d", round));
   endtask
 
+  // TIMERS.skip 4 (8.7 us) shortens the recovery wait from 282 us to 21.7 us, and far end A skips a
+  // lost number after 5 us
   task automatic test_rearm_stall();
     watchdog_ns = 1.0e6;
     #200.0;
-    far(0).skip_limit = 250;
+    case_skip = 4;
+    far_skip_ns = 5000.0;
     for (int round = 0; round < 4; round++)
       rearm_round(round + 1, 600.0 + 1100.0 * round + $urandom_range(200, 0), round % 2 == 0);
+  endtask
+
+  // Repeated discards on one lane
+  // Lane a0 alone carries port A, and far end A loses every frame of a0 on the wire and answers none.
+  // Two 64-word frames leave on a0, and each loss of signal outlasts the hold limit, so a0 discards
+  // what it holds. The next frame reaches port A while a0 is out of RUN and leaves after the entry,
+  // to be lost as well: a 64-word frame, then for a third discard a 60-word frame that fills the
+  // charged words of a0 to exactly 256. Four 64-word frames must then get through once a recovery is
+  // due, and far end A skips the lost numbers.
+  task automatic discard_round(int round, int discards, real offset);
+    sfr_frame lost[$];
+    sfr_frame later[$];
+    real queued;
+    int skips;
+
+    note($sformatf("phase %0d: %0d discards on a0, loss of signal %0.3f us after each frame, TIMERS.skip %0d", round,
+                   discards, offset / 1000.0, case_skip));
+    fresh_start(4'hD);
+    far_lane(0).lose_frames = 1;
+    skips = far(0).skips;
+    queue_for_a(lost, 2, 64, 0);
+    wait_edfs(2'b01, 2, "setup_frames_sent");
+
+    for (int k = 0; k < discards; k++) begin
+      #(offset);
+      fork
+        hold_los(0, HOLD_LOS);
+      join_none
+      wait_far_left(4'b0001, 5000.0, "setup_lane_left");
+      if (k + 1 < discards)
+        queue_for_a(lost, 1, k == 0 ? 64 : 60, 0);
+      foreach (lost[i])
+        board.allow_loss_frame(lost[i].id);
+      wait (partner_a.los[0] == 1'b0);
+      wait_running(4'hD, 20000.0, "lane_start_after_los");
+      forget_seen();
+      expect_irq(16'h1000, "setup_hold_discard", $sformatf("loss of signal %0d", k + 1));
+      reg_write(REG_IRQ_STATUS, 32'hFFFF);
+      if (k + 1 < discards)
+        wait_edfs(2'b01, 1, "setup_frame_after_entry");
+    end
+
+    // Far end A takes frames again, and the later frames wait for a recovery
+    far_lane(0).lose_frames = 0;
+    queued = $realtime;
+    queue_for_a(later, 4, 64, 0);
+    wait_delivered(later, recovery_limit(lost.size(), later.size()), "frames_after_discards",
+                   $sformatf("phase %0d", round));
+    expect_skips(skips, lost.size(), $sformatf("phase %0d", round));
+    expect_after_recovery(later, queued, $sformatf("phase %0d", round));
+    if (first_arrival(later) >= 0.0)
+      note($sformatf("phase %0d: %0d lost frames, recovery wait %0.1f us, far skip timeout %0.1f us, first later frame %0.1f us after queueing",
+                     round, lost.size(), far(0).recovery_ns() / 1000.0, far(0).skip_limit * LANE_CYCLE / 1000.0,
+                     (first_arrival(later) - queued) / 1000.0));
+  endtask
+
+  // Most rounds set TIMERS.skip 4 (8.7 us) at both ends, which makes the recovery wait 21.7 us and
+  // each skip at far end A 8.7 us, so that they can vary the loss of signal over many phases. Other
+  // rounds keep the reset value 64 (282 us and 138.8 us) and the largest value 255 (1.11 ms and 553 us).
+  int discard_skips[$] = '{4, 4, 4, 4, 4, 4, 64, 255, 4, 64};
+
+  task automatic test_double_discard();
+    watchdog_ns = 10.0e6;
+    #200.0;
+    far_skip_ns = 0.0;
+    foreach (discard_skips[i]) begin
+      case_skip = discard_skips[i];
+      discard_round(i + 1, i < 8 ? 2 : 3, 1000.0 * $urandom_range(12, 0) + 1.0 * $urandom_range(999, 0));
+    end
+    case_skip = 4;
+    far_discard_round(discard_skips.size() + 1, 1000.0 * $urandom_range(12, 0));
+  endtask
+
+  // The same two discards at far end B, whose own dist must recover its credit on b0. Frames from
+  // far end B on b0 never reach the chip, and far lane b0 discards them once it has been out of RUN
+  // for 256 lane cycles. The chip skips the lost numbers after its own skip timeout.
+  task automatic far_discard_round(int round, real offset);
+    sfr_frame lost[$];
+    sfr_frame later[$];
+    int counts[4];
+    int recoveries;
+    int stamped;
+    int discards;
+    real limit;
+
+    note($sformatf("phase %0d: 2 discards at far end B on b0, loss of signal %0.3f us after each frame, TIMERS.skip %0d",
+                   round, offset / 1000.0, case_skip));
+    fresh_start(4'hF);
+    far(1).lane_allowed[1] = 0;
+    far_lane(2).hold_limit = 256;
+    far_lane(2).drop_frame = 1000000;
+    recoveries = far(1).recoveries;
+    stamped = far(1).stamped;
+    discards = far_lane(2).hold_discards;
+    for (int k = 0; k < 3; k++)
+      lost.push_back(board.make_frame(1, 0, 64));
+    foreach (lost[i])
+      board.allow_loss_frame(lost[i].id);
+    far(1).queue_frame(lost[0]);
+    far(1).queue_frame(lost[1]);
+    for (int k = 0; k < 2; k++) begin
+      while (far(1).stamped - stamped < k + 2)
+        #100.0;
+      #(LANE_CYCLE * 4.0 * 68.0 + offset);
+      fork
+        hold_los(2, HOLD_LOS);
+      join_none
+      wait_far_left(4'b0100, 5000.0, "setup_lane_left");
+      if (k == 0)
+        far(1).queue_frame(lost[2]);
+      wait (partner_b.los[0] == 1'b0);
+      wait_running(4'hF, 20000.0, "lane_start_after_los");
+    end
+    expect_count("setup_far_discards", "frames discarded by far lane b0", far_lane(2).hold_discards - discards, 3, 3);
+
+    // Far lane b0 sends again, and the later frames wait at far end B for its recovery
+    far_lane(2).drop_frame = 0;
+    limit = 3.0 * FRAME_TIME + far(1).recovery_ns() + 3.0 * case_skip * 256.0 * core_period + 8.0 * FRAME_TIME;
+    for (int k = 0; k < 4; k++) begin
+      later.push_back(board.make_frame(1, 0, 64));
+      far(1).queue_frame(later[$]);
+    end
+    wait_delivered(later, limit, "frames_after_far_discards", $sformatf("phase %0d", round));
+    expect_count("far_recovery", "credit recoveries of far end B", far(1).recoveries - recoveries, 1, 1);
+    read_port(1, counts);
+    expect_count("chip_skips", "PORT_ERR B skipped frames", counts[SKIPPED], 3, 3);
+    far(1).lane_allowed[1] = 1;
+    far_lane(2).hold_limit = 1024;
+  endtask
+
+  // Sustained payload rate
+  bit traffic_on;
+
+  // Keep 64-word frames queued at a far end, each on a VC drawn at random, so that runs of frames on
+  // one VC wait for its 64-word region
+  task automatic keep_queued(int port, int depth);
+    fork
+      while (traffic_on) begin
+        if (far(port).queued() < depth)
+          far(port).queue_frame(board.make_frame(port, $urandom_range(3, 0), 64));
+        else
+          #40.0;
+      end
+    join_none
+  endtask
+
+  // One configuration: core clock period, receive clocks at random offsets within 100 ppm and
+  // random phases, 64-word frames both ways on both ports over the window
+  task automatic rate_round(int round, real period, real window_ns, output real lowest);
+    real start;
+    real stop;
+    string clocks;
+
+    // Restart the chip at the new core clock
+    rst_n = 1'b0;
+    #100.0;
+    core_period = period;
+    clocks = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      int ppm;
+      ppm = $urandom_range(200, 0) - 100;
+      rx_half[lane] = 10.0 * (1.0 + ppm * 1.0e-6);
+      rx_edge[lane] += 1.0 * $urandom_range(19999, 0) / 1000.0;
+      clocks = {clocks, $sformatf(", %s %0d ppm", lane_name(lane), ppm)};
+    end
+    note($sformatf("phase %0d: core clock %0.3f ns%s", round, period, clocks));
+    case_skip = 64;
+    far_skip_ns = 0.0;
+    fresh_start(4'hF);
+    set_timers(32, 64, 4);
+
+    // Each far end releases a frame once it has copied it at one word per core cycle, as a chip
+    // like this one at the same clock does
+    far(0).copy_word_ns = period;
+    far(1).copy_word_ns = period;
+
+    traffic_on = 1;
+    keep_queued(0, 8);
+    keep_queued(1, 8);
+    #20000.0;
+    start = $realtime;
+    #(window_ns);
+    stop = $realtime;
+
+    lowest = 1.0e9;
+    for (int port = 0; port < 2; port++)
+      for (int direction = 0; direction < 2; direction++) begin
+        real rate;
+        rate = board.rate_mbps(port, direction, start, stop);
+        note($sformatf("phase %0d: port %s %s %0.1f Mbit/s", round, port == 0 ? "A" : "B",
+                       direction == 0 ? "in" : "out", rate));
+        if (rate < lowest)
+          lowest = rate;
+      end
+    note($sformatf("phase %0d: lowest port direction %0.1f Mbit/s over %0.0f us at %0.3f ns", round, lowest,
+                   window_ns / 1000.0, period));
+    if (lowest < 740.0)
+      fail("payload_rate", $sformatf("phase %0d: lowest port direction %0.1f Mbit/s at core clock %0.3f ns, goal 740",
+                                     round, lowest, period));
+
+    traffic_on = 0;
+    drain($sformatf("phase %0d", round));
+    far(0).copy_word_ns = 0.0;
+    far(1).copy_word_ns = 0.0;
+  endtask
+
+  real rate_periods[$] = '{13.333, 13.333, 13.333, 8.47, 8.47, 8.47};
+
+  task automatic test_rate_credit();
+    real window;
+    real lowest;
+
+    if (!$value$plusargs("rate_window_us=%f", window))
+      window = 2000.0;
+    window *= 1000.0;
+    watchdog_ns = rate_periods.size() * (window + 200000.0) + 100000.0;
+    #200.0;
+    foreach (rate_periods[i])
+      rate_round(i + 1, rate_periods[i], window, lowest);
   endtask
 
   // Resend answers and link-reset entry
@@ -3500,6 +3871,8 @@ module dulnain_edge_tb;
       "hold_stall": test_hold_stall();
       "hold_credit": test_hold_credit();
       "rearm_stall": test_rearm_stall();
+      "double_discard": test_double_discard();
+      "rate_credit": test_rate_credit();
       "resend_answers": test_resend_answers();
       "link_reset_entry": test_link_reset_entry();
       "expiry_ignored": test_expiry_ignored();

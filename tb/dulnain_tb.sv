@@ -390,8 +390,11 @@ module dulnain_tb;
     board.route = value;
   endtask
 
+  // The far ends keep the same TIMERS.skip for the credit rule
   task automatic set_timers(int replay, int skip, int hold);
     reg_write(REG_TIMERS, {8'h00, 8'(hold), 8'(skip), 8'(replay)});
+    far(0).set_recovery(skip, core_period);
+    far(1).set_recovery(skip, core_period);
   endtask
 
   // Lanes stay in DISABLED after a chip reset until the route table and then CONTROL are written
@@ -1760,11 +1763,11 @@ module dulnain_tb;
   endfunction
 
   // Fill one chip lane of each port while the far ends hold their release points. The frames run on one
-  // VC, so they leave in order, and their lengths leave the last frame either exactly the normal credit
-  // left (it must go) or one word more (it must wait). A restart of the lane then lets the next frame
-  // alone fill the lane up to 256 words. Short frames make each round take about 40 link numbers, so
-  // the rounds reuse every entry of the sender's record of frames in flight, and a wrong word count
-  // taken back for any of them shows up as a credit one word off in a later round.
+  // VC, so they leave in order, and their lengths leave the last frame either exactly the credit left
+  // (it must go, and the lane holds 256 words) or one word more (it must wait). A restart of the lane
+  // then opens no credit. Short frames make each round take about 40 link numbers, so the rounds reuse
+  // every entry of the sender's record of frames in flight, and a wrong word count taken back for any
+  // of them shows up as a credit one word off in a later round.
   task automatic credit_round(int lane_index, bit fit);
     bit [3:0] mask;
     int expected[2];
@@ -1784,72 +1787,59 @@ module dulnain_tb;
     far(1).hold_release = 1;
 
     // Queue frames for each output port at the other port's far end
-    // After an exact fit the frame behind takes the whole reserve and the lane reaches 256 words. One
-    // word short, the waiting last frame goes after the restart, and the frame behind it would still fit
-    // in 256 words but must wait, because only the first frame after the entry gets the reserve.
     for (int port = 0; port < 2; port++) begin
       int vc;
       int room;
       int length;
       vc = $urandom_range(3, 0);
-      room = LANE_CREDIT;
-      while (room > 8) begin
-        length = $urandom_range(6, 2);
+      room = LANE_WORDS;
+      while (room > 9) begin
+        length = $urandom_range(7, 3);
         far(1 - port).queue_frame(board.make_frame(1 - port, vc, length));
         room -= length + 1;
       end
       last_frame[port] = board.make_frame(1 - port, vc, fit ? room - 1 : room);
-      blocked[port] = board.make_frame(1 - port, vc, fit ? LANE_RESERVE - 1 : $urandom_range(LANE_RESERVE - 2, 1));
+      blocked[port] = board.make_frame(1 - port, vc, fit ? 1 : $urandom_range(64, 1));
       after[port] = board.make_frame(1 - port, vc, $urandom_range(64, 1));
       far(1 - port).queue_frame(last_frame[port]);
       far(1 - port).queue_frame(blocked[port]);
       far(1 - port).queue_frame(after[port]);
-      expected[port] = fit ? LANE_CREDIT : LANE_CREDIT - room;
+      expected[port] = fit ? LANE_WORDS : LANE_WORDS - room;
     end
 
-    // Check the fill under the normal credit
+    // Check the fill, and again after a restart of the filled lanes, which must open no credit. The
+    // chip's credit recovery waits 282 us at the reset TIMERS.skip, far longer than the round holds.
     wait_fill_quiet(lane_index, 10000.0);
-    for (int port = 0; port < 2; port++) begin
-      string lane;
-      lane = lane_name(2 * port + lane_index);
-      if (far(port).stored_words[lane_index] != expected[port] || far(port).stored_words[1 - lane_index] != 0)
-        fail("credit_fill", $sformatf("lane %s %s: far end holds %0d words on it and %0d on the other lane, expected %0d and 0",
-                                      lane, fit ? "with an exact fit" : "one word short", far(port).stored_words[lane_index],
-                                      far(port).stored_words[1 - lane_index], expected[port]));
-      if (far_stores(port, last_frame[port].id) != fit)
-        fail("credit_fill", $sformatf("lane %s: last frame of %0d words %s, with %0d words of credit left before it",
-                                      lane, last_frame[port].length, fit ? "not sent" : "sent",
-                                      fit ? last_frame[port].length + 1 : last_frame[port].length));
-      if (far_stores(port, blocked[port].id) || far_stores(port, after[port].id))
-        fail("credit_fill", $sformatf("lane %s: frame sent beyond the normal credit of %0d words", lane, LANE_CREDIT));
-    end
-
-    // Restart the filled lanes, so that one more frame may use the reserve
-    // The chip's lane can enter RUN before the far lane, which then ignores the first copy of the frame,
-    // so the quiet time covers a replay timeout (10.24 us) and the resent 65 words.
-    far_lane(lane_index).enter_start("test");
-    far_lane(2 + lane_index).enter_start("test");
-    wait_running(mask, 20000.0, "lane_restart_in_credit_round");
-    wait_fill_quiet(lane_index, 30000.0);
-    for (int port = 0; port < 2; port++) begin
-      string lane;
-      sfr_frame entry_frame;
-      sfr_frame held_frame;
-      lane = lane_name(2 * port + lane_index);
-      entry_frame = fit ? blocked[port] : last_frame[port];
-      held_frame = fit ? after[port] : blocked[port];
-      expected[port] += entry_frame.length + 1;
-      if (far(port).stored_words[lane_index] != expected[port] || far(port).stored_words[1 - lane_index] != 0)
-        fail("credit_entry_fill", $sformatf("lane %s %s: after a lane restart the far end holds %0d words on it and %0d on the other lane, expected %0d and 0",
-                                            lane, fit ? "from an exact fit" : "from one word short",
-                                            far(port).stored_words[lane_index], far(port).stored_words[1 - lane_index],
-                                            expected[port]));
-      if (!far_stores(port, entry_frame.id))
-        fail("credit_entry_fill", $sformatf("lane %s: first frame after the lane restart, %0d words onto %0d, not sent",
-                                            lane, entry_frame.length + 1, expected[port] - entry_frame.length - 1));
-      if (far_stores(port, held_frame.id) || (!fit && far_stores(port, after[port].id)))
-        fail("credit_entry_fill", $sformatf("lane %s: second frame after the lane restart, %0d words onto %0d, sent beyond the normal credit",
-                                            lane, held_frame.length + 1, expected[port]));
+    for (int restart = 0; restart < 2; restart++) begin
+      string when;
+      string fill;
+      when = "before a lane restart";
+      fill = "one word over";
+      if (fit)
+        fill = "with an exact fit";
+      if (restart) begin
+        when = "after a lane restart";
+        far_lane(lane_index).enter_start("test");
+        far_lane(2 + lane_index).enter_start("test");
+        wait_running(mask, 20000.0, "lane_restart_in_credit_round");
+        wait_fill_quiet(lane_index, 30000.0);
+      end
+      for (int port = 0; port < 2; port++) begin
+        string lane;
+        lane = lane_name(2 * port + lane_index);
+        if (far(port).stored_words[lane_index] != expected[port] || far(port).stored_words[1 - lane_index] != 0)
+          fail("credit_fill", $sformatf("lane %s %s, %s: far end holds %0d words on it and %0d on the other lane, expected %0d and 0",
+                                        lane, fill, when,
+                                        far(port).stored_words[lane_index], far(port).stored_words[1 - lane_index],
+                                        expected[port]));
+        if (far_stores(port, last_frame[port].id) != fit)
+          fail("credit_fill", $sformatf("lane %s, %s: last frame of %0d words %s, with %0d words of credit left before it",
+                                        lane, when, last_frame[port].length, fit ? "not sent" : "sent",
+                                        fit ? last_frame[port].length + 1 : last_frame[port].length));
+        if (far_stores(port, blocked[port].id) || far_stores(port, after[port].id))
+          fail("credit_fill", $sformatf("lane %s, %s: frame sent beyond the credit of %0d words", lane, when,
+                                        LANE_WORDS));
+      end
     end
 
     // Release, and the rest must follow
@@ -1878,7 +1868,7 @@ module dulnain_tb;
   endtask
 
   // Resequencing and replay cases
-  // The credit rounds go lane 0 and lane 1 in turn, each with an exact fit and a frame one word short.
+  // The credit rounds go lane 0 and lane 1 in turn, each with an exact fit and a frame one word over.
   int credit_rounds[8] = '{1, 0, 3, 2, 1, 0, 3, 2};
 
   task automatic test_reseq();

@@ -16,10 +16,6 @@ package sfr_link_pkg;
   localparam int RESEQ_WINDOW = 64;
   localparam int LANE_WORDS = 256;
 
-  // Normal credit of a lane, which keeps one 64-word frame with its header in reserve
-  localparam int LANE_RESERVE = 65;
-  localparam int LANE_CREDIT = LANE_WORDS - LANE_RESERVE;
-
   // Check reporting
   int fail_count = 0;
   int fail_by_check[string];

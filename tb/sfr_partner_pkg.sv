@@ -162,6 +162,10 @@ package sfr_partner_pkg;
     // A far lane held in DISABLED records none of the chip's INIT words, so its own carry ack_valid 0
     bit hold_disabled;
 
+    // Frames spoilt on the wire from the chip, which this end drops without an answer
+    bit lose_frames;
+    int frames_lost;
+
     // First comma after a mark
     bit comma_watch;
     real comma_time;
@@ -224,6 +228,8 @@ package sfr_partner_pkg;
       withhold_init = 0;
       check_init_ack = 0;
       hold_disabled = 0;
+      lose_frames = 0;
+      frames_lost = 0;
       alternate_swaps = 0;
       alternate_comma = 0;
       far_start_time = -1.0;
@@ -298,8 +304,10 @@ package sfr_partner_pkg;
 
     // Lane start states
     function void enter_start(string reason);
-      if (running)
+      if (running) begin
         note($sformatf("%s leaves RUN (%s)", name, reason));
+        port.lane_left_run();
+      end
       running = 0;
       start_num++;
       got_init = 0;
@@ -654,6 +662,7 @@ package sfr_partner_pkg;
       if ((port.release_point != fct_last && fct_slots >= 64) || fct_slots >= 256) begin
         fct_last = port.release_point;
         fct_slots = 0;
+        port.advertise(fct_last);
         if (drop_fct > 0)
           drop_fct--;
         else begin
@@ -1148,6 +1157,11 @@ package sfr_partner_pkg;
         bad_frame("SDF inside a frame");
       end
       seq = word.bytes[3];
+      if (lose_frames) begin
+        frames_lost++;
+        note($sformatf("%s loses frame link %0d lane %0d on the wire", name, word.bytes[2], seq));
+        return;
+      end
       if (seq == rx_expected) begin
         rx_in_frame = 1;
         rx_vc = word.bytes[1];
@@ -1202,6 +1216,7 @@ package sfr_partner_pkg;
         note($sformatf("%s receives frame %0d link %0d lane %0d length %0d", name, rx_words[0][22:0], rx_link,
                        rx_lane_seq, rx_words.size()));
       port.board.left(port.index, index, rx_words.size(), $realtime);
+      port.chip_frame(index, rx_link, rx_words.size(), $realtime);
       request_reply(0, rx_lane_seq);
       rx_expected++;
       rx_nacked = 0;
@@ -1236,14 +1251,27 @@ package sfr_partner_pkg;
     bit [7:0] far_release;
     int record_lane[256];
     int record_length[256];
+    bit record_charged[256];
     int outstanding[2];
-    bit entry_open;
     bit lane_allowed[2];
     bit link_reset_flag;
     bit link_armed;
     bit watch_chip_flag;
     real chip_frame_time;
     string rearm_cause;
+
+    // Credit recovery of this end's dist. The marks are compared modulo 256, so each is closed once
+    // R_far reaches it.
+    bit [7:0] doubt_end;
+    bit [7:0] recover_point;
+    bit doubt_open;
+    bit recover_open;
+    real stall_since;
+    int recoveries;
+
+    // TIMERS.skip of this end in units of 256 core cycles, which the tests set equal to the chip's
+    int skip_units;
+    real skip_unit_ns;
 
     // Resequencer
     bit [7:0] release_point;
@@ -1253,11 +1281,27 @@ package sfr_partner_pkg;
     int skip_limit;
     int skip_wait;
     bit check_credit;
+    int fifo_drops;
 
-    // Frames over the normal credit, one allowed per lane entry
-    bit entry_excuse;
-    real over_credit_time[$];
-    string over_credit_text[$];
+    // Time per payload word of the copy that releases a frame, as the router of a chip like this one
+    // takes; 0 releases at once
+    real copy_word_ns;
+    bit copying;
+    real copy_done;
+
+    // The chip's dist as this end sees it: frames taken from it, their charge, the release point
+    // advertised to it and the times that point changed
+    bit chip_seen[256];
+    int chip_lane[256];
+    int chip_words[256];
+    bit chip_charged[256];
+    bit [7:0] advertised;
+    bit credit_view;
+    bit chip_doubt;
+    bit lane_left;
+    real release_changes[$];
+    int chip_recoveries;
+    real chip_recovery_time;
 
     // Statistics
     int stamped;
@@ -1276,6 +1320,9 @@ package sfr_partner_pkg;
       lane_allowed[0] = 1;
       lane_allowed[1] = 1;
       skip_limit = 4000;
+      copy_word_ns = 0.0;
+      skip_units = 64;
+      skip_unit_ns = 256.0 * 8.47;
       check_credit = 1;
       reset();
     endfunction
@@ -1285,22 +1332,47 @@ package sfr_partner_pkg;
       far_release = 0;
       outstanding[0] = 0;
       outstanding[1] = 0;
-      entry_open = 0;
+      foreach (record_charged[i])
+        record_charged[i] = 0;
+      doubt_end = 0;
+      recover_point = 0;
+      doubt_open = 0;
+      recover_open = 0;
+      stall_since = -1.0;
       release_point = 0;
       foreach (slot[i])
         slot[i] = null;
       stored_words[0] = 0;
       stored_words[1] = 0;
       skip_wait = 0;
-      entry_excuse = 0;
-      over_credit_time.delete();
-      over_credit_text.delete();
+      copying = 0;
       link_reset_flag = 1;
       link_armed = 1;
       watch_chip_flag = 0;
       chip_frame_time = -1.0;
+      forget_chip();
+
+      // After a reset of this end only, it no longer knows how far the chip's R_far has come
+      credit_view = 0;
       lanes[0].reset();
       lanes[1].reset();
+    endfunction
+
+    // Set TIMERS.skip of this end for the credit rule, keeping the skip timeout of its resequencer
+    function void set_recovery(int units, real core_period);
+      skip_units = units == 0 ? 1 : units;
+      skip_unit_ns = 256.0 * core_period;
+    endfunction
+
+    // Set TIMERS.skip of this end; its resequencer skips after the same time
+    function void set_skip(int units, real core_period);
+      set_recovery(units, core_period);
+      skip_limit = int'(skip_units * skip_unit_ns / 20.0);
+    endfunction
+
+    // Time that R_far must stay unchanged before a credit recovery
+    function real recovery_ns();
+      return (2.0 * skip_units + 2.0) * skip_unit_ns;
     endfunction
 
     function string state();
@@ -1310,9 +1382,9 @@ package sfr_partner_pkg;
       foreach (slot[i])
         if (slot[i] != null)
           present++;
-      text = $sformatf("%s queued %0d next %0d far release %0d outstanding %0d/%0d release %0d present %0d stored %0d/%0d",
+      text = $sformatf("%s queued %0d next %0d far release %0d outstanding %0d/%0d release %0d present %0d stored %0d/%0d recoveries %0d, chip recoveries %0d",
                        name, queued(), next_seq, far_release, outstanding[0], outstanding[1], release_point, present,
-                       stored_words[0], stored_words[1]);
+                       stored_words[0], stored_words[1], recoveries, chip_recoveries);
       for (int l = 0; l < 2; l++)
         text = {text, $sformatf("\n  %s run %0d held %0d words %0d base %0d sent %0d rewind %0d expected %0d nacked %0d current %0d word %0d cycle %0d words in %0d fct out %0d realign %0d errors %0d aligned %0d pos %0d",
                                 lanes[l].name, lanes[l].running, lanes[l].held.size(), lanes[l].held_words,
@@ -1336,16 +1408,23 @@ package sfr_partner_pkg;
     endfunction
 
     // One link reset per request, and a lane still in RUN restarts with the link
-    // Every entry also opens the reserve to the next frame
+    // Every entry puts the frames in flight under doubt, at both ends
     function void lane_entered_run(int lane, bit link_reset_seen);
-      entry_open = 1;
-      excuse_over_credit();
+      doubt_end = next_seq;
+      doubt_open = next_seq != far_release;
+      if (lane_left)
+        chip_doubt = 1;
       if (!link_reset_seen || !link_armed)
         return;
       link_reset();
       link_armed = 0;
       if (lanes[1 - lane].running)
         lanes[1 - lane].enter_start("link reset");
+      lane_left = 0;
+    endfunction
+
+    function void lane_left_run();
+      lane_left = 1;
     endfunction
 
     // Keep the flag until the far end shows that it has acted on it
@@ -1390,46 +1469,75 @@ package sfr_partner_pkg;
       far_release = 0;
       outstanding[0] = 0;
       outstanding[1] = 0;
+      foreach (record_charged[i])
+        record_charged[i] = 0;
+      doubt_end = 0;
+      recover_point = 0;
+      doubt_open = 0;
+      recover_open = 0;
+      stall_since = -1.0;
       release_point = 0;
       foreach (slot[i])
         slot[i] = null;
       stored_words[0] = 0;
       stored_words[1] = 0;
       skip_wait = 0;
+      copying = 0;
+      forget_chip();
+      credit_view = 1;
+    endfunction
+
+    function void forget_chip();
+      foreach (chip_seen[i]) begin
+        chip_seen[i] = 0;
+        chip_charged[i] = 0;
+      end
+      advertised = 0;
+      chip_doubt = 0;
+      lane_left = 0;
+      release_changes.delete();
+      release_changes.push_back($realtime);
     endfunction
 
     // One port cycle: stripe one frame, release what is in order
     function void step(real now);
-      dist_step();
+      dist_step(now);
       release_step(now);
-      check_over_credit(now);
     endfunction
 
-    // The chip's lane can enter RUN a little before this end's lane, and the first frame that it sends
-    // after the entry may then arrive first, so a lane entry also excuses such a frame that came before it
-    function void excuse_over_credit();
-      if (over_credit_time.size() > 0) begin
-        void'(over_credit_time.pop_front());
-        void'(over_credit_text.pop_front());
-      end
-      else
-        entry_excuse = 1;
+    // R_far lies before a frame that was in flight at the last lane entry or recovery, or that was
+    // sent after the last recovery while R_far still lay before the recovery point
+    function bit in_doubt();
+      return doubt_open && doubt_end != far_release;
     endfunction
 
-    function void check_over_credit(real now);
-      while (over_credit_time.size() > 0 && now - over_credit_time[0] > 5000.0) begin
-        fail("lane_credit_reserve", over_credit_text[0]);
-        void'(over_credit_time.pop_front());
-        void'(over_credit_text.pop_front());
-      end
+    function bit recovering();
+      return recover_open && recover_point != far_release;
     endfunction
 
-    function void dist_step();
+    // Release the charge of every frame in flight on both lanes
+    function void recover(real now);
+      note($sformatf("%s recovers its credit: R_far %0d unchanged for %0.1f us with frames %0d to %0d in flight, %0d and %0d words charged",
+                     name, far_release, (now - stall_since) / 1000.0, far_release, 8'(next_seq - 1), outstanding[0],
+                     outstanding[1]));
+      foreach (record_charged[i])
+        record_charged[i] = 0;
+      outstanding[0] = 0;
+      outstanding[1] = 0;
+      doubt_end = next_seq;
+      recover_point = next_seq;
+      doubt_open = 1;
+      recover_open = 1;
+      stall_since = -1.0;
+      recoveries++;
+    endfunction
+
+    function void dist_step(real now);
       int vc;
       sfr_frame frame;
+      bit room[2];
       bit ok[2];
       int lane;
-      int limit;
 
       vc = -1;
       for (int i = 0; i < 4; i++)
@@ -1437,32 +1545,48 @@ package sfr_partner_pkg;
           vc = (vc_turn + i) % 4;
           break;
         end
-      if (vc < 0 || link_reset_flag)
+      if (vc < 0 || link_reset_flag || 8'(next_seq - far_release) >= RESEQ_WINDOW) begin
+        stall_since = -1.0;
         return;
+      end
       frame = queue[vc][0];
-      if (8'(next_seq - far_release) >= RESEQ_WINDOW)
-        return;
-      limit = entry_open ? LANE_WORDS : LANE_CREDIT;
-      for (int l = 0; l < 2; l++)
-        ok[l] = lane_allowed[l] && lanes[l].can_take(frame.length)
-                && outstanding[l] + frame.length + 1 <= limit;
+      for (int l = 0; l < 2; l++) begin
+        room[l] = lane_allowed[l] && lanes[l].can_take(frame.length);
+        ok[l] = room[l] && outstanding[l] + frame.length + 1 <= LANE_WORDS;
+      end
+
+      // A frame that waits for credit alone, with frames in doubt, starts the recovery wait
+      if (!ok[0] && !ok[1]) begin
+        if (!(room[0] || room[1]) || !in_doubt()) begin
+          stall_since = -1.0;
+          return;
+        end
+        if (stall_since < 0.0)
+          stall_since = now;
+        if (now - stall_since < recovery_ns())
+          return;
+        recover(now);
+        ok = room;
+      end
+      stall_since = -1.0;
+
       if (ok[0] && ok[1])
         lane = lane_turn;
       else if (ok[0])
         lane = 0;
-      else if (ok[1])
-        lane = 1;
       else
-        return;
+        lane = 1;
       lane_turn = 1 - lane;
       void'(queue[vc].pop_front());
       vc_turn = (vc + 1) % 4;
+      if (recovering())
+        doubt_end = next_seq + 1;
       frame.link_seq = next_seq;
       frame.lane = lane;
       record_lane[next_seq] = lane;
       record_length[next_seq] = frame.length;
+      record_charged[next_seq] = 1;
       outstanding[lane] += frame.length + 1;
-      entry_open = 0;
       next_seq++;
       stamped++;
       lanes[lane].accept(frame);
@@ -1478,12 +1602,84 @@ package sfr_partner_pkg;
           fct_ignored++;
         return;
       end
+      if (value != far_release)
+        stall_since = -1.0;
       while (far_release != value) begin
-        outstanding[record_lane[far_release]] -= record_length[far_release] + 1;
+        if (record_charged[far_release])
+          outstanding[record_lane[far_release]] -= record_length[far_release] + 1;
+        record_charged[far_release] = 0;
         far_release++;
+        if (far_release == doubt_end)
+          doubt_open = 0;
+        if (far_release == recover_point)
+          recover_open = 0;
       end
     endfunction
 
+    // An FCT leaves this end: the chip's R_far can be no further on, so its frames before the value
+    // are no longer counted
+    function void advertise(bit [7:0] value);
+      while (advertised != value) begin
+        chip_seen[advertised] = 0;
+        chip_charged[advertised] = 0;
+        advertised++;
+      end
+    endfunction
+
+    // The chip may recover once R_far has stood for the recovery time. The chip can still hold the
+    // value before the latest change until an FCT brings the new one, which takes up to the refresh
+    // interval and a frame time, so the change taken is the last one older than that.
+    localparam real FCT_DELAY = (256.0 + 68.0) * 4.0 * 20.0;
+
+    function bit chip_recovery_allowed(real now);
+      real changed;
+      if (!chip_doubt)
+        return 0;
+      changed = release_changes[0];
+      foreach (release_changes[i])
+        if (release_changes[i] <= now - FCT_DELAY)
+          changed = release_changes[i];
+      return now - changed >= recovery_ns();
+    endfunction
+
+    function void release_changed(real now);
+      release_changes.push_back(now);
+      while (release_changes.size() > 2 && release_changes[1] <= now - FCT_DELAY)
+        void'(release_changes.pop_front());
+    endfunction
+
+    // Charged words of the chip's lane with this frame, counted from the advertised release point.
+    // The chip's R_far is at or before that point, and frames lost on the way are not counted, so
+    // the sum never exceeds the chip's own.
+    function void chip_frame(int lane, bit [7:0] link, int length, real now);
+      int words;
+      if (!credit_view || chip_seen[link] || 8'(link - advertised) >= 128)
+        return;
+      words = length + 1;
+      for (bit [7:0] s = advertised; s != link; s++)
+        if (chip_seen[s] && chip_charged[s] && chip_lane[s] == lane)
+          words += chip_words[s];
+      if (words > LANE_WORDS) begin
+        if (chip_recovery_allowed(now)) begin
+          note($sformatf("%s: chip lane %0d sends link %0d onto %0d charged words, a credit recovery that the rule allows",
+                         name, lane, link, words - length - 1));
+          for (bit [7:0] s = advertised; s != link; s++)
+            chip_charged[s] = 0;
+          chip_recoveries++;
+          chip_recovery_time = now;
+          chip_doubt = 1;
+        end
+        else if (check_credit)
+          fail("lane_credit_charge", $sformatf("%s lane %0d: link %0d takes the chip's charged words to %0d from advertised release point %0d, and no credit recovery is due",
+                                               name, lane, link, words, advertised));
+      end
+      chip_seen[link] = 1;
+      chip_lane[link] = lane;
+      chip_words[link] = length + 1;
+      chip_charged[link] = 1;
+    endfunction
+
+    // A frame that finds no room in its lane FIFO is dropped, which the chip's credit must prevent
     function void reseq_receive(sfr_frame frame);
       bit [7:0] offset;
 
@@ -1496,21 +1692,12 @@ package sfr_partner_pkg;
       end
       if (slot[frame.link_seq] != null)
         return;
-
-      // Check the FIFO, and the normal credit that only the first frame after a lane entry may pass
-      if (check_credit && stored_words[frame.lane] + frame.length + 1 > LANE_WORDS)
-        fail("lane_credit_overrun", $sformatf("%s lane %0d holds %0d words, link %0d adds %0d", name, frame.lane,
-                                              stored_words[frame.lane], frame.link_seq, frame.length + 1));
-      else if (check_credit && stored_words[frame.lane] + frame.length + 1 > LANE_CREDIT) begin
-        string text;
-        text = $sformatf("%s lane %0d holds %0d words, link %0d adds %0d, and no lane entry of the port excuses it",
-                         name, frame.lane, stored_words[frame.lane], frame.link_seq, frame.length + 1);
-        if (entry_excuse)
-          entry_excuse = 0;
-        else begin
-          over_credit_time.push_back($realtime);
-          over_credit_text.push_back(text);
-        end
+      if (stored_words[frame.lane] + frame.length + 1 > LANE_WORDS) begin
+        if (check_credit)
+          fail("lane_credit_overrun", $sformatf("%s lane %0d holds %0d words, link %0d adds %0d", name, frame.lane,
+                                                stored_words[frame.lane], frame.link_seq, frame.length + 1));
+        fifo_drops++;
+        return;
       end
       stored_words[frame.lane] += frame.length + 1;
       slot[frame.link_seq] = frame;
@@ -1521,14 +1708,24 @@ package sfr_partner_pkg;
 
       if (hold_release)
         return;
+
+      // R advances once the frame at it has been copied
       while (slot[release_point] != null) begin
         sfr_frame frame;
         frame = slot[release_point];
+        if (copy_word_ns > 0.0 && !copying) begin
+          copying = 1;
+          copy_done = now + frame.length * copy_word_ns;
+        end
+        if (copying && now < copy_done)
+          break;
+        copying = 0;
         slot[release_point] = null;
         stored_words[frame.lane] -= frame.length + 1;
         release_point++;
         released++;
         skip_wait = 0;
+        release_changed(now);
         board.deliver(index, frame.vc, frame.words, now);
       end
 
@@ -1547,6 +1744,7 @@ package sfr_partner_pkg;
         skips++;
         release_point++;
         skip_wait = 0;
+        release_changed(now);
       end
     endfunction
   endclass

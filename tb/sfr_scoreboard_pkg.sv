@@ -36,6 +36,7 @@ package sfr_scoreboard_pkg;
     bit discard;
     bit stamped;
     bit delivered;
+    real delivered_at;
     bit may_lose;
     bit lost;
     int link_seq;
@@ -173,6 +174,7 @@ package sfr_scoreboard_pkg;
         stream_done[source][stream_vc] = record.stream_index;
 
       records[id].delivered = 1;
+      records[id].delivered_at = now;
       delivered_frames++;
       delivered_by_port[port]++;
     endfunction

@@ -329,6 +329,17 @@ module port_tb #(
   int     in_length_of [2][256];
   int     next_tag;
 
+  // Credit recovery seen from the far end: frames from charge_from on are charged, and a recovery
+  // needs frames in doubt (in flight at a lane entry or the last recovery, up to doubt_end) and an
+  // FCT value that has stood for the recovery time
+  int     charge_from [2];
+  int     recoveries [2];
+  int     fct_seen [2];
+  int     fct_change_cycle [2];
+  int     doubt_end [2];
+  int     next_header [2];
+  int     headers [2];
+
   function automatic logic [31:0] payload_word(input int tag, input int index);
     return {tag[23:0], index[7:0]};
   endfunction
@@ -529,12 +540,53 @@ module port_tb #(
     end
   end
 
+  function automatic int recovery_cycles();
+    return (2 * (skip_timeout == 8'd0 ? 1 : int'(skip_timeout)) + 2) * 256;
+  endfunction
+
+  for (genvar p = 0; p < 2; p++) begin : g_recovery
+    logic [1:0] running_before;
+
+    always @(posedge clk) begin
+      running_before <= lane_running[p];
+      if (rst_n && (lane_running[p] & ~running_before) != 2'b00 && wrap(next_header[p] - fct_sent[p]) != 0) begin
+        doubt_end[p] = next_header[p];
+      end
+      if (fct_sent[p] != fct_seen[p]) begin
+        fct_seen[p]         = fct_sent[p];
+        fct_change_cycle[p] = cycle_count;
+        if (doubt_end[p] >= 0 && (wrap(doubt_end[p] - fct_sent[p]) == 0 || wrap(doubt_end[p] - fct_sent[p]) > WINDOW)) begin
+          doubt_end[p] = -1;
+        end
+      end
+    end
+  end
+
+  function automatic int lane_words(input int p, input int l, input int sequence_number);
+    int first;
+    int words;
+
+    first = fct_sent[p];
+    if (charge_from[p] >= 0 && wrap(charge_from[p] - first) <= wrap(sequence_number - first)) begin
+      first = charge_from[p];
+    end
+    words = 0;
+    for (int s = first; wrap(s) != wrap(sequence_number + 1); s++) begin
+      if (out_lane_of[p][wrap(s)] == l) begin
+        words += out_length_of[p][wrap(s)] + 1;
+      end
+    end
+    return words;
+  endfunction
+
   // Check window and credit when dist starts a frame
   function automatic void check_header(input int p, input logic [31:0] header, input logic lane);
     int sequence_number;
     int words;
 
     sequence_number = int'(header[7:0]);
+    headers[p]++;
+    next_header[p] = wrap(sequence_number + 1);
     out_lane_of[p][sequence_number]   = int'(lane);
     if (int'(lane) == previous_lane[p]) begin
       repeated_lane[p]++;
@@ -545,13 +597,15 @@ module port_tb #(
       $display("port %0d: frame %0d sent outside the window from %0d", p, sequence_number, fct_sent[p]);
       errors++;
     end
-    for (int l = 0; l < 2; l++) begin
-      words = 0;
-      for (int s = fct_sent[p]; wrap(s) != wrap(sequence_number + 1); s++) begin
-        if (out_lane_of[p][wrap(s)] == l) begin
-          words += out_length_of[p][wrap(s)] + 1;
-        end
+    if (lane_words(p, 0, sequence_number) > 256 || lane_words(p, 1, sequence_number) > 256) begin
+      if (doubt_end[p] >= 0 && cycle_count - fct_change_cycle[p] >= recovery_cycles()) begin
+        charge_from[p] = sequence_number;
+        doubt_end[p]   = wrap(sequence_number + 1);
+        recoveries[p]++;
       end
+    end
+    for (int l = 0; l < 2; l++) begin
+      words = lane_words(p, l, sequence_number);
       if (words > max_outstanding[p][l]) begin
         max_outstanding[p][l] = words;
       end
@@ -618,6 +672,13 @@ module port_tb #(
       link_resets[p]       = 0;
       last_delivery[p]     = 0;
       max_outstanding[p]   = '{0, 0};
+      charge_from[p]       = -1;
+      recoveries[p]        = 0;
+      fct_seen[p]          = 0;
+      fct_change_cycle[p]  = cycle_count;
+      doubt_end[p]         = -1;
+      next_header[p]       = 0;
+      headers[p]           = 0;
       for (int s = 0; s < 256; s++) begin
         out_lane_of[p][s]   = -1;
         in_lane_of[p][s]    = -1;
@@ -793,7 +854,8 @@ module port_tb #(
     finish("duplicate", delivered[1] == 6 && drops[0] == 4 && skips[0] == 0 && release_point[0] == 8'd6);
   endtask
 
-  // Credit holds a lane at 191 words, and the first frame after a lane restart may fill it to 256
+  // Frames of 63 words and their headers fill each lane to exactly 256 words, and a lane restart
+  // opens no more before the credit recovery is due
   task automatic test_credit();
     int stalled_at;
     int held_before[2];
@@ -801,26 +863,21 @@ module port_tb #(
     restart();
     fct_auto[1] = 1'b0;
     fork
-      feed(0, 0, 30, 60, 64, 3, 2);
+      feed(0, 0, 30, 63, 63, 3, 2);
       begin
         repeat (6000) @(negedge clk);
         stalled_at = out_next_sequence[1];
         held_before = max_outstanding[1];
-        if (held_before[0] > 191 || held_before[1] > 191) begin
-          $display("  %0d and %0d words outstanding before the restart", held_before[0], held_before[1]);
-          errors++;
-        end
 
-        // Restart lane 0 while its frames are held, which opens the reserve for one frame
+        // Restart lane 0 while its frames are held; the recovery waits 33280 cycles at skip 64
         set_lane(1, 0, 1'b0, 1'b0);
         repeat (300) @(negedge clk);
         set_lane(1, 0, 1'b1, 1'b1);
-        repeat (300) @(negedge clk);
-        if (out_next_sequence[1] == stalled_at) begin
-          $display("  dist sent no frame after the restart");
+        repeat (1000) @(negedge clk);
+        if (out_next_sequence[1] != stalled_at) begin
+          $display("  dist sent %0d frames after the restart", out_next_sequence[1] - stalled_at);
           errors++;
         end
-        stalled_at = out_next_sequence[1];
 
         // Release everything
         fct_auto[1] = 1'b1;
@@ -831,20 +888,26 @@ module port_tb #(
     wait_delivered(40000);
     $display("  most words outstanding: lane 0 %0d, lane 1 %0d, stall after %0d frames", max_outstanding[1][0],
              max_outstanding[1][1], stalled_at);
-    finish("credit", delivered[1] == 30 && held_before[0] > 120 && held_before[1] > 120
-                     && (max_outstanding[1][0] > 191 || max_outstanding[1][1] > 191));
+    finish("credit", delivered[1] == 30 && stalled_at == 8 && held_before[0] == 256 && held_before[1] == 256
+                     && recoveries[1] == 0);
   endtask
 
-  // One lane whose frames the far end never took: the frame after the lane restart lets the far end skip them
+  // One lane whose frames the far end never took: after the lane restart that follows a hold-limit
+  // discard, the waiting frame goes once the recovery is due and not before, and the frames after it
+  // fill the lane again
   task automatic test_hold_discard();
     int stalled_at;
-    int restarted_at;
+    int early;
+    int recovered_at;
+    int entry;
+    int waited;
 
     restart();
+    skip_timeout = 8'd1;
     set_lane(1, 1, 1'b1, 1'b0);
     fct_auto[1] = 1'b0;
     fork
-      feed(0, 0, 8, 64, 64, 3, 2);
+      feed(0, 0, 8, 63, 63, 3, 2);
       begin
         repeat (4000) @(negedge clk);
         stalled_at = out_next_sequence[1];
@@ -853,19 +916,56 @@ module port_tb #(
         set_lane(1, 0, 1'b0, 1'b0);
         repeat (300) @(negedge clk);
         set_lane(1, 0, 1'b1, 1'b1);
-        repeat (1000) @(negedge clk);
-        restarted_at = out_next_sequence[1];
+        entry = cycle_count;
+        repeat (recovery_cycles() - 16) @(negedge clk);
+        early = headers[1];
+        while (headers[1] == early && cycle_count - entry < 2 * recovery_cycles()) begin
+          @(negedge clk);
+        end
+        waited = cycle_count - entry;
+        repeat (2000) @(negedge clk);
+        recovered_at = out_next_sequence[1];
 
-        // Release from the new frame on, as the far end does once it has skipped the lost numbers
+        // Release from the new frames on, as the far end does once it has skipped the lost numbers
         fct_auto[1] = 1'b1;
-        fct_sent[1] = restarted_at;
-        inject_fct(1, restarted_at);
+        fct_sent[1] = recovered_at;
+        inject_fct(1, recovered_at);
       end
     join
     wait_delivered(40000);
-    $display("  %0d frames before the restart, %0d after it, most words outstanding %0d", stalled_at,
-             restarted_at - stalled_at, max_outstanding[1][0]);
-    finish("hold_discard", delivered[1] == 8 && stalled_at == 2 && restarted_at == 3);
+    $display("  %0d frames before the restart, %0d before the recovery, %0d after it, sent %0d cycles after the entry (recovery %0d cycles)",
+             stalled_at, early - stalled_at, recovered_at - early, waited, recovery_cycles());
+    finish("hold_discard", delivered[1] == 8 && stalled_at == 4 && early == 4 && recovered_at == 8
+                           && recoveries[1] == 1 && waited < recovery_cycles() + 64);
+  endtask
+
+  // After the link numbers wrap, frames around number 0 wait for credit far beyond the recovery time,
+  // but no lane has entered RUN while frames were in flight, so no recovery is due
+  task automatic test_wrap_hold();
+    int held;
+
+    restart();
+    skip_timeout = 8'd1;
+    set_lane(1, 1, 1'b1, 1'b0);
+    feed(0, 0, 252, 1, 1, 3, 2);
+    wait_delivered(40000);
+    repeat (20) @(negedge clk);
+
+    // Links 252 to 254 of one word and 255 to 1 of 63 take 198 words, and link 2 waits
+    fct_auto[1] = 1'b0;
+    feed(0, 252, 3, 1, 1, 3, 2);
+    feed(0, 255, 4, 63, 63, 3, 2);
+    repeat (6 * recovery_cycles()) @(negedge clk);
+    held = headers[1] - 252;
+
+    // Release everything
+    fct_auto[1] = 1'b1;
+    fct_sent[1] = wrap(252 + held);
+    inject_fct(1, wrap(252 + held));
+    wait_delivered(20000);
+    $display("  %0d frames after link 251 before the release, most words outstanding %0d, %0d recoveries", held,
+             max_outstanding[1][0], recoveries[1]);
+    finish("wrap_hold", held == 6 && delivered[1] == 259 && recoveries[1] == 0);
   endtask
 
   // Short frames without FCT stop at the window, not at the credit
@@ -1067,6 +1167,9 @@ module port_tb #(
   task automatic forget_link(input int p);
     out_next_sequence[p] = 0;
     fct_sent[p]          = 0;
+    charge_from[p]       = -1;
+    doubt_end[p]         = -1;
+    next_header[p]       = 0;
     for (int s = 0; s < 256; s++) begin
       in_lane_of[p][s]  = -1;
       out_lane_of[p][s] = -1;
@@ -1350,6 +1453,7 @@ module port_tb #(
     if (only == "" || only == "duplicate") test_duplicate();
     if (only == "" || only == "credit") test_credit();
     if (only == "" || only == "hold_discard") test_hold_discard();
+    if (only == "" || only == "wrap_hold") test_wrap_hold();
     if (only == "" || only == "window_limit") test_window_limit();
     if (only == "" || only == "wrap") test_wrap();
     if (only == "" || only == "route_discard") test_route_discard();

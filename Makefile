@@ -18,7 +18,7 @@ include flow/views.mk
 include flow/pads.mk
 include flow/checks.mk
 
-.PHONY: all unit bench model function early check-floorplan ci clean
+.PHONY: all unit bench edge model function early check-floorplan ci clean
 
 all: place
 
@@ -35,6 +35,10 @@ unit:
 # Top-level bench outside signoff
 bench:
 	tests/run_bench.sh
+
+# Edge-case bench outside signoff, every run including the long credit runs
+edge:
+	BENCH_JOBS=$(NUM_CORES) tests/run_edge_bench.sh
 
 # Protocol model checks, outside CI
 model:
@@ -56,6 +60,7 @@ check-floorplan: $(BUILD_DIR)/4_place_global.odb
 ci:
 	python3 -m pytest -q model
 	$(MAKE) function
+	$(MAKE) edge
 	$(MAKE) place_global
 	$(MAKE) check-floorplan
 	$(MAKE) early

@@ -27,3 +27,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 027,8eb346f,GDS and whole sign-off (trial),-0.024,-0.024,+0.039,0,0,813982,"trial of release 1.5's stage changes: make signoff in a clean clone of 8de307b with run 026's synthesis and the 42-group spare placement, restarted at the tree stage (38ba493) and at global route (b1f3a51, after a 1.0 ns slew limit there stopped the repair's global route on congestion, GRT-0232), fast-forwarded to 8eb346f before revision B and the checks; tree stage: 11 and 5 delay buffers on tx_clk_b and tx_clk_a, drive branches 0.219 and 0.295 ns ahead of their clocks' means; balance stage alone brought core skew to 0.543 ns, no leaf delayed later; last-fix stage: 1 delay cell on port B (0.435 ns ahead), 0 SRAM inputs, 28 far-load buffers; SIGNOFF FAIL: antenna (far_load_buf_13_net, ratio 202.43), slack (-0.024 ns on an rx_clk_a1 to tx_clk_a crossing, _32340_ sg13g2_nand2_2 on 274 fF); open: routing (tool row); shift output +0.007 ns, shift port skew 1.153 ns; clock-pin slew 127.7 ps typical; core skew 0.546 ns; every project check on the release passed"
 027,b41dd9c,last-fix stage again and whole sign-off (trial),+0.228,0,+0.035,0,0,,"run 027's timing database through the last-fix stage of b41dd9c (far loads found by each weak driver's own slack, antennas in up to three rounds) and the finish stage: 29 far-load buffers, _32340_ buffered, 0 antenna nets; whole signoff run: every antenna and slack item passed, FAIL only on the two signoff/pending rows of the first sign-off (since removed); DRC 3 of 3, LVS 24 of 24; revision B and the project checks not run on it"
 028,1832cec,GDS and whole sign-off,-0.160,,-0.032,0,0,828333,"release 1.5 from the repaired RTL (e9dd4ad); SIGNOFF FAIL: slack (shift output -0.160 ns, hold -0.032 ns), clocks (150.56 ps typical), constrained (SPI loop cut, passes with 7daa13b); open: routing (tool row); func setup +0.017 ns slow; core insertion 3.629 ns; clock_report and utilization fail"
+029,850acd6,stopped in the touchup stage,,,,0,,,"release 1.6 RTL of 1eb640d with the detour rule in the eco and touchup stages (0 detours in both) and port B's tree window not inverted (tx_clk_b mean 1.262 ns, branch 1.063 to 1.134 ns); starting utilization 53.6% on the fixed die; stopped when the chip bench (reseq, errors) and the port unit bench (wrap_hold) found the released-charge range and the recovery watches reopening after the 8-bit wrap in that RTL, repaired in 968497d"

@@ -18,30 +18,36 @@ design review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**Release 1.5** is the chip as `make signoff` builds it from the repaired RTL, run 028
-([runs/028_release.rst](runs/028_release.rst)). It is not signed off: the whole `signoff run`
-fails on the items below, each listed with its figure in `signoff/pending` or here. Its RTL
-carries the register values of revision B (CONTROL 0x00000000, so no lane starts before the
-host writes it, and ID version 2) and the repairs of five defects of release 1.4, each with a
-test in the edge-case bench that fails without it:
+**Release 1.6** is the RTL of release 1.5 with three more repairs, each with a test that fails
+on release 1.5 and passes on the repair:
 
-- A chip reset inside an SPI transfer loses the rest of the transfer, which used to write
-  registers (`+test=spi_reset`).
-- A port carries frames again after a hold-limit discard or a far chip reset, which used to
-  stop it for good: each lane keeps one 64-word frame of credit in reserve
-  (`+test=hold_stall`, `hold_credit`, `rearm_stall`).
-- ACKs and NACKs for frames that a resend has not reached are taken (`+test=resend_answers`).
-- The receiver takes its running disparity from the first comma after its reset, so a clean
-  first INIT at either disparity is taken (`+test=first_comma`).
-- A lane that enters RUN just after the other lane's link-reset entry stays in RUN, and every
-  FCT after a link reset carries the cleared release point (`+test=link_reset_entry`).
+- Credit. A lane's normal credit is again 256 words, and the 65-word reserve is gone. In its
+  place `dist` recovers its credit when a frame waits for credit alone, the frames in flight
+  at the last lane entry are not all released, and R_far has not moved for 2 x TIMERS.skip + 2
+  skip units while the frame waited (interface specification, section Credit). Any number of
+  hold-limit discards or far chip resets in a row is recovered, and the payload rate no longer
+  drops below 740 Mbit/s at a 75 MHz core clock (`+test=double_discard`, `rate_credit`, and
+  `hold_stall`, `hold_credit`, `rearm_stall` on the new rule).
+- Replay. An ACK or NACK outside the valid range in the cycle of the replay timer's expiry no
+  longer drops the expiry, so the resend and its count come at the expiry
+  (`+test=expiry_ignored`).
 
-The `func` constraints also model the 45 % to 55 % duty range of `ref_clk` as 0.5 ns more
-uncertainty between each transmit clock and its forwarded clock. The layout figures come from run 028: the RTL of e9dd4ad, the flow of 1832cec, the benches of
-9c730b1 and the constraints of 7daa13b (the last only in the recheck of the timing items,
-below).
+The repairs of release 1.5 (SPI transfer cut by reset, ACK range during a resend, running
+disparity from the first comma, link-reset entry) stay, with their tests. Two passages of the
+interface specification were corrected (section Frames, on a first symbol with a disparity
+error, and the row for an ACK freeing frames during a resend in Requests that meet).
 
-The whole `signoff run` gave `SIGNOFF FAIL dulnain (not signed off): 24 passed; failed: slack, clocks, constrained; open: routing` (DRC 3 of 3, LVS 24 of 24, power 114.45 mW, IR pass); `constrained` passes on the recheck with 7daa13b. Of the project's checks, `clock_report` and `utilization` fail, and every other one passes.
+Its layout is run 030, one `make signoff` from an empty folder at commit 968497d, which was
+still running when this status was written. Until its record lands in `runs/`, the layout
+figures below are those of release 1.5 (run 028, RTL e9dd4ad), which is not signed off.
+Run 030 also carries three flow changes for run 028's misses: the clock-slew detour rule now
+runs right after each legalization that follows a clock slew repair (eco and touchup stages),
+the last-fix stage's port-register skew delay cell is the smallest of the kit's three that is
+enough, and the pad sheet names the 0.5 ns that the `func` constraints add for the `ref_clk`
+duty range. Run 029 (RTL 1eb640d) was stopped in its touchup stage when the bench found a
+fault in that RTL (runs/runs.csv).
+
+Run 028 gave `SIGNOFF FAIL dulnain (not signed off): 24 passed; failed: slack, clocks, constrained; open: routing` (DRC 3 of 3, LVS 24 of 24, power 114.45 mW, IR pass); `constrained` passes on the recheck with 7daa13b. Of the project's checks, `clock_report` and `utilization` fail, and every other one passes.
 
 | Figure, slow corner unless named | Release 1.3 (run 026) | Release 1.5 (run 028) |
 |---|---|---|
@@ -59,6 +65,13 @@ The whole `signoff run` gave `SIGNOFF FAIL dulnain (not signed off): 24 passed; 
 | Mutants, coverage (chip bench alone) | 26 of 30; 99.3% and 98.2% | 25 of 30; 99.0% and 97.8% |
 | Payload rate (at least 740 Mbit/s) | 746 Mbit/s | 740 Mbit/s |
 
+Release 1.6's RTL starts at 53.6% utilization on the fixed die (the floorplan databases of
+runs 029 and 030): the recovery adds about 90 flops, and the die never grows after RTL freeze.
+On release 1.6's RTL, `make function` (signoff `--only lock,design,bench,mutants,coverage`,
+at 968497d with the second edge-case entry of this commit) passes: bench 21 of 21, coverage
+98.2% of lines and 96.8% of branches by the chip bench alone, mutants 28 of 30 (24 by the
+chip bench alone) with the same two survivors as before, control 95.0%, payload 746 Mbit/s.
+
 Releases 1.3 and 1.4 (run 026, commit dca6e58, and revision B on it) remain the earlier
 layouts, with their records in [runs/026_release.rst](runs/026_release.rst) and
 [runs/026_eco_b.rst](runs/026_eco_b.rst); their target table is in the README at 8b5967c.
@@ -68,10 +81,12 @@ layouts, with their records in [runs/026_release.rst](runs/026_release.rst) and
 Closed:
 - Specification, interface and review table; protocol model checks and a reference model.
 - Full-size RTL of every unit with the eight SRAMs, pads and clock control, with revision B's
-  register values and the repairs of the five defects above.
-- The chip bench (12 runs), the edge-case bench (18 runs in two sign-off entries, seven of
-  them for the repaired defects) and the unit benches; mutants and coverage in CI; the
-  edge-case bench's first eleven runs on the final netlist in `make signoff`.
+  register values, the repairs of release 1.5 and the credit and replay repairs above.
+- The chip bench (12 runs), the edge-case bench (21 runs: 20 in two sign-off entries, nine
+  of them for repaired defects, and `rate_credit`, whose 12 ms of traffic take 48 s, only in
+  `make edge`, which CI runs with every other edge-case run) and the unit benches; mutants
+  and coverage in CI; the edge-case bench's first eleven runs on the final netlist in
+  `make signoff`.
 - Synthesis, scan, floorplan, pad ring, power grid, spare cells, placement, clock trees,
   routing, fill, seal ring and GDS. No routing step leaves an open: the repair stages route
   the whole design again, the later ones route the changed nets with the clock trunk, and
@@ -79,9 +94,10 @@ Closed:
 - The `ref_clk` duty range in the `func` constraints, and the pad sheet regenerated from them.
 - The interface specification, plan and integration notes for the repaired chip: the SPI
   reset, the running disparity from the first comma, the replay range during a resend, the
-  credit reserve, the link-reset entry and its FCTs, and the gaps in retransmission
-  counting, link order, striping, the replay timer, answers while a NACK is outstanding and
-  damaged words.
+  credit rule with its recovery, the link-reset entry and its FCTs, and the gaps in
+  retransmission counting, link order, striping, the replay timer, answers while a NACK is
+  outstanding, damaged words (with a first symbol that has a disparity error) and ACKs that
+  free frames during a resend.
 - 42 spare groups, with every logic cell within 250 um of one, held by the floorplan check in
   CI.
 - Workload power by group at the typical corner (`make power_groups`, plan section Workload
@@ -93,14 +109,15 @@ Closed:
 Open, each with its row in `signoff/pending` or listed here:
 - signoff's `top_layer` item counts the bond-pad ports on TopMetal2; the row starts with
   'tool:', and `make top_layer` stands in for it (signoff 1.6d, runs 024 to 026, and again in run 028: unchanged).
-- Run 028's misses, each with its cause in the record: `func` and `shift` hold -0.032 ns at
+- Release 1.5's layout (run 028) is not signed off. Its misses, each with its cause in the
+  record, are the reason for run 030's flow changes, whose outcome is not yet known: `func` and `shift` hold -0.032 ns at
   one scan lockup latch behind port A's drive registers, `shift` output setup -0.160 ns on
   port B (8 of 24 outputs), one clock pin at 150.56 ps at the typical corner (189 ps slow,
   against the clock report's 170 ps), core insertion 3.629 ns against 3.5 ns, and the
   starting utilization at 53.2% against the check's 51 to 53%. The first two come from the
   last-fix stage measuring the drive branches on a database that still carried the touchup
-  stage's 1.0 ns clock detour, which that stage then took out; the detour rule belongs in the
-  touchup stage, and the next layout run is to move it there. The later insertion comes from
+  stage's 1.0 ns clock detour, which that stage then took out; the detour rule now runs in the
+  eco and touchup stages (run 029 found no detour in either). The later insertion comes from
   the same touchup legalization (the latest core sink read 4.497 ns before the balance
   stage's clean-up).
 - Run 028 stopped twice on the faults in its record and was continued from the last database
@@ -109,9 +126,10 @@ Open, each with its row in `signoff/pending` or listed here:
   of 7daa13b, since the whole run's `constrained` item found the timer cutting the SPI mark's
   loop at the gate that its constraints did not name. It is one `make signoff` from an empty
   folder but not of one commit throughout.
-- Port B's transmit drive branch: with the repaired RTL, `tx_clk_b`'s mean register latency
-  (1.462 ns on placement estimates) puts the window's lower end above its upper end, so the
-  tree stage keeps the branch 0.055 ns into the `shift` budget's margin.
+- Port B's transmit drive branch: with release 1.5's RTL, `tx_clk_b`'s mean register latency
+  (1.462 ns on placement estimates) put the window's lower end above its upper end. With
+  release 1.6's RTL in run 029 the mean was 1.262 ns, the window 0.96 to 1.10 ns, and the tree
+  stage left the branch at 1.063 to 1.134 ns, 0.034 ns into the `shift` budget's margin.
 - Far loads: weak drivers whose loads lie across an SRAM are still buffered by the last-fix
   stage, since the earlier repairs see their wires as straight
   ([runs/027_trial.rst](runs/027_trial.rst)).
@@ -119,16 +137,26 @@ Open, each with its row in `signoff/pending` or listed here:
   without reset, and the test input of lane b0's receive reset multiplexer. Neither changes
   anything at the pins that the specification defines (reasons in
   [runs/012_closure.rst](runs/012_closure.rst)).
-- The replay timer's expiry is lost when an ACK or NACK outside the valid range arrives in
-  the same transmit cycle: the timer restarts without a resend or a count, so the resend
-  comes one timeout later. This was found by reading `lane_tx` and is neither repaired nor
-  tested.
-- The credit reserve covers one event at a time. A second hold-limit discard or far chip
-  reset while a lane's reserve frame is still counted can stall that lane again, and after a
-  chip reset before the far end has re-armed, a far end whose next link number is 64 or more
-  ahead finds every frame dropped by the window check until its next link reset. Neither case
-  is tested. The reserve also lowers the normal credit of a lane from 256 to 191 words, and
-  the workload's payload rate is 740 Mbit/s, at the required 740.
+- The credit recovery rests on time. It is safe when the far end's skip timeout is at most
+  twice this end's (the integration notes ask for the same TIMERS.skip at both ends). A far
+  end that holds the frame at its R for longer than the recovery time, because its router
+  waits for a full VC region, and that still holds frames of a lane that entered RUN since,
+  can receive frames after a recovery that its lane FIFO has no room for. It drops and counts
+  them, and they are lost. This follows from the rule and is not tested.
+- The recovery releases credit, not the window. If 64 link numbers in a row are lost (for
+  example 64 one-word frames in two replay buffers that the hold limit discards), no later
+  number fits the far end's window, and the port stops until a link reset. After a chip
+  reset before the far end has re-armed, a far end whose next link number is 64 or more ahead
+  finds every frame dropped by the window check in the same way. Neither case is tested.
+- The payload rate at 75 MHz depends on the far end's release timing: `rate_credit`'s far end
+  copies each released frame at one word per core cycle, as this chip does. With a far end
+  that releases at once, release 1.5 also reached 746 Mbit/s at 75 MHz. Release 1.6 gives
+  752.0 to 752.1 Mbit/s at 75 MHz and 752.2 Mbit/s at 118 MHz as the lowest port direction
+  in `rate_credit`'s six configurations, and 746.9 Mbit/s in the chip bench's workload at
+  118 MHz, against 733.2 to 733.4 Mbit/s for release 1.5 at 75 MHz in `rate_credit`.
+- `expiry_ignored` sees only the pins, so that a round met the expiry cycle itself is shown
+  indirectly (15 of 200 rounds arrive within one lane cycle of it). The lane unit bench's
+  `expiry_outside_ack` forces the cycle and checks it directly.
 - A lane that enters RUN with link_reset = 0 between the other lane's link-reset request and
   the discard of held frames is not held from resending them (judged unreachable with a far
   end that keeps the specification, and not tested), and a lane that is sent back to START
@@ -137,8 +165,10 @@ Open, each with its row in `signoff/pending` or listed here:
   report's wrong writes in about 1 of 50 cases came from metastability at an SCLK edge,
   which RTL simulation cannot show; the latch removes the release inside a transfer that
   caused it.
-- `make edge_gatesim` runs the first eleven edge-case runs on the final netlist; the seven
-  runs of the repaired defects run on the netlists only in signoff's own bench check.
+- `make edge_gatesim` runs the first eleven edge-case runs on the final netlist. The nine
+  runs of the second sign-off entry and `rate_credit` run on no netlist, since signoff's
+  gate-level check takes the chip bench alone. Run 030's sign-off run takes the entries of
+  968497d, without `double_discard`.
 - Verilator draws the random initial values by variable name, and the synthesized and final
   netlists name their flops differently, so the gate-level runs of the two netlists at one
   seed are not comparable. In the edge-case bench on the netlist the random starts make no

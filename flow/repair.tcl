@@ -203,9 +203,16 @@ proc buffer_far_loads {tag prefix margin distance} {
     }
     incr count
     set name ${prefix}_$count
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $far \
+
+    # Leave a driver whose loads the resizer refuses, as in run 030, where a load was the scan
+    # output buffer u_scan_out0 (RSZ-3017)
+    if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $far \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name $name -net_name ${name}_net
+      -buffer_name $name -net_name ${name}_net} message]} {
+      puts "$tag: [$driver getName] left as it is: $message"
+      incr count -1
+      continue
+    }
     puts [format "%s: %s (%s) on a path with slack %.3f ns, %d loads over %s um away now on %s" \
       $tag [$driver getName] $master $slack [llength $far] $distance $name]
   }

@@ -37,15 +37,22 @@ disparity from the first comma, link-reset entry) stay, with their tests. Two pa
 interface specification were corrected (section Frames, on a first symbol with a disparity
 error, and the row for an ACK freeing frames during a resend in Requests that meet).
 
-Its layout is run 030, one `make signoff` from an empty folder at commit 968497d, which was
-still running when this status was written. Until its record lands in `runs/`, the layout
-figures below are those of release 1.5 (run 028, RTL e9dd4ad), which is not signed off.
-Run 030 also carries three flow changes for run 028's misses: the clock-slew detour rule now
-runs right after each legalization that follows a clock slew repair (eco and touchup stages),
-the last-fix stage's port-register skew delay cell is the smallest of the kit's three that is
+Its layout is run 030 ([runs/030_release.rst](runs/030_release.rst)), `make signoff` from an
+empty folder at 968497d, whose last-fix stage stopped on `RSZ-3017` and was run again with
+0bf76cd. The session ended before the whole `signoff run`, so release 1.6 is not signed off.
+On the last-fix stage's database, `signoff run --only slack,clocks` passes every timing and
+clock item: `func` setup +0.327 / +0.978 / +1.115 ns (slow, typical, fast), `shift` setup
++0.220 ns slow, hold +0.036 ns (`func`) and +0.041 ns (`shift`) fast, and the clock-pin slew
+limit at every corner, so run 028's five pending rows for slack and clock slew are removed.
+DRC, LVS, equivalence, gate-level runs, power, IR, the finished GDS's timing with metal fill
+and the project's own checks were not run on run 030. Its timing stage estimated the core
+clock's latest sink at 3.610 ns, over the clock report's 3.5 ns, and its floorplan starts at
+53.6%. Run 030 carries three flow changes for run 028's misses: the clock-slew detour rule runs
+right after each legalization that follows a clock slew repair (eco and touchup stages), the
+last-fix stage's port-register skew delay cell is the smallest of the kit's three that is
 enough, and the pad sheet names the 0.5 ns that the `func` constraints add for the `ref_clk`
 duty range. Run 029 (RTL 1eb640d) was stopped in its touchup stage when the bench found a
-fault in that RTL (runs/runs.csv).
+fault in that RTL (runs/runs.csv). The table below gives the whole sign-off of release 1.5.
 
 Run 028 gave `SIGNOFF FAIL dulnain (not signed off): 24 passed; failed: slack, clocks, constrained; open: routing` (DRC 3 of 3, LVS 24 of 24, power 114.45 mW, IR pass); `constrained` passes on the recheck with 7daa13b. Of the project's checks, `clock_report` and `utilization` fail, and every other one passes.
 
@@ -109,17 +116,10 @@ Closed:
 Open, each with its row in `signoff/pending` or listed here:
 - signoff's `top_layer` item counts the bond-pad ports on TopMetal2; the row starts with
   'tool:', and `make top_layer` stands in for it (signoff 1.6d, runs 024 to 026, and again in run 028: unchanged).
-- Release 1.5's layout (run 028) is not signed off. Its misses, each with its cause in the
-  record, are the reason for run 030's flow changes, whose outcome is not yet known: `func` and `shift` hold -0.032 ns at
-  one scan lockup latch behind port A's drive registers, `shift` output setup -0.160 ns on
-  port B (8 of 24 outputs), one clock pin at 150.56 ps at the typical corner (189 ps slow,
-  against the clock report's 170 ps), core insertion 3.629 ns against 3.5 ns, and the
-  starting utilization at 53.2% against the check's 51 to 53%. The first two come from the
-  last-fix stage measuring the drive branches on a database that still carried the touchup
-  stage's 1.0 ns clock detour, which that stage then took out; the detour rule now runs in the
-  eco and touchup stages (run 029 found no detour in either). The later insertion comes from
-  the same touchup legalization (the latest core sink read 4.497 ns before the balance
-  stage's clean-up).
+- Release 1.6 (run 030) is not signed off: the whole `signoff run` and the project's checks
+  are still to run on it, and its core insertion (3.610 ns estimated) and starting
+  utilization (53.6%) are over the project's targets. Release 1.5's layout (run 028) is not
+  signed off either; its slack and clock-slew misses do not recur in run 030.
 - Run 028 stopped twice on the faults in its record and was continued from the last database
   with each fix, was fast-forwarded to commits that change only the benches and the last-fix
   stage before it reached them, and its timing items were judged again with the constraints

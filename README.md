@@ -167,8 +167,7 @@ Open, each with its row in `signoff/pending` or listed here:
   caused it.
 - `make edge_gatesim` runs the first eleven edge-case runs on the final netlist. The nine
   runs of the second sign-off entry and `rate_credit` run on no netlist, since signoff's
-  gate-level check takes the chip bench alone. Run 030's sign-off run takes the entries of
-  968497d, without `double_discard`.
+  gate-level check takes the chip bench alone. No sign-off bench check has run on run 030's netlists.
 - Verilator draws the random initial values by variable name, and the synthesized and final
   netlists name their flops differently, so the gate-level runs of the two netlists at one
   seed are not comparable. In the edge-case bench on the netlist the random starts make no

@@ -106,3 +106,6 @@ the finished one, whose fill and seal ring add no cell on a timing path. The cor
 latest sink read 3.610 ns in the timing stage's estimate, over the clock report's 3.5 ns, so
 the insertion miss of run 028 is likely to remain. The starting utilization is 53.6% against
 the check's 51 to 53%.
+
+The finish stage then completed (fill, seal ring and GDS, 853 s). Its fill report keeps every
+metal layer 3.0 points inside the deck's density limits. No check was run on the finished GDS.

@@ -39,7 +39,8 @@ error, and the row for an ACK freeing frames during a resend in Requests that me
 
 Its layout is run 030 ([runs/030_release.rst](runs/030_release.rst)), `make signoff` from an
 empty folder at 968497d, whose last-fix stage stopped on `RSZ-3017` and was run again with
-0bf76cd. The session ended before the whole `signoff run`, so release 1.6 is not signed off.
+0bf76cd. The finish stage wrote its GDS, but the session ended before the whole `signoff run`,
+so release 1.6 is not signed off.
 On the last-fix stage's database, `signoff run --only slack,clocks` passes every timing and
 clock item: `func` setup +0.327 / +0.978 / +1.115 ns (slow, typical, fast), `shift` setup
 +0.220 ns slow, hold +0.036 ns (`func`) and +0.041 ns (`shift`) fast, and the clock-pin slew

@@ -9,11 +9,12 @@ clock, an SPI master and four external serializers, one for each lane. The pads,
 link protocol and board timing are specified in the Dulnain-SFR interface specification, and
 the floorplan, clocking and budgets in the Dulnain-SFR specification.
 
-This is release 1.5, laid out from synthesis of its RTL. Its ID register reads 0x53465202
-(version 2). Its layout is run 028, which is not signed off: it misses hold by 0.032 ns at one
-scan lockup latch, the shift output budget of port B by 0.160 ns, one clock pin's slew limit
-and the core insertion cap, as the README lists. Figures in these notes that name an earlier
-run come from earlier layouts.
+This is release 1.6, laid out from synthesis of its RTL. Its ID register reads 0x53465202
+(version 2). Its layout is run 030, which is not signed off: the sign-off run ends open on
+one item of the sign-off tool that counts the bond-pad ports as routing above Metal5, and
+the starting utilization is 53.6 % against the 53 % target, as the README lists. Timing,
+clock, DRC, LVS, power and IR items pass. Figures in these notes that name an earlier run
+come from earlier layouts.
 
 
 Supplies and power-up
@@ -39,13 +40,13 @@ Supplies and power-up
 Every supply pad must be bonded. The core grid is fed from the VDD and VSS pads, and the pad
 ring supply (IOVDD, IOVSS) is separate from it. The chip's budget for static IR drop is 3 % of
 each supply, measured from the pad pins inward, so the drop in the package and the board
-comes on top of it. Run 021 reads 0.39 % with ideal supplies at the pad pins, and at most
-0.64 % (VSS, fast corner) with the grid fed from the supply bond pads (``make current_density``).
+comes on top of it. Run 030 reads 0.40 % with ideal supplies at the pad pins, and at most
+0.75 % (VSS, fast corner) with the grid fed from the supply bond pads (``make current_density``).
 
-Sign-off's power analysis of run 021 gives 112.3 mW for the sustained workload of the chip
+Sign-off's power analysis of run 030 gives 115.0 mW for the sustained workload of the chip
 testbench at the typical corner, most of it in the pad cells, which drive 10 pF on every
-output (78.5 mW). The core alone draws 27.5 mW at the slow corner and
-41.1 mW at the fast corner with the same activity (``make current_density``, run 021). The
+output (80.5 mW, ``make power_groups``). The core alone draws 28.0 mW at the slow corner and
+41.9 mW at the fast corner with the same activity (``make current_density``, run 030). The
 activity comes from a simulation without cell delays, so glitch power is not included.
 
 The chip needs no supply sequence of its own. Hold ``rst_n`` low while the supplies ramp and
@@ -83,7 +84,7 @@ board timing.
 
 The clock trees inside the chip are part of the timing at the pads, so you do not need their
 insertion delays for the board. For reference, ``make clock_report`` measured the following
-on the extracted wires of run 021, from the outer pin of each clock pad to the latest flop or
+on the extracted wires of run 030, from the outer pin of each clock pad to the latest flop or
 SRAM clock pin (doc/clocks.rst has the whole report):
 
 .. list-table::
@@ -95,21 +96,21 @@ SRAM clock pin (doc/clocks.rst has the whole report):
      - Fast (ns)
      - Skew, slow (ns)
    * - ``core_clk``, SRAM pins included
-     - 3.351
-     - 1.445
-     - 0.560
+     - 3.458
+     - 1.512
+     - 0.556
    * - ``a0_rxclk`` to ``b1_rxclk``
-     - 1.497 to 1.824
-     - 0.636 to 0.786
-     - 0.171 to 0.361
+     - 1.495 to 1.886
+     - 0.627 to 0.824
+     - 0.155 to 0.398
    * - ``spi_sclk``
-     - 1.728
-     - 0.718
-     - 0.745
+     - 1.735
+     - 0.717
+     - 0.750
    * - Transmit clocks, from ``ref_clk``
-     - 4.083 to 4.414
-     - 1.788 to 1.919
-     - 0.334 to 0.749
+     - 4.584 to 4.619
+     - 2.006 to 2.010
+     - 0.537 to 0.542
 
 Reset
 =====
@@ -407,22 +408,23 @@ before the next rising edge, with up to 10 pF on each.
 
 Only shift is a signed-off test mode. A capture cycle (``scan_en`` low with ``test_mode``
 high) is not timed, and the hand-off includes no test patterns. The project's flush test
-shifts a pattern through every chain of the final netlist, and it passed on run 021.
+shifts a pattern through every chain of the final netlist, and it passed on run 030.
 
 
-Open items of run 021
+Open items of run 030
 =====================
 
-No item of run 021 (release 1.2) is open inside the chip. The one open item concerns the
-sign-off tool, not the chip: its ``top_layer`` item counts the bond pads on TopMetal2 as nets
-above Metal5, and the project's own check finds no signal or clock wire above Metal5.
+Run 030 (release 1.6) has two open items. The sign-off tool's ``top_layer`` item counts the
+bond pads on TopMetal2 as nets above Metal5; the project's own check finds no signal or
+clock wire above Metal5. The starting utilization is 53.6 % against the 53 % target, since
+the die is fixed at RTL freeze and release 1.6's RTL adds cells; the final layout routes with
+no overflow and no DRC violation.
 
-Core setup and hold are met at every corner in both modes in run 021, with +0.058 ns of
-setup at the slow corner and +0.041 ns of hold at the fast corner. The receive clock tree of
-lane a0, open in release 1.1 at 2.145 ns after its clock pad, is 1.544 ns (the plan allows
-2.0 ns). The scan shift hold misses of runs 008 and 009 are closed: the lane data,
-loss-of-signal and ``spi_mosi`` inputs are held low inside the core while ``scan_en`` is
-high, so they may change at any time during shift.
+Core setup and hold are met at every corner in both modes in run 030, with +0.327 ns of
+``func`` setup and +0.220 ns of ``shift`` output setup at the slow corner, and +0.036 ns of
+hold at the fast corner. The scan shift hold misses of runs 008 and 009 stay closed: the
+lane data, loss-of-signal and ``spi_mosi`` inputs are held low inside the core while
+``scan_en`` is high, so they may change at any time during shift.
 
 Hand-off views
 ==============

@@ -28,4 +28,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 027,b41dd9c,last-fix stage again and whole sign-off (trial),+0.228,0,+0.035,0,0,,"run 027's timing database through the last-fix stage of b41dd9c (far loads found by each weak driver's own slack, antennas in up to three rounds) and the finish stage: 29 far-load buffers, _32340_ buffered, 0 antenna nets; whole signoff run: every antenna and slack item passed, FAIL only on the two signoff/pending rows of the first sign-off (since removed); DRC 3 of 3, LVS 24 of 24; revision B and the project checks not run on it"
 028,1832cec,GDS and whole sign-off,-0.160,,-0.032,0,0,828333,"release 1.5 from the repaired RTL (e9dd4ad); SIGNOFF FAIL: slack (shift output -0.160 ns, hold -0.032 ns), clocks (150.56 ps typical), constrained (SPI loop cut, passes with 7daa13b); open: routing (tool row); func setup +0.017 ns slow; core insertion 3.629 ns; clock_report and utilization fail"
 029,850acd6,stopped in the touchup stage,,,,0,,,"release 1.6 RTL of 1eb640d with the detour rule in the eco and touchup stages (0 detours in both) and port B's tree window not inverted (tx_clk_b mean 1.262 ns, branch 1.063 to 1.134 ns); starting utilization 53.6% on the fixed die; stopped when the chip bench (reseq, errors) and the port unit bench (wrap_hold) found the released-charge range and the recovery watches reopening after the 8-bit wrap in that RTL, repaired in 968497d"
-030,0bf76cd,last-fix stage and signoff slack and clocks,+0.220,0,+0.036,0,,,"release 1.6 from synthesis of 968497d; last-fix stage stopped on RSZ-3017 at u_scan_out0 and ran again with 0bf76cd; signoff --only slack,clocks on 8_5_final.odb: every timing and clock item passes (func setup +0.327 ns slow, shift +0.220 ns, hold +0.036 ns fast), failing only on run 028's pending rows, removed; core clock latest sink 3.610 ns (estimate); starting utilization 53.6%; whole sign-off, finish checks and project checks not run"
+030,0bf76cd,GDS and whole sign-off,+0.220,0,+0.036,0,0,831714,"release 1.6 from synthesis of 968497d; last-fix stage stopped on RSZ-3017 at u_scan_out0 and ran again with 0bf76cd; whole signoff run on final.odb/final.gds: SIGNOFF OPEN, 27 passed, open only routing top_layer (tool row); func setup +0.327/+0.978/+1.115 ns, shift +0.220 ns, hold +0.036 ns fast; DRC 0, LVS 24 of 24, power 114.96 mW, IR 0.40%; project checks pass but utilization (53.6%, FAIL); core insertion 3.458 ns and skew 0.556 ns by the clock report (timing stage's 3.610 ns counted from the port)"

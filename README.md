@@ -8,7 +8,7 @@ about 29,000 logic cells, 420 spare cells and eight two-port SRAMs in a 76-pad r
 quad flat pack. It is built flat as one sign-off level, `dulnain`, with the modes `func` and
 `shift`.
 
-![Routed chip, release 1.3 trial](doc/images/routed.png)
+![Routed chip, release 1.6 (run 030)](doc/images/routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) (units, floorplan, clocks, budgets) and
 [doc/interface.rst](doc/interface.rst) (pads, link protocol, registers). Integration notes are
@@ -39,39 +39,39 @@ error, and the row for an ACK freeing frames during a resend in Requests that me
 
 Its layout is run 030 ([runs/030_release.rst](runs/030_release.rst)), `make signoff` from an
 empty folder at 968497d, whose last-fix stage stopped on `RSZ-3017` and was run again with
-0bf76cd. The finish stage wrote its GDS, but the session ended before the whole `signoff run`,
-so release 1.6 is not signed off.
-On the last-fix stage's database, `signoff run --only slack,clocks` passes every timing and
-clock item: `func` setup +0.327 / +0.978 / +1.115 ns (slow, typical, fast), `shift` setup
-+0.220 ns slow, hold +0.036 ns (`func`) and +0.041 ns (`shift`) fast, and the clock-pin slew
-limit at every corner, so run 028's five pending rows for slack and clock slew are removed.
-DRC, LVS, equivalence, gate-level runs, power, IR, the finished GDS's timing with metal fill
-and the project's own checks were not run on run 030. Its timing stage estimated the core
-clock's latest sink at 3.610 ns, over the clock report's 3.5 ns, and its floorplan starts at
-53.6%. Run 030 carries three flow changes for run 028's misses: the clock-slew detour rule runs
-right after each legalization that follows a clock slew repair (eco and touchup stages), the
-last-fix stage's port-register skew delay cell is the smallest of the kit's three that is
-enough, and the pad sheet names the 0.5 ns that the `func` constraints add for the `ref_clk`
-duty range. Run 029 (RTL 1eb640d) was stopped in its touchup stage when the bench found a
-fault in that RTL (runs/runs.csv). The table below gives the whole sign-off of release 1.5.
+0bf76cd; the whole sign-off and the project's checks ran on its finished database with the
+tree at 4d9202a (no flow file differs from 0bf76cd). The figures below are that run's. It
+carries the flow changes for run 028's misses (the clock-slew detour rule after each
+legalization that follows a clock slew repair, and the smallest sufficient delay cell for the
+port-register skew), listed with their effect in the record. Run 029 (RTL 1eb640d) was
+stopped in its touchup stage when the bench found a fault in that RTL (runs/runs.csv).
 
-Run 028 gave `SIGNOFF FAIL dulnain (not signed off): 24 passed; failed: slack, clocks, constrained; open: routing` (DRC 3 of 3, LVS 24 of 24, power 114.45 mW, IR pass); `constrained` passes on the recheck with 7daa13b. Of the project's checks, `clock_report` and `utilization` fail, and every other one passes.
+Run 030 gave `SIGNOFF OPEN dulnain (not signed off): 27 passed; open: routing`. The one
+failing item is signoff's `top_layer`, whose pending row starts with 'tool:' (it counts the
+bond-pad ports on TopMetal2; `make top_layer` passes). DRC 0 violations, LVS 24 of 24,
+equivalence 7 of 7, gate-level 24 of 24, power 114.96 mW, IR drop 0.40%. The clone had no
+lock folder, so `lock` read not applicable there; `signoff run --only lock` in the project's
+checkout passed 2 of 2. Of the project's checks, `utilization` fails (starting utilization
+53.6%) and every other one passes, `clock_report` included. Release 1.6 is therefore not
+signed off: SIGNOFF OPEN on the tool row, as releases 1.2 and 1.3 were, plus the utilization
+miss. Release 1.5's layout (run 028) gave SIGNOFF FAIL on slack, clocks and constrained
+([runs/028_release.rst](runs/028_release.rst)).
 
-| Figure, slow corner unless named | Release 1.3 (run 026) | Release 1.5 (run 028) |
-|---|---|---|
-| `func` setup, slow / typical / fast | +0.100 / +0.903 / +1.195 ns | +0.017 / +0.548 / +0.847 ns |
-| `shift` setup, slow | +0.384 ns | -0.160 ns (`b1_txd[4]`, 8 of 24 outputs) |
-| Hold, fast, `func` / `shift` | +0.041 / +0.044 ns | -0.032 / -0.032 ns (one lockup latch) |
-| Transmit outputs, `func` setup at the duty range, slow | not modelled | met (every `func` setup item passes) |
-| Core insertion and skew (3.5 and 0.6 ns) | 3.209 and 0.552 ns | 3.629 and 0.542 ns |
-| Clock-pin slew, typical (150 ps) and slow (170 ps) | 147.6 and 184 ps | 150.56 and 189 ps (one pin) |
-| Port-register skew, worst of both modes | 0.923 ns | 0.982 ns |
-| Hold buffers, share of cell area | 3.74% | 3.84% |
-| Starting utilization (53%) | 52.9% | 53.2% |
-| Lowest metal fill window (deck: 25%) | 29.81% (Metal2) | 29.29% (Metal2) |
-| Global route | 0 overflow, 16.85% | 0 overflow, 15.75% |
-| Mutants, coverage (chip bench alone) | 26 of 30; 99.3% and 98.2% | 25 of 30; 99.0% and 97.8% |
-| Payload rate (at least 740 Mbit/s) | 746 Mbit/s | 740 Mbit/s |
+| Figure, slow corner unless named | Release 1.3 (run 026) | Release 1.5 (run 028) | Release 1.6 (run 030) |
+|---|---|---|---|
+| `func` setup, slow / typical / fast | +0.100 / +0.903 / +1.195 ns | +0.017 / +0.548 / +0.847 ns | +0.327 / +0.978 / +1.115 ns |
+| `shift` setup, slow | +0.384 ns | -0.160 ns (`b1_txd[4]`, 8 of 24 outputs) | +0.220 ns (`b1_txd[4]`) |
+| Hold, fast, `func` / `shift` | +0.041 / +0.044 ns | -0.032 / -0.032 ns (one lockup latch) | +0.036 / +0.041 ns |
+| Transmit outputs, `func` setup at the duty range, slow | not modelled | met (every `func` setup item passes) | met |
+| Core insertion and skew (3.5 and 0.6 ns) | 3.209 and 0.552 ns | 3.629 and 0.542 ns | 3.458 and 0.556 ns |
+| Clock-pin slew, typical (150 ps) and slow (170 ps) | 147.6 and 184 ps | 150.56 and 189 ps (one pin) | 124.01 and 164 ps |
+| Port-register skew, worst of both modes | 0.923 ns | 0.982 ns | 0.856 ns |
+| Hold buffers, share of cell area | 3.74% | 3.84% | 3.36% |
+| Starting utilization (53%) | 52.9% | 53.2% | 53.6% (miss) |
+| Lowest metal fill window (deck: 25%) | 29.81% (Metal2) | 29.29% (Metal2) | 29.30% (Metal2) |
+| Global route | 0 overflow, 16.85% | 0 overflow, 15.75% | 0 overflow, 15.71% |
+| Mutants, coverage (chip bench alone) | 26 of 30; 99.3% and 98.2% | 25 of 30; 99.0% and 97.8% | 28 of 30 (24 by the chip bench alone); 98.2% and 96.8% (99.7% and 99.6% with the edge-case entries) |
+| Payload rate (at least 740 Mbit/s) | 746 Mbit/s | 740 Mbit/s | 746 Mbit/s |
 
 Release 1.6's RTL starts at 53.6% utilization on the fixed die (the floorplan databases of
 runs 029 and 030): the recovery adds about 90 flops, and the die never grows after RTL freeze.
@@ -117,10 +117,12 @@ Closed:
 Open, each with its row in `signoff/pending` or listed here:
 - signoff's `top_layer` item counts the bond-pad ports on TopMetal2; the row starts with
   'tool:', and `make top_layer` stands in for it (signoff 1.6d, runs 024 to 026, and again in run 028: unchanged).
-- Release 1.6 (run 030) is not signed off: the whole `signoff run` and the project's checks
-  are still to run on it, and its core insertion (3.610 ns estimated) and starting
-  utilization (53.6%) are over the project's targets. Release 1.5's layout (run 028) is not
-  signed off either; its slack and clock-slew misses do not recur in run 030.
+- Release 1.6 (run 030) is not signed off: the whole `signoff run` ends SIGNOFF OPEN on the
+  `top_layer` tool row, and the project's `utilization` check fails. The starting
+  utilization is 53.6% against the requirements' 53%: the die is fixed at RTL freeze, and
+  release 1.6's RTL adds about 90 flops to it; no synthesis change was tried. Run 028's
+  misses (hold, `shift` output setup, clock-pin slew, core insertion) do not recur in run
+  030.
 - Run 028 stopped twice on the faults in its record and was continued from the last database
   with each fix, was fast-forwarded to commits that change only the benches and the last-fix
   stage before it reached them, and its timing items were judged again with the constraints
@@ -168,7 +170,7 @@ Open, each with its row in `signoff/pending` or listed here:
   caused it.
 - `make edge_gatesim` runs the first eleven edge-case runs on the final netlist. The nine
   runs of the second sign-off entry and `rate_credit` run on no netlist, since signoff's
-  gate-level check takes the chip bench alone. No sign-off bench check has run on run 030's netlists.
+  gate-level check takes the chip bench alone.
 - Verilator draws the random initial values by variable name, and the synthesized and final
   netlists name their flops differently, so the gate-level runs of the two netlists at one
   seed are not comparable. In the edge-case bench on the netlist the random starts make no

@@ -116,7 +116,7 @@ Closed:
 
 Open, each with its row in `signoff/pending` or listed here:
 - signoff's `top_layer` item counts the bond-pad ports on TopMetal2; the row starts with
-  'tool:', and `make top_layer` stands in for it (signoff 1.6d, runs 024 to 026, and again in run 028: unchanged).
+  'tool:', and `make top_layer` stands in for it (signoff 1.6d, runs 024 to 026, and again in runs 028 and 030: unchanged).
 - Release 1.6 (run 030) is not signed off: the whole `signoff run` ends SIGNOFF OPEN on the
   `top_layer` tool row, and the project's `utilization` check fails. The starting
   utilization is 53.6% against the requirements' 53%: the die is fixed at RTL freeze, and

@@ -341,10 +341,11 @@ control word.
 
 A word whose first symbol has a code error, or decodes as data with a disparity error, is taken
 as a data word. Inside a frame it makes the frame bad, and outside a frame it is dropped and
-counted as an ignored control word. A control
-word with an error in b1 to b3 between the words of a frame is dropped and counted, and the
-frame stays good. A word cut short by a K symbol makes an open frame bad. Payload words and
-intact EDF words with no frame open are dropped without a count.
+counted as an ignored control word. An INIT, ACK, NACK or FCT with an error in b1 to b3 between
+the words of a frame is dropped and counted, and the frame stays good. An SDF or IDLE inside a
+frame makes the frame bad, also with an error in b1 to b3, and is not counted. A word cut short
+by a K symbol makes an open frame bad. Payload words and intact EDF words with no frame open
+are dropped without a count.
 
 Alignment
 ---------

@@ -173,10 +173,12 @@ write meets a lane start, a loss of signal or a reset.
 After a chip reset the far end performs a link reset only if it has seen the chip's link-reset
 flag clear since the previous one, which the FCT refresh brings about within about 256 word
 slots (20.48 us) of a link start. Without a link reset the frames in flight towards the chip
-are lost, and the chip skips their link numbers once the far end's next frame has arrived. A
-far end that keeps the credit rule of the interface specification, section Credit, sends that
-frame at the latest after its credit recovery, 2 x TIMERS.skip + 2 skip units after its release
-point last moved. Set the same TIMERS.skip at both ends.
+are lost. If the far end's next frame lies within 64 link numbers of the chip's R = 0, the
+chip skips the missing numbers once that frame has arrived. Otherwise the chip drops the far
+end's frames by its window check until the far end rewinds (interface specification, section
+Credit): the chip's FCTs carry R = 0 and the empty bit, so a far end that keeps the credit rule
+restarts its numbering at 0 once none of its frames is held for replay, and its next frame is
+delivered.
 
 You can start an SPI transfer at any time after ``rst_n`` has risen. A transfer that overlaps
 ``rst_n`` low is lost, and ``spi_cs_n`` must then go high before the next one. A chip reset
@@ -206,8 +208,11 @@ The far end must:
 * Send an FCT when its lane enters RUN, because this chip gives no frame to a port whose
   link-reset flag is still set.
 * Keep within the credit of each receiving port, which is 256 words of reorder buffer per
-  lane and a window of 64 link sequence numbers, with the credit recovery that the interface
-  specification, section Credit, describes.
+  lane and a window of 64 link sequence numbers, and rewind on an FCT with the empty bit set,
+  as the interface specification, section Credit, describes. Send the empty bit of its own
+  reorder buffer in its FCTs. A far end that always sends 0 there keeps the rule, but frames
+  that it loses with nothing committed behind them then hold the chip's credit until a link
+  reset.
 * Send the frames of each lane in increasing link sequence order.
 * Answer each good frame with an ACK. This chip answers within 15 lane cycles, because the far
   end's replay buffer is sized to that. A frame of this chip that is not acknowledged within

@@ -286,7 +286,7 @@ Control words
    * - FCT
      - K28.6 (0xDC)
      - release point (link sequence)
-     - {7'b0, link_reset}
+     - {6'b0, empty, link_reset}
      - CRC-8
 
 A receiver ignores the five low bits of INIT b2.
@@ -320,6 +320,8 @@ order.
      - K28.6, 0x20, 0x00, 0x7B
    * - FCT(0x20), link_reset 1
      - K28.6, 0x20, 0x01, 0x7C
+   * - FCT(0x20), empty 1, link_reset 0
+     - K28.6, 0x20, 0x02, 0x75
    * - INIT, start_num 1, ack_num 0, ack_valid 0, running 0, link_reset 1
      - K28.1, 0x10, 0x20, 0xAC
    * - Frame on VC 1, link sequence 0x10, lane sequence 0x03, payload words 0x04030201
@@ -598,35 +600,45 @@ outstanding counts. A lane start clears none of this.
 Frames lost by a hold-limit discard or by a chip reset of the far end that this end does not
 take as a link reset stay charged, because the far end may already hold them committed when
 only their ACK was lost. The far end skips a missing number only when a later frame is
-committed behind it (see Release), so a lane filled with lost frames would never be released.
-``dist`` therefore recovers its credit when all of the following hold:
+committed behind it (see Release), so lost frames with nothing committed behind them would
+keep their words and their link numbers for ever. The FCT therefore also carries an empty bit,
+which is 1 when both lane FIFOs of the sending ``reseq`` hold no word, that is, no committed
+frame and no open frame.
 
-* A frame that it has picked waits only for credit, on a lane in RUN with room in its replay
-  buffer.
-* R_far lies before a frame that was in flight when a lane of the port last entered RUN or at
-  the last recovery, or before a frame sent after the last recovery while R_far still lay
-  before the frames in flight at that recovery.
-* R_far has not changed while that frame waited for 2 x TIMERS.skip + 2 skip units (282.0 us
-  at 118 MHz with the reset value), counted in this end's core cycles.
+``dist`` rewinds when it takes a good FCT whose empty bit is 1 and, for at least the 512 core
+cycles before it, neither lane of the port has held a frame in its replay buffer and ``dist``
+has written none. A rewind sets R_far and N to the FCT's R and clears the outstanding words of
+both lanes, whatever the value of R, and nothing is counted. The next frame then carries the
+link sequence number that the far end waits for.
 
-A recovery releases the charge of every frame in [R_far, N) on both lanes, and the frame that
-waited is sent. Any frame committed at the far end behind a missing number would have been
-skipped to and its release reported by FCT within that time, so the far lane FIFOs then hold
-none of these frames, and the later number lets the far end skip the ones it lacks. The rule
-holds for any number of discards and far resets, provided that the far end's skip timeout is
-at most 2 x TIMERS.skip of this end. Set the same TIMERS.skip at both ends.
+A rewind is safe for these reasons:
 
-When the far end cannot release the frame at its R for that long (its router waits for room in
-a full VC region), the frames sent after a recovery can find a full lane FIFO there. The far end
-then drops them and counts them as dropped frames. They stay charged, and the same rule
-recovers the credit again once the far end has released what it holds.
+* A frame leaves the replay buffer only when it is acknowledged or discarded. With every
+  replay buffer empty, no frame of this end is on its way, and every frame that was
+  acknowledged has been committed at the far end.
+* The 512 core cycles (4.34 us at 118 MHz) exceed the time from the ACK of a frame to its
+  commit in the far ``reseq``, plus the age of an FCT when it reaches ``dist``. An FCT taken
+  after them therefore shows the far end after every frame of this end has arrived.
+* A far end that is empty holds none of the frames in [R_far, N), and none of them can arrive
+  any more, so their link numbers can be used again.
+
+A far end whose router waits for room in a full VC region keeps the frame at its R, so its
+FCTs carry an empty bit of 0 and ``dist`` waits for R_far to move, however long that takes.
+No frame is therefore sent that the far lane FIFO has no room for. The rule rests neither on
+the far end's skip timeout nor on how long its router waits. It holds for any number of
+discards and far resets, and after a chip reset of the far end that this end does not take as
+a link reset it brings N into line with the far end's R = 0 once the frames in flight are
+gone. A far end that sends an empty bit of 0 in every FCT keeps the credit rule, but frames
+lost with nothing committed behind them then hold the credit and the window until a link
+reset.
 
 FCT
 ---
 
-An FCT carries R and is idempotent, so a lost FCT costs nothing. ``dist`` accepts a good FCT
-from either lane of its port in RUN and compares it with its own state, where
-d = (R - R_far) mod 256:
+An FCT carries R in b1, and the empty bit and the link-reset flag in b2. It is idempotent, so
+a lost FCT costs nothing. ``dist`` accepts a good FCT from either lane of its port in RUN. An
+FCT that causes a rewind (see Credit) is taken as it is. Otherwise ``dist`` compares it with
+its own state, where d = (R - R_far) mod 256:
 
 * If d is at most (N - R_far) mod 256, R_far takes the value R.
 * If d is 128 or more, the value is older than R_far. This happens in error-free traffic when
@@ -646,7 +658,7 @@ The FCT sent on entry to RUN carries R as it stands a few core cycles after the 
 lane passes the entry to its transmitter. After a link reset, a lane sends no FCT before
 ``reseq`` has cleared. The FCT on entry to RUN of the lane that asked for the link reset, and
 of a lane that enters RUN with it or later, therefore carries R = 0 unless ``reseq`` has
-released a frame since.
+released a frame since. Every FCT takes R and the empty bit from the same core cycle.
 
 Resequencing
 ------------

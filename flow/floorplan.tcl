@@ -17,20 +17,50 @@ link_design dulnain
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Give every tied pin its own tie cell
-# Synthesis leaves one tie cell of each kind for the whole chip, most of them on
-# SRAM test pins and flop resets; split them before the buffers go. The new ties
-# sit at the origin until global placement, so they are marked unplaced.
-foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
-  set cell [lindex [split $tie /] 0]
-  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
-  repair_tie_fanout -separation 5 $library/$tie
+# Split the tie nets into groups of eight loads
+# Synthesis leaves one tie cell of each kind for the whole chip, most of them on SRAM test
+# pins and flop resets. Each new tie cell takes the next eight loads in name order, which keeps
+# the neighbouring pins of a macro and the flops of a module together, and the spare groups
+# keep to the same limit. The ties sit at the origin until global placement, so they are
+# marked unplaced.
+set tie_fanout 8
+set tie_cells 0
+foreach tie_master {sg13g2_tielo sg13g2_tiehi} {
+  set master [[ord::get_db] findMaster $tie_master]
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tie_master} {
+      lappend ties $inst
+    }
+  }
+  foreach tie $ties {
+    set output [$tie getFirstOutput]
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm ne $output} {
+        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+      }
+    }
+    set loads [lsort -dictionary -index 0 $loads]
+    for {set first $tie_fanout} {$first < [llength $loads]} {incr first $tie_fanout} {
+      incr tie_cells
+      set split_inst [odb::dbInst_create $block $master "tie_split_$tie_cells"]
+      set split_net [odb::dbNet_create $block "tie_split_net_$tie_cells"]
+      [$split_inst getFirstOutput] connect $split_net
+      foreach load [lrange $loads $first [expr {$first + $tie_fanout - 1}]] {
+        set iterm [lindex $load 1]
+        $iterm disconnect
+        $iterm connect $split_net
+      }
+    }
+  }
 }
 foreach inst [$block getInsts] {
   if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
     $inst setPlacementStatus NONE
   }
 }
+puts "floorplan: $tie_cells tie cells added, at most $tie_fanout loads each"
 
 # Remove the synthesis buffers
 # Only the buffers that ABC added go. The kit buffers that the RTL names carry the

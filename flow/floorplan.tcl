@@ -17,50 +17,91 @@ link_design dulnain
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Split the tie nets into groups of eight loads
-# Synthesis leaves one tie cell of each kind for the whole chip, most of them on SRAM test
-# pins and flop resets. Each new tie cell takes the next eight loads in name order, which keeps
-# the neighbouring pins of a macro and the flops of a module together, and the spare groups
-# keep to the same limit. The ties sit at the origin until global placement, so they are
-# marked unplaced.
+# Share tie cells between neighbouring pins
+# Synthesis leaves one tie cell of each kind for the whole chip, most of them on
+# SRAM test pins and flop resets; split them before the buffers go. A tie cell drives
+# at most 8 pins, the kit's fanout limit: SRAM pins in edge order within 20 um of the
+# first, or bits of one register in index order. One tie cell a pin took 4% of the
+# cell area. The new ties sit at the origin until global placement, so they are marked
+# unplaced.
 set tie_fanout 8
-set tie_cells 0
-foreach tie_master {sg13g2_tielo sg13g2_tiehi} {
-  set master [[ord::get_db] findMaster $tie_master]
-  set ties {}
+set tie_span [expr {round(20.0 * $dbu)}]
+set tie_count 0
+foreach {level output} {lo L_LO hi L_HI} {
+  set tie_master [[ord::get_db] findMaster sg13g2_tie$level]
+
+  # Collect the tied pins
+  set macro_pins {}
+  set register_pins {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $tie_master} {
-      lappend ties $inst
+    if {[[$inst getMaster] getName] ne "sg13g2_tie$level"} {
+      continue
     }
+    set net [[$inst findITerm $output] getNet]
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set pin [$iterm getMTerm]
+        if {[[$load getMaster] getType] eq "BLOCK"} {
+          set box [$pin getBBox]
+          lappend macro_pins [list [$load getName] [$box xCenter] [$box yCenter] $iterm]
+        } else {
+          set stem [regsub -all {\\?\[\d+\\?\]} [$load getName] {[]}]
+          lappend register_pins [list "$stem/[$pin getName]" [$load getName] $iterm]
+        }
+      }
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
   }
-  foreach tie $ties {
-    set output [$tie getFirstOutput]
-    set loads {}
-    foreach iterm [[$output getNet] getITerms] {
-      if {$iterm ne $output} {
-        lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $iterm]
+
+  # Group SRAM pins along the edge and register bits by index
+  set groups {}
+  set group {}
+  set first {}
+  foreach entry [lsort -index 0 [lsort -integer -index 1 $macro_pins]] {
+    lassign $entry sram x y iterm
+    if {[llength $group] == $tie_fanout || [lindex $first 0] ne $sram ||
+        abs($x - [lindex $first 1]) + abs($y - [lindex $first 2]) > $tie_span} {
+      if {[llength $group]} {
+        lappend groups $group
       }
+      set group {}
+      set first [list $sram $x $y]
     }
-    set loads [lsort -dictionary -index 0 $loads]
-    for {set first $tie_fanout} {$first < [llength $loads]} {incr first $tie_fanout} {
-      incr tie_cells
-      set split_inst [odb::dbInst_create $block $master "tie_split_$tie_cells"]
-      set split_net [odb::dbNet_create $block "tie_split_net_$tie_cells"]
-      [$split_inst getFirstOutput] connect $split_net
-      foreach load [lrange $loads $first [expr {$first + $tie_fanout - 1}]] {
-        set iterm [lindex $load 1]
-        $iterm disconnect
-        $iterm connect $split_net
+    lappend group $iterm
+  }
+  foreach entry [lsort -index 0 [lsort -dictionary -index 1 $register_pins]] {
+    lassign $entry stem name iterm
+    if {[llength $group] == $tie_fanout || [lindex $first 0] ne $stem} {
+      if {[llength $group]} {
+        lappend groups $group
       }
+      set group {}
+      set first [list $stem]
     }
+    lappend group $iterm
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+
+  # Give each group its own tie cell
+  foreach group $groups {
+    set tie [odb::dbInst_create $block $tie_master tie${level}_$tie_count]
+    set net [odb::dbNet_create $block tie${level}_net_$tie_count]
+    [$tie findITerm $output] connect $net
+    foreach iterm $group {
+      $iterm connect $net
+    }
+    $tie setPlacementStatus NONE
+    incr tie_count
   }
 }
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus NONE
-  }
-}
-puts "floorplan: $tie_cells tie cells added, at most $tie_fanout loads each"
+puts "floorplan: $tie_count tie cells"
 
 # Remove the synthesis buffers
 # Only the buffers that ABC added go. The kit buffers that the RTL names carry the

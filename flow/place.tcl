@@ -223,6 +223,69 @@ if {$step eq "global"} {
     }
   }
 
+  # Regroup the flops' tie cells by location
+  # The floorplan shares a tie cell between bits of one register, but the bits of a
+  # bus can be placed hundreds of microns apart. Each tie now takes up to 8 tied flop
+  # pins within 50 um of the first, nearest first, and stands at their centre until
+  # legalization. Ties on SRAM pins or on other cells stay as they are.
+  set tie_reach [expr {round(50.0 * $dbu)}]
+  foreach {level output} {lo L_LO hi L_HI} {
+    set master [[ord::get_db] findMaster sg13g2_tie$level]
+    set pins {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "sg13g2_tie$level"} {
+        continue
+      }
+      set net [[$inst findITerm $output] getNet]
+      set loads [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm $output]]
+      set load_masters [lmap iterm $loads {[[$iterm getInst] getMaster] getName}]
+      if {[llength [lsearch -all -not $load_masters sg13g2_sdf*]]} {
+        continue
+      }
+      foreach iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+      }
+      odb::dbNet_destroy $net
+      odb::dbInst_destroy $inst
+    }
+    set pins [lsort -integer -index 0 $pins]
+    set ties 0
+    while {[llength $pins]} {
+      lassign [lindex $pins 0] seed_x seed_y
+      set near {}
+      for {set index 1} {$index < [llength $pins]} {incr index} {
+        lassign [lindex $pins $index] x y
+        if {$x - $seed_x > $tie_reach} {
+          break
+        }
+        set distance [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+        if {$distance <= $tie_reach} {
+          lappend near [list $distance $index]
+        }
+      }
+      set taken [concat 0 [lmap entry [lrange [lsort -integer -index 0 $near] 0 6] {lindex $entry 1}]]
+      set tie [odb::dbInst_create $block $master tie${level}_placed_$ties]
+      set net [odb::dbNet_create $block tie${level}_placed_net_$ties]
+      [$tie findITerm $output] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach index $taken {
+        lassign [lindex $pins $index] x y iterm
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $tie setLocation [expr {$sum_x / [llength $taken]}] [expr {$sum_y / [llength $taken]}]
+      $tie setPlacementStatus PLACED
+      foreach index [lsort -integer -decreasing $taken] {
+        set pins [lreplace $pins $index $index]
+      }
+      incr ties
+    }
+    puts "place: $ties tie$level cells on flop pins, each within [expr {$tie_reach / $dbu}] um of its first pin"
+  }
+
   # Stitch the scan chains by location
   source $::env(SCAN_SCRIPT)
   stitch_scan_chains

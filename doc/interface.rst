@@ -605,9 +605,9 @@ keep their words and their link numbers for ever. The FCT therefore also carries
 which is 1 when both lane FIFOs of the sending ``reseq`` hold no word, that is, no committed
 frame and no open frame.
 
-``dist`` rewinds when it takes a good FCT whose empty bit is 1 and, for at least the 512 core
-cycles before it, neither lane of the port has held a frame in its replay buffer and ``dist``
-has written none. A rewind sets R_far and N to the FCT's R and clears the outstanding words of
+``dist`` rewinds when it takes a good FCT whose empty bit is 1, and neither lane of the port
+has held a frame in its replay buffer, nor ``dist`` written one, in that core cycle and the 511
+before it. A rewind sets R_far and N to the FCT's R and clears the outstanding words of
 both lanes, whatever the value of R, and nothing is counted. The next frame then carries the
 link sequence number that the far end waits for.
 

@@ -78,7 +78,7 @@ image. Both ports are instances of one module, ``sfr_port``.
      - ``u_reseq`` in a port
      - core
      - Writes the reorder buffer, keeps the window, releases frames in link order, supplies
-       the release point for FCT
+       the release point and the empty bit for FCT
    * - ``vcq``
      - ``u_vcq`` in a port
      - core
@@ -216,7 +216,7 @@ Crossings
      - core to tx
      - SRAM. Gray-coded write pointer through ``sync_2ff``, freed pointer back as held data
        with a toggle and acknowledge
-   * - Release point for FCT, lane state, configuration
+   * - Release point and empty bit for FCT, lane state, configuration
      - core to tx and rx
      - Held data with a toggle and acknowledge through ``sync_2ff``
    * - ``los`` pins

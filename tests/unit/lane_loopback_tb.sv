@@ -103,6 +103,7 @@ module lane_loopback_tb;
     stream_monitor::word_t sent [$];
     realtime       fct_ends [$];
     bit [7:0]      fct_flags [$];
+    stream_monitor::word_t fct_words [$];
     string         inject;
     int            injected;
     bit [7:0]      sdf_sequences [$];
@@ -182,6 +183,7 @@ module lane_loopback_tb;
         if (word.k && (word.bytes[0] == 8'hDC)) begin
           fct_ends.push_back(word.end_time);
           fct_flags.push_back(word.bytes[2]);
+          fct_words.push_back(word);
         end
         if (word.k && (word.bytes[0] == 8'hFB)) begin
           sdf_sequences.push_back(word.bytes[3]);
@@ -321,8 +323,8 @@ module lane_loopback_tb;
   logic [31:0] wr_data_b = '0;
   logic        wr_last_a = 1'b0;
   logic        wr_last_b = 1'b0;
-  logic [7:0]  fct_release_a = '0;
-  logic [7:0]  fct_release_b = '0;
+  logic [8:0]  fct_release_a = '0;
+  logic [8:0]  fct_release_b = '0;
   logic        rx_valid_a;
   logic        rx_valid_b;
   logic [1:0]  rx_kind_a;
@@ -331,8 +333,10 @@ module lane_loopback_tb;
   logic [31:0] rx_data_b;
   logic        fct_valid_a;
   logic        fct_valid_b;
-  logic [7:0]  fct_value_a;
-  logic [7:0]  fct_value_b;
+  logic [8:0]  fct_value_a;
+  logic [8:0]  fct_value_b;
+  logic        held_empty_a;
+  logic        held_empty_b;
   logic [5:0]  events_a;
   logic [5:0]  events_b;
 
@@ -359,6 +363,7 @@ module lane_loopback_tb;
     .rx_off          (rx_off_a),
     .tx_accept       (tx_accept_a),
     .tx_space        (tx_space_a),
+    .held_empty      (held_empty_a),
     .tx_wr_valid     (wr_valid_a),
     .tx_wr_data      (wr_data_a),
     .tx_wr_last      (wr_last_a),
@@ -399,6 +404,7 @@ module lane_loopback_tb;
     .rx_off          (rx_off_b),
     .tx_accept       (tx_accept_b),
     .tx_space        (tx_space_b),
+    .held_empty      (held_empty_b),
     .tx_wr_valid     (wr_valid_b),
     .tx_wr_data      (wr_data_b),
     .tx_wr_last      (wr_last_b),
@@ -747,30 +753,99 @@ module lane_loopback_tb;
     end
   end
 
-  // Check the flag byte of every FCT against the sender's port flag
-  // A flag that changed less than 1 us ago may still be on its way into the transmit clock, so either value passes then.
-  int fct_flag_errors = 0;
-  int fct_flagged_a   = 0;
-  int fct_flagged_b   = 0;
+  // Check the flag byte of every FCT against the sender's port flag and empty bit
+  // A flag or empty bit that changed less than 1 us ago may still be on its way into the transmit clock, so either value
+  // passes then.
+  int   fct_flag_errors = 0;
+  int   fct_flagged_a   = 0;
+  int   fct_flagged_b   = 0;
+  int   fct_emptied_a   = 0;
+  int   fct_emptied_b   = 0;
+  logic empty_a_late    = 1'b0;
+  logic empty_b_late    = 1'b0;
 
-  function automatic int check_fct_flags(serial_line line, string name, logic flag, logic flag_late);
+  always @(fct_release_a[8]) empty_a_late <= #1000000 fct_release_a[8];
+  always @(fct_release_b[8]) empty_b_late <= #1000000 fct_release_b[8];
+
+  function automatic int check_fct_flags(serial_line line, string name, logic flag, logic flag_late, logic empty,
+                                         logic empty_late, inout int emptied);
     bit [7:0] flags;
     int       flagged;
     flagged = 0;
     while (line.fct_flags.size() > 0) begin
       flags    = line.fct_flags.pop_front();
       flagged += int'(flags[0]);
-      if ((flags[7:1] != 7'd0) || ((flags[0] != flag) && (flag == flag_late))) begin
+      emptied += int'(flags[1]);
+      if ((flags[7:2] != 6'd0) || ((flags[0] != flag) && (flag == flag_late))
+          || ((flags[1] != empty) && (empty == empty_late))) begin
         fct_flag_errors++;
-        $display("[%0t] ERROR FCT from %s carries flag byte %02h while its port flag is %0d", $time, name, flags, flag);
+        $display("[%0t] ERROR FCT from %s carries flag byte %02h while its port flag is %0d and its empty bit %0d", $time,
+                 name, flags, flag, empty);
       end
     end
     return flagged;
   endfunction
 
   always @(posedge tx_clk_a) begin
-    fct_flagged_a += check_fct_flags(line_ab, "A", link_flag_a, link_flag_a_late);
-    fct_flagged_b += check_fct_flags(line_ba, "B", link_flag_b, link_flag_b_late);
+    fct_flagged_a += check_fct_flags(line_ab, "A", link_flag_a, link_flag_a_late, fct_release_a[8], empty_a_late,
+                                     fct_emptied_a);
+    fct_flagged_b += check_fct_flags(line_ba, "B", link_flag_b, link_flag_b_late, fct_release_b[8], empty_b_late,
+                                     fct_emptied_b);
+  end
+
+  // Time the FCTs that lane A sends
+  int       fct_count_a = 0;
+  realtime  fct_end_a   = 0.0;
+  bit [7:0] fct_bytes_a [4];
+
+  always @(posedge tx_clk_a) begin
+    while (line_ab.fct_words.size() > 0) begin
+      stream_monitor::word_t word;
+      word        = line_ab.fct_words.pop_front();
+      fct_end_a   = word.end_time;
+      fct_bytes_a = word.bytes;
+      fct_count_a++;
+    end
+    line_ba.fct_words.delete();
+  end
+
+  // Compare held_empty with the replay space and the record being written
+  // The space reads 255 exactly when the buffer holds no word, in the same cycle as held_empty.
+  int   held_mismatches = 0;
+  int   held_cycles [2] = '{0, 0};
+  logic writing_a       = 1'b0;
+  logic writing_b       = 1'b0;
+
+  always @(posedge core_clk_a) begin
+    if (core_rst_n_a) begin
+      held_cycles[0] += int'(held_empty_a === 1'b0);
+      if (held_empty_a !== (tx_space_a == 9'd255 && !writing_a)) begin
+        held_mismatches++;
+        $display("[%0t] ERROR lane A held_empty %0d with space %0d, writing %0d", $time, held_empty_a, tx_space_a,
+                 writing_a);
+      end
+    end
+    if (!core_rst_n_a) begin
+      writing_a <= 1'b0;
+    end else if (wr_valid_a) begin
+      writing_a <= !wr_last_a;
+    end
+  end
+
+  always @(posedge core_clk_b) begin
+    if (core_rst_n_b) begin
+      held_cycles[1] += int'(held_empty_b === 1'b0);
+      if (held_empty_b !== (tx_space_b == 9'd255 && !writing_b)) begin
+        held_mismatches++;
+        $display("[%0t] ERROR lane B held_empty %0d with space %0d, writing %0d", $time, held_empty_b, tx_space_b,
+                 writing_b);
+      end
+    end
+    if (!core_rst_n_b) begin
+      writing_b <= 1'b0;
+    end else if (wr_valid_b) begin
+      writing_b <= !wr_last_b;
+    end
   end
 
   // Watch every RUN entry of a lane
@@ -1388,12 +1463,12 @@ module lane_loopback_tb;
 
     // Flip a bit in an FCT
     mark_counts();
-    fct_release_b = 8'h5A;
+    fct_release_b = 9'h15A;
     line_ba.inject = "flip_fct";
     traffic(20, 300);
     wait_us(30);
-    expect_that("flip_fct", clean() && (delta_a(2) >= 1) && (fct_seen_a == 8'h5A),
-                $sformatf("(A ignored %0d, A last FCT %02h)", delta_a(2), fct_seen_a));
+    expect_that("flip_fct", clean() && (delta_a(2) >= 1) && (fct_seen_a == 9'h15A),
+                $sformatf("(A ignored %0d, A last FCT %03h)", delta_a(2), fct_seen_a));
 
     // Drop a payload word and an SDF
     mark_counts();
@@ -1488,13 +1563,47 @@ module lane_loopback_tb;
                 $sformatf("(%0d rounds, %0d before the expiry cycle, %0d in it, %0d after it, %0d wrong)", expiry_rounds[2],
                           expiry_before[2], expiry_hits[2], expiry_after[2], expiry_errors[2]));
 
-    // Advertise release points, including a jump back to 0
-    fct_release_a = 8'h37;
+    // Advertise release points with the empty bit, including a jump back to 0
+    fct_release_a = 9'h137;
     wait_us(25);
-    expect_that("fct_value", fct_seen_b == 8'h37, $sformatf("(B last FCT %02h)", fct_seen_b));
-    fct_release_a = 8'h00;
+    expect_that("fct_value", fct_seen_b == 9'h137, $sformatf("(B last FCT %03h)", fct_seen_b));
+    fct_release_a = 9'h000;
     wait_us(25);
-    expect_that("fct_zero", fct_seen_b == 8'h00, $sformatf("(B last FCT %02h)", fct_seen_b));
+    expect_that("fct_zero", fct_seen_b == 9'h000, $sformatf("(B last FCT %03h)", fct_seen_b));
+
+    // Change the empty bit alone just after an FCT, then R alone
+    // Only R brings the next FCT forward to 64 word slots, so the empty bit waits for the refresh at 256.
+    begin
+      int      count;
+      realtime start;
+      real     empty_slots;
+      real     release_slots;
+      bit [7:0] empty_bytes [4];
+      bit [7:0] release_bytes [4];
+
+      count = fct_count_a;
+      wait (fct_count_a > count);
+      start         = fct_end_a;
+      count         = fct_count_a;
+      fct_release_a = 9'h100;
+      wait (fct_count_a > count);
+      empty_slots   = (fct_end_a - start) / (4.0 * TX_PERIOD_A);
+      empty_bytes   = fct_bytes_a;
+      start         = fct_end_a;
+      count         = fct_count_a;
+      fct_release_a = 9'h101;
+      wait (fct_count_a > count);
+      release_slots = (fct_end_a - start) / (4.0 * TX_PERIOD_A);
+      release_bytes = fct_bytes_a;
+      wait_us(2);
+      expect_that("fct_refresh", (empty_slots >= 255.0) && (empty_slots <= 258.0) && (release_slots >= 64.0)
+                  && (release_slots <= 70.0) && (empty_bytes[1] == 8'h00) && (empty_bytes[2] == 8'h02)
+                  && (release_bytes[1] == 8'h01) && (release_bytes[2] == 8'h02) && (fct_seen_b == 9'h101),
+                  $sformatf("(empty bit alone after %0.1f slots in %02h %02h, R after %0.1f slots in %02h %02h, B last FCT %03h)",
+                            empty_slots, empty_bytes[1], empty_bytes[2], release_slots, release_bytes[1],
+                            release_bytes[2], fct_seen_b));
+    end
+    fct_release_a = 9'h000;
 
     // Pulse loss of signal in mid-traffic
     mark_counts();
@@ -1732,9 +1841,13 @@ module lane_loopback_tb;
                 $sformatf("(pulses A %0d B %0d, outside RUN %0d)", count_a[8], count_b[8],
                           entry_a.far_run_outside + entry_b.far_run_outside));
     expect_that("rearm_after_far_flag", early_rearms == 0, $sformatf("(rearms while the far flag was set %0d)", early_rearms));
-    expect_that("fct_flag", (fct_flag_errors == 0) && (fct_flagged_a > 0) && (fct_flagged_b > 0),
-                $sformatf("(mismatches %0d, FCTs with the flag set A %0d B %0d)", fct_flag_errors, fct_flagged_a,
-                          fct_flagged_b));
+    expect_that("fct_flag", (fct_flag_errors == 0) && (fct_flagged_a > 0) && (fct_flagged_b > 0) && (fct_emptied_a > 0)
+                && (fct_emptied_b > 0),
+                $sformatf("(mismatches %0d, FCTs with the flag set A %0d B %0d, with the empty bit set A %0d B %0d)",
+                          fct_flag_errors, fct_flagged_a, fct_flagged_b, fct_emptied_a, fct_emptied_b));
+    expect_that("held_empty", (held_mismatches == 0) && (held_cycles[0] > 0) && (held_cycles[1] > 0),
+                $sformatf("(mismatches %0d, cycles holding frames A %0d B %0d)", held_mismatches, held_cycles[0],
+                          held_cycles[1]));
     expect_that("stream_to_reseq", stream_a.violations + stream_b.violations == 0,
                 $sformatf("(errors A %0d B %0d, frames cut off A %0d B %0d)", stream_a.violations, stream_b.violations,
                           stream_a.abandoned, stream_b.abandoned));

@@ -236,6 +236,49 @@ module link_partner_tb;
       drain("phase 8", 600000);
     end
 
+    note("phase 9: frames of P lost with nothing behind them, then a discard past the hold limit, so P rewinds");
+    begin
+      sfr_frame lost[$];
+      sfr_frame later[$];
+      int rewinds_before;
+      int skips_before;
+
+      rewinds_before = partner_p.port.rewinds;
+      skips_before = partner_q.port.skips;
+      partner_p.port.lane_allowed[1] = 0;
+      lane_of(0, 0).check_latency = 0;
+      lane_of(1, 0).lose_frames = 1;
+      for (int i = 0; i < 3; i++) begin
+        lost.push_back(board.make_frame(0, 0, 64));
+        board.allow_loss_frame(lost[$].id);
+        partner_p.port.queue_frame(lost[$]);
+      end
+      start = $realtime;
+      while (lane_of(1, 0).frames_lost < 3 && $realtime - start < 20000)
+        #100;
+
+      // Silence P0 past its hold limit of 20.48 us, so that it discards the three frames
+      partner_p.silent[0] = 1;
+      #25000;
+      partner_p.silent[0] = 0;
+      lane_of(1, 0).lose_frames = 0;
+      wait_running(20000);
+      lane_of(0, 0).check_latency = 1;
+
+      // Three 64-word frames charge 195 words, so the later frames wait for the rewind
+      for (int i = 0; i < 4; i++) begin
+        later.push_back(board.make_frame(0, i, 64));
+        partner_p.port.queue_frame(later[$]);
+      end
+      drain("phase 9", 100000);
+      partner_p.port.lane_allowed[1] = 1;
+      if (partner_p.port.rewinds - rewinds_before != 1)
+        fail("rewind", $sformatf("P rewound %0d times, expected once", partner_p.port.rewinds - rewinds_before));
+      if (partner_q.port.skips != skips_before)
+        fail("rewind_skips", $sformatf("Q skipped %0d link numbers after P's rewind",
+                                       partner_q.port.skips - skips_before));
+    end
+
     board.final_check();
     for (int side = 0; side < 2; side++)
       for (int lane = 0; lane < 2; lane++) begin

@@ -211,7 +211,7 @@ module port_tb #(
     endcase
   endtask
 
-  task automatic set_fct(input int p, input int l, input logic valid, input logic [7:0] value);
+  task automatic set_fct(input int p, input int l, input logic valid, input logic [8:0] value);
     case (2 * p + l)
       0: begin
         u_port_a.u_lane0.bench_fct_valid = valid;
@@ -280,6 +280,48 @@ module port_tb #(
     endcase
   endtask
 
+  // Hold or acknowledge the records in one lane's replay buffer
+  task automatic set_hold_acks(input int p, input int l, input bit value);
+    case (2 * p + l)
+      0: u_port_a.u_lane0.bench_hold_acks = value;
+      1: u_port_a.u_lane1.bench_hold_acks = value;
+      2: u_port_b.u_lane0.bench_hold_acks = value;
+      default: u_port_b.u_lane1.bench_hold_acks = value;
+    endcase
+  endtask
+
+  // Discard the records held by one lane, as the hold limit does
+  task automatic discard_held(input int p, input int l);
+    @(negedge clk);
+    case (2 * p + l)
+      0: u_port_a.u_lane0.bench_discard = 1'b1;
+      1: u_port_a.u_lane1.bench_discard = 1'b1;
+      2: u_port_b.u_lane0.bench_discard = 1'b1;
+      default: u_port_b.u_lane1.bench_discard = 1'b1;
+    endcase
+    @(negedge clk);
+  endtask
+
+  function automatic int discarded(input int p);
+    return p == 0 ? u_port_a.u_lane0.discarded_frames + u_port_a.u_lane1.discarded_frames
+                  : u_port_b.u_lane0.discarded_frames + u_port_b.u_lane1.discarded_frames;
+  endfunction
+
+  function automatic logic [1:0] held_empty_of(input int p);
+    return p == 0 ? {u_port_a.u_lane1.held_empty, u_port_a.u_lane0.held_empty}
+                  : {u_port_b.u_lane1.held_empty, u_port_b.u_lane0.held_empty};
+  endfunction
+
+  // FCT value that port p gives one lane
+  function automatic logic [8:0] lane_release(input int p, input int l);
+    case (2 * p + l)
+      0: return u_port_a.u_lane0.fct_release;
+      1: return u_port_a.u_lane1.fct_release;
+      2: return u_port_b.u_lane0.fct_release;
+      default: return u_port_b.u_lane1.fct_release;
+    endcase
+  endfunction
+
   // Pulse one lane's link-start signals for a cycle
   task automatic pulse_link_reset_req(input int p, input int l);
     @(negedge clk);
@@ -329,16 +371,23 @@ module port_tb #(
   int     in_length_of [2][256];
   int     next_tag;
 
-  // Credit recovery seen from the far end: frames from charge_from on are charged, and a recovery
-  // needs frames in doubt (in flight at a lane entry or the last recovery, up to doubt_end) and an
-  // FCT value that has stood for the recovery time
-  int     charge_from [2];
-  int     recoveries [2];
-  int     fct_seen [2];
-  int     fct_change_cycle [2];
-  int     doubt_end [2];
+  // Far-end view of each output port: fct_sent is R_far as dist should hold it, next_header is N
   int     next_header [2];
   int     headers [2];
+  int     last_header [2];
+
+  // Rewind seen from the far end
+  // dist counts a cycle as live while a lane of its port holds a frame, while it writes a record and
+  // in the three cycles from its decision to the first word of that record. The port shows those
+  // three cycles only once the record begins, so each FCT is judged four cycles after the lane
+  // presents it, which is three cycles after dist takes it.
+  localparam int QUIET_CYCLES = 512;
+
+  bit     live_log [2][1024];
+  int     last_live [2];
+  int     rewinds [2];
+  int     fct_pending_cycle [2][$];
+  int     fct_pending_value [2][$];
 
   function automatic logic [31:0] payload_word(input int tag, input int index);
     return {tag[23:0], index[7:0]};
@@ -472,24 +521,87 @@ module port_tb #(
   int               record_words [2][$];
   logic [1:0]       fct_request;
   logic [1:0][7:0]  fct_request_value;
-  bit               fct_inject [2];
-  int               fct_inject_value [2];
+  int               fct_inject_at [2];
+  logic [8:0]       fct_inject_value [2];
   int               cycle_count = 0;
+  int               test_start = 0;
 
   always @(posedge clk) begin
     cycle_count <= cycle_count + 1;
   end
 
-  // Send one FCT from the test on lane 1 of port p
-  task automatic inject_fct(input int p, input int value);
-    fct_inject_value[p] = value;
-    fct_inject[p]       = 1'b1;
-    @(negedge clk);
-    @(negedge clk);
+  // Send one FCT from the test on lane 1 of port p, in the given cycle or the next one
+  task automatic inject_fct_at(input int p, input int value, input bit empty, input int cycle);
+    fct_inject_value[p] = {empty, value[7:0]};
+    fct_inject_at[p]    = cycle;
+    while (cycle_count <= cycle) begin
+      @(negedge clk);
+    end
   endtask
+
+  task automatic inject_fct(input int p, input int value, input bit empty);
+    inject_fct_at(p, value, empty, cycle_count + 1);
+  endtask
+
+  function automatic bit quiet_through(input int p, input int cycle);
+    if (cycle - QUIET_CYCLES + 1 < 0) begin
+      return 1'b0;
+    end
+    for (int t = cycle - QUIET_CYCLES + 1; t <= cycle; t++) begin
+      if (live_log[p][t % 1024]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Judge an FCT as dist takes it: a rewind, or else the rules on R_far and N
+  function automatic void take_fct(input int p, input int cycle, input logic [8:0] value);
+    int release_value;
+
+    release_value = int'(value[7:0]);
+    if (value[8] && quiet_through(p, cycle + 1)) begin
+      fct_sent[p]          = release_value;
+      next_header[p]       = release_value;
+      out_next_sequence[p] = release_value;
+      rewinds[p]++;
+    end else if (wrap(release_value - fct_sent[p]) <= wrap(next_header[p] - fct_sent[p])) begin
+      fct_sent[p] = release_value;
+    end
+  endfunction
 
   for (genvar p = 0; p < 2; p++) begin : g_monitor
     always @(posedge clk) begin
+      int  t;
+      bit  live;
+      bit  first_word;
+
+      // Log live cycles, marking the three before the first word of a record
+      t          = cycle_count;
+      first_word = rst_n && tx_wr_valid[p] != 2'b00 && !record_open[p];
+      live       = !rst_n || held_empty_of(p) != 2'b11 || tx_wr_valid[p] != 2'b00 || ev_link_reset[p];
+      live_log[p][t % 1024] = live;
+      if (first_word) begin
+        for (int k = 1; k <= 3; k++) begin
+          live_log[p][(t - k) % 1024] = 1'b1;
+        end
+      end
+      if (live) begin
+        last_live[p] = t;
+      end
+
+      // Restart the far-end view at a link reset, and judge the FCTs that dist has taken
+      if (ev_link_reset[p]) begin
+        fct_sent[p]          = 0;
+        next_header[p]       = 0;
+        out_next_sequence[p] = 0;
+        fct_pending_cycle[p].delete();
+        fct_pending_value[p].delete();
+      end
+      while (fct_pending_cycle[p].size() > 0 && fct_pending_cycle[p][0] + 4 <= t) begin
+        take_fct(p, fct_pending_cycle[p].pop_front(), 9'(fct_pending_value[p].pop_front()));
+      end
+
       fct_request[p] <= 1'b0;
       if (rst_n && tx_wr_valid[p] != 2'b00) begin
         if (!record_open[p]) begin
@@ -516,15 +628,19 @@ module port_tb #(
     end
 
     // Answer with FCT on the lane of the record, as the far reseq would
+    // The far end has released every frame up to the record, so its reorder buffer is empty.
     always @(negedge clk) begin
-      set_fct(p, 0, 1'b0, 8'd0);
-      set_fct(p, 1, 1'b0, 8'd0);
-      if (fct_inject[p]) begin
-        set_fct(p, 1, 1'b1, 8'(fct_inject_value[p]));
-        fct_inject[p] = 1'b0;
+      set_fct(p, 0, 1'b0, 9'd0);
+      set_fct(p, 1, 1'b0, 9'd0);
+      if (fct_inject_at[p] == cycle_count) begin
+        set_fct(p, 1, 1'b1, fct_inject_value[p]);
+        fct_pending_cycle[p].push_back(cycle_count);
+        fct_pending_value[p].push_back(int'(fct_inject_value[p]));
+        fct_inject_at[p] = -1;
       end else if (fct_request[p]) begin
-        set_fct(p, int'(record_lane[p]), 1'b1, fct_request_value[p]);
-        fct_sent[p] = int'(fct_request_value[p]);
+        set_fct(p, int'(record_lane[p]), 1'b1, {1'b1, fct_request_value[p]});
+        fct_pending_cycle[p].push_back(cycle_count);
+        fct_pending_value[p].push_back(int'({1'b1, fct_request_value[p]}));
       end
     end
 
@@ -540,36 +656,11 @@ module port_tb #(
     end
   end
 
-  function automatic int recovery_cycles();
-    return (2 * (skip_timeout == 8'd0 ? 1 : int'(skip_timeout)) + 2) * 256;
-  endfunction
-
-  for (genvar p = 0; p < 2; p++) begin : g_recovery
-    logic [1:0] running_before;
-
-    always @(posedge clk) begin
-      running_before <= lane_running[p];
-      if (rst_n && (lane_running[p] & ~running_before) != 2'b00 && wrap(next_header[p] - fct_sent[p]) != 0) begin
-        doubt_end[p] = next_header[p];
-      end
-      if (fct_sent[p] != fct_seen[p]) begin
-        fct_seen[p]         = fct_sent[p];
-        fct_change_cycle[p] = cycle_count;
-        if (doubt_end[p] >= 0 && (wrap(doubt_end[p] - fct_sent[p]) == 0 || wrap(doubt_end[p] - fct_sent[p]) > WINDOW)) begin
-          doubt_end[p] = -1;
-        end
-      end
-    end
-  end
-
   function automatic int lane_words(input int p, input int l, input int sequence_number);
     int first;
     int words;
 
     first = fct_sent[p];
-    if (charge_from[p] >= 0 && wrap(charge_from[p] - first) <= wrap(sequence_number - first)) begin
-      first = charge_from[p];
-    end
     words = 0;
     for (int s = first; wrap(s) != wrap(sequence_number + 1); s++) begin
       if (out_lane_of[p][wrap(s)] == l) begin
@@ -586,6 +677,7 @@ module port_tb #(
 
     sequence_number = int'(header[7:0]);
     headers[p]++;
+    last_header[p] = sequence_number;
     next_header[p] = wrap(sequence_number + 1);
     out_lane_of[p][sequence_number]   = int'(lane);
     if (int'(lane) == previous_lane[p]) begin
@@ -596,13 +688,6 @@ module port_tb #(
     if (wrap(sequence_number - fct_sent[p]) >= WINDOW) begin
       $display("port %0d: frame %0d sent outside the window from %0d", p, sequence_number, fct_sent[p]);
       errors++;
-    end
-    if (lane_words(p, 0, sequence_number) > 256 || lane_words(p, 1, sequence_number) > 256) begin
-      if (doubt_end[p] >= 0 && cycle_count - fct_change_cycle[p] >= recovery_cycles()) begin
-        charge_from[p] = sequence_number;
-        doubt_end[p]   = wrap(sequence_number + 1);
-        recoveries[p]++;
-      end
     end
     for (int l = 0; l < 2; l++) begin
       words = lane_words(p, l, sequence_number);
@@ -653,6 +738,7 @@ module port_tb #(
 
   // Reset the ports and the bench state
   task automatic restart(input bit far_running = 1'b1);
+    test_start = cycle_count;
     rst_n = 1'b0;
     for (int p = 0; p < 2; p++) begin
       for (int v = 0; v < 4; v++) begin
@@ -662,7 +748,7 @@ module port_tb #(
       out_next_sequence[p] = 0;
       fct_sent[p]          = 0;
       fct_auto[p]          = 1'b1;
-      fct_inject[p]        = 1'b0;
+      fct_inject_at[p]     = -1;
       drops[p]             = 0;
       repeated_lane[p]     = 0;
       previous_lane[p]     = 1;
@@ -672,13 +758,12 @@ module port_tb #(
       link_resets[p]       = 0;
       last_delivery[p]     = 0;
       max_outstanding[p]   = '{0, 0};
-      charge_from[p]       = -1;
-      recoveries[p]        = 0;
-      fct_seen[p]          = 0;
-      fct_change_cycle[p]  = cycle_count;
-      doubt_end[p]         = -1;
       next_header[p]       = 0;
       headers[p]           = 0;
+      last_header[p]       = -1;
+      rewinds[p]           = 0;
+      fct_pending_cycle[p].delete();
+      fct_pending_value[p].delete();
       for (int s = 0; s < 256; s++) begin
         out_lane_of[p][s]   = -1;
         in_lane_of[p][s]    = -1;
@@ -691,6 +776,7 @@ module port_tb #(
         set_link_reset_req(p, l, 1'b0);
         set_far_run_seen(p, l, 1'b0);
         set_rearm_seen(p, l, 1'b0);
+        set_hold_acks(p, l, 1'b0);
       end
     end
     route        = 32'hBA98FEDC;
@@ -744,6 +830,17 @@ module port_tb #(
   int    passed;
   string only;
   int    failed;
+
+  // Stop a test that waits for ever, and give the summary that the run script reads
+  localparam int TEST_LIMIT = 400000;
+
+  always @(posedge clk) begin
+    if (cycle_count - test_start > TEST_LIMIT) begin
+      $display("port_tb W=%0d: FAIL, test still running %0d cycles after its last restart", WINDOW, TEST_LIMIT);
+      $display("%0d passed, %0d failed", passed, failed + 1);
+      $finish;
+    end
+  end
 
   task automatic finish(input string name, input bit condition);
     if (errors == 0 && condition) begin
@@ -854,8 +951,44 @@ module port_tb #(
     finish("duplicate", delivered[1] == 6 && drops[0] == 4 && skips[0] == 0 && release_point[0] == 8'd6);
   endtask
 
+  // Lose the frames held by the given lanes of port p, as a hold-limit discard does
+  task automatic lose_held(input int p, input bit [1:0] lanes);
+    for (int l = 0; l < 2; l++) begin
+      if (lanes[l]) begin
+        set_lane(p, l, 1'b0, 1'b0);
+      end
+    end
+    repeat (100) @(negedge clk);
+    for (int l = 0; l < 2; l++) begin
+      if (lanes[l]) begin
+        discard_held(p, l);
+        set_hold_acks(p, l, 1'b0);
+        set_lane(p, l, 1'b1, 1'b1);
+      end
+    end
+  endtask
+
+  // Wait until port p has been quiet for the given number of cycles
+  task automatic wait_quiet(input int p, input int cycles);
+    while (cycle_count - 1 - last_live[p] < cycles) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Wait for the next record header of port p and give its link number, or -1
+  task automatic wait_header(input int p, input int count, input int limit, output int sequence_number);
+    int cycles;
+
+    cycles = 0;
+    while (headers[p] <= count && cycles < limit) begin
+      @(negedge clk);
+      cycles++;
+    end
+    sequence_number = headers[p] > count ? last_header[p] : -1;
+  endtask
+
   // Frames of 63 words and their headers fill each lane to exactly 256 words, and a lane restart
-  // opens no more before the credit recovery is due
+  // opens no more
   task automatic test_credit();
     int stalled_at;
     int held_before[2];
@@ -869,7 +1002,7 @@ module port_tb #(
         stalled_at = out_next_sequence[1];
         held_before = max_outstanding[1];
 
-        // Restart lane 0 while its frames are held; the recovery waits 33280 cycles at skip 64
+        // Restart lane 0 while its frames are charged
         set_lane(1, 0, 1'b0, 1'b0);
         repeat (300) @(negedge clk);
         set_lane(1, 0, 1'b1, 1'b1);
@@ -881,71 +1014,186 @@ module port_tb #(
 
         // Release everything
         fct_auto[1] = 1'b1;
-        fct_sent[1] = stalled_at;
-        inject_fct(1, stalled_at);
+        inject_fct(1, stalled_at, 1'b0);
       end
     join
     wait_delivered(40000);
     $display("  most words outstanding: lane 0 %0d, lane 1 %0d, stall after %0d frames", max_outstanding[1][0],
              max_outstanding[1][1], stalled_at);
     finish("credit", delivered[1] == 30 && stalled_at == 8 && held_before[0] == 256 && held_before[1] == 256
-                     && recoveries[1] == 0);
+                     && rewinds[1] == 0);
   endtask
 
-  // One lane whose frames the far end never took: after the lane restart that follows a hold-limit
-  // discard, the waiting frame goes once the recovery is due and not before, and the frames after it
-  // fill the lane again
-  task automatic test_hold_discard();
+  // Every frame in [R_far, N) is lost on both lanes: an empty FCT after the quiet time rewinds to its
+  // R, the next frame carries that number, and each lane takes 256 words again
+  task automatic test_rewind();
     int stalled_at;
-    int early;
-    int recovered_at;
-    int entry;
-    int waited;
+    int lost;
+    int far_after;
+    int first_after;
+    int sent_after;
 
     restart();
-    skip_timeout = 8'd1;
-    set_lane(1, 1, 1'b1, 1'b0);
     fct_auto[1] = 1'b0;
+    set_hold_acks(1, 0, 1'b1);
+    set_hold_acks(1, 1, 1'b1);
     fork
-      feed(0, 0, 8, 63, 63, 3, 2);
+      feed(0, 0, 20, 63, 63, 3, 2);
       begin
-        repeat (4000) @(negedge clk);
+        repeat (6000) @(negedge clk);
         stalled_at = out_next_sequence[1];
 
-        // Take lane 0 out of RUN and back, as after a hold-limit discard
-        set_lane(1, 0, 1'b0, 1'b0);
-        repeat (300) @(negedge clk);
-        set_lane(1, 0, 1'b1, 1'b1);
-        entry = cycle_count;
-        repeat (recovery_cycles() - 16) @(negedge clk);
-        early = headers[1];
-        while (headers[1] == early && cycle_count - entry < 2 * recovery_cycles()) begin
-          @(negedge clk);
-        end
-        waited = cycle_count - entry;
-        repeat (2000) @(negedge clk);
-        recovered_at = out_next_sequence[1];
+        // Discard both lanes' frames, then let the far end report R = 0 and an empty buffer
+        lose_held(1, 2'b11);
+        lost = discarded(1);
+        wait_quiet(1, 1000);
+        inject_fct(1, 0, 1'b1);
+        repeat (2) @(negedge clk);
+        far_after = int'(u_port_b.u_dist.far_release);
+        wait_header(1, headers[1], 2000, first_after);
+        repeat (6000) @(negedge clk);
+        sent_after = headers[1] - stalled_at;
 
-        // Release from the new frames on, as the far end does once it has skipped the lost numbers
+        // Release everything
         fct_auto[1] = 1'b1;
-        fct_sent[1] = recovered_at;
-        inject_fct(1, recovered_at);
+        inject_fct(1, sent_after, 1'b0);
       end
     join
     wait_delivered(40000);
-    $display("  %0d frames before the restart, %0d before the recovery, %0d after it, sent %0d cycles after the entry (recovery %0d cycles)",
-             stalled_at, early - stalled_at, recovered_at - early, waited, recovery_cycles());
-    finish("hold_discard", delivered[1] == 8 && stalled_at == 4 && early == 4 && recovered_at == 8
-                           && recoveries[1] == 1 && waited < recovery_cycles() + 64);
+    $display("  %0d frames lost, rewind to R_far %0d, first frame after it %0d, %0d frames sent before the next stall",
+             lost, far_after, first_after, sent_after);
+    finish("rewind", stalled_at == 8 && lost == 8 && far_after == 0 && first_after == 0 && sent_after == 8
+                     && rewinds[1] == 1 && fct_ignored[1] == 0 && delivered[1] == 20
+                     && max_outstanding[1][0] == 256 && max_outstanding[1][1] == 256);
   endtask
 
-  // After the link numbers wrap, frames around number 0 wait for credit far beyond the recovery time,
-  // but no lane has entered RUN while frames were in flight, so no recovery is due
-  task automatic test_wrap_hold();
+  // A frame held in a replay buffer blocks the rewind, and the empty FCT then follows the rules on
+  // R_far and N; once the buffer is acknowledged and the port has been quiet, the same FCT rewinds
+  task automatic test_rewind_held();
+    int stalled_at;
+    int blocked;
+    int ignored_ahead;
+    int far_ahead;
+    int first_taken;
+    int sent_taken;
+    int first_rewind;
+    int sent_rewind;
+
+    restart();
+    fct_auto[1] = 1'b0;
+    set_hold_acks(1, 0, 1'b1);
+    set_hold_acks(1, 1, 1'b1);
+    fork
+      feed(0, 0, 20, 63, 63, 3, 2);
+      begin
+        repeat (6000) @(negedge clk);
+        stalled_at = out_next_sequence[1];
+
+        // Lose lane 0's frames while lane 1 still holds its own
+        lose_held(1, 2'b01);
+        repeat (3000) @(negedge clk);
+        inject_fct(1, 0, 1'b1);
+        repeat (1000) @(negedge clk);
+        blocked = headers[1] - stalled_at;
+
+        // A value ahead of N is counted, and one inside [R_far, N] is taken
+        inject_fct(1, 20, 1'b1);
+        repeat (4) @(negedge clk);
+        ignored_ahead = fct_ignored[1];
+        far_ahead     = int'(u_port_b.u_dist.far_release);
+        inject_fct(1, 2, 1'b1);
+        wait_header(1, headers[1], 2000, first_taken);
+        repeat (2000) @(negedge clk);
+        sent_taken = headers[1] - stalled_at;
+
+        // Acknowledge lane 1, wait for the quiet time and send the same value again
+        set_hold_acks(1, 1, 1'b0);
+        wait_quiet(1, 1000);
+        inject_fct(1, 2, 1'b1);
+        wait_header(1, headers[1], 2000, first_rewind);
+        repeat (6000) @(negedge clk);
+        sent_rewind = headers[1] - stalled_at - sent_taken;
+
+        // Release everything
+        fct_auto[1] = 1'b1;
+        inject_fct(1, wrap(2 + sent_rewind), 1'b0);
+      end
+    join
+    wait_delivered(40000);
+    $display("  %0d frames after the blocked FCT, %0d ignored ahead, R_far %0d, then frames from %0d (%0d), after the rewind from %0d (%0d)",
+             blocked, ignored_ahead, far_ahead, first_taken, sent_taken, first_rewind, sent_rewind);
+    finish("rewind_held", stalled_at == 8 && blocked == 0 && ignored_ahead == 1 && far_ahead == 0 && first_taken == 8
+                          && sent_taken == 2 && first_rewind == 2 && sent_rewind == 8 && rewinds[1] == 1
+                          && fct_ignored[1] == 1 && delivered[1] == 20);
+  endtask
+
+  // An empty FCT rewinds only when dist takes it in the 512th quiet cycle or later, and one taken
+  // sooner follows the rules on R_far and N
+  // The offset counts quiet cycles up to and including the cycle in which dist takes the FCT, which
+  // is the cycle after the lane presents it.
+  task automatic test_rewind_quiet();
+    int    offsets [7] = '{300, 509, 510, 511, 512, 513, 600};
+    int    missed;
+    int    ignored_early;
+    bit    rewound;
+    string rewound_list;
+    string held_list;
+
+    missed        = 0;
+    ignored_early = -1;
+    rewound_list  = "";
+    held_list     = "";
+    foreach (offsets[i]) begin
+      restart();
+      fct_auto[1] = 1'b0;
+      set_hold_acks(1, 0, 1'b1);
+      set_hold_acks(1, 1, 1'b1);
+      fork
+        feed(0, 0, WINDOW + 4, 1, 1, 3, 1);
+        begin
+          repeat (4000) @(negedge clk);
+          lose_held(1, 2'b11);
+          wait_quiet(1, 100);
+          inject_fct_at(1, 0, 1'b1, last_live[1] + offsets[i] - 1);
+          if (offsets[i] < 400) begin
+            inject_fct(1, WINDOW + 10, 1'b1);
+            repeat (4) @(negedge clk);
+            ignored_early = fct_ignored[1];
+          end
+          repeat (300) @(negedge clk);
+          rewound = headers[1] > WINDOW;
+          if (rewound) begin
+            rewound_list = {rewound_list, $sformatf(" %0d", offsets[i])};
+          end else begin
+            held_list = {held_list, $sformatf(" %0d", offsets[i])};
+          end
+
+          // Let the late FCT rewind where the first did not
+          fct_auto[1] = 1'b1;
+          if (!rewound) begin
+            wait_quiet(1, 600);
+            inject_fct(1, 0, 1'b1);
+          end
+        end
+      join
+      wait_delivered(20000);
+      if (errors != 0 || rewound != (offsets[i] >= QUIET_CYCLES) || rewinds[1] != 1 || delivered[1] != WINDOW + 4) begin
+        $display("  offset %0d: rewound %0d, %0d rewinds, %0d delivered, %0d errors", offsets[i], rewound, rewinds[1],
+                 delivered[1], errors);
+        missed++;
+      end
+    end
+    errors = 0;
+    $display("  rewound at offsets%s, held at%s, ahead value %0d counted", rewound_list, held_list, ignored_early);
+    finish("rewind_quiet", missed == 0 && ignored_early == 1);
+  endtask
+
+  // A far end whose router waits sends FCTs with empty = 0, and dist waits for R_far to move for
+  // 100000 cycles, across a lane restart and the wrap of the link numbers, with no lane beyond 256 words
+  task automatic test_rewind_wait();
     int held;
 
     restart();
-    skip_timeout = 8'd1;
     set_lane(1, 1, 1'b1, 1'b0);
     feed(0, 0, 252, 1, 1, 3, 2);
     wait_delivered(40000);
@@ -953,19 +1201,163 @@ module port_tb #(
 
     // Links 252 to 254 of one word and 255 to 1 of 63 take 198 words, and link 2 waits
     fct_auto[1] = 1'b0;
-    feed(0, 252, 3, 1, 1, 3, 2);
-    feed(0, 255, 4, 63, 63, 3, 2);
-    repeat (6 * recovery_cycles()) @(negedge clk);
+    fork
+      begin
+        feed(0, 252, 3, 1, 1, 3, 2);
+        feed(0, 255, 4, 63, 63, 3, 2);
+      end
+      begin
+        // Repeat R_far at about the refresh interval of a far lane
+        for (int i = 0; i < 42; i++) begin
+          repeat (2400) @(negedge clk);
+          inject_fct(1, 252, 1'b0);
+          if (i == 10) begin
+            set_lane(1, 0, 1'b0, 1'b0);
+            repeat (300) @(negedge clk);
+            set_lane(1, 0, 1'b1, 1'b1);
+          end
+          if (i == 20) begin
+            inject_fct(1, 40, 1'b0);
+          end
+        end
+      end
+    join
     held = headers[1] - 252;
 
     // Release everything
     fct_auto[1] = 1'b1;
-    fct_sent[1] = wrap(252 + held);
-    inject_fct(1, wrap(252 + held));
+    inject_fct(1, wrap(252 + held), 1'b0);
     wait_delivered(20000);
-    $display("  %0d frames after link 251 before the release, most words outstanding %0d, %0d recoveries", held,
-             max_outstanding[1][0], recoveries[1]);
-    finish("wrap_hold", held == 6 && delivered[1] == 259 && recoveries[1] == 0);
+    $display("  %0d frames after link 251 before the release, most words outstanding %0d, %0d rewinds, %0d ignored",
+             held, max_outstanding[1][0], rewinds[1], fct_ignored[1]);
+    finish("rewind_wait", held == 6 && delivered[1] == 259 && rewinds[1] == 0 && fct_ignored[1] == 1
+                          && max_outstanding[1][0] == 198);
+  endtask
+
+  // A rewind takes its R wherever it lies, ahead of N after lost frames or behind R_far after a chip
+  // reset of the far end that was not taken as a link reset, and counts nothing
+  task automatic test_rewind_jump();
+    int lost;
+    int ignored_before;
+    int far_ahead;
+    int first_ahead;
+    int far_behind;
+    int first_behind;
+    int count;
+
+    restart();
+    feed(0, 0, 10, 1, 4, 3, 2);
+    wait_delivered(20000);
+    wait_quiet(1, 100);
+
+    // Lose four frames in flight
+    fct_auto[1] = 1'b0;
+    set_hold_acks(1, 0, 1'b1);
+    set_hold_acks(1, 1, 1'b1);
+    feed(0, 10, 4, 1, 4, 3, 2);
+    wait_delivered(20000);
+    lose_held(1, 2'b11);
+    lost = discarded(1);
+    wait_quiet(1, 1000);
+
+    // R ahead of N: counted with empty = 0, taken by a rewind with empty = 1
+    inject_fct(1, 60, 1'b0);
+    repeat (4) @(negedge clk);
+    ignored_before = fct_ignored[1];
+    inject_fct(1, 60, 1'b1);
+    repeat (2) @(negedge clk);
+    far_ahead   = int'(u_port_b.u_dist.far_release);
+    fct_auto[1] = 1'b1;
+    count       = headers[1];
+    fork
+      feed(0, 14, 4, 1, 4, 3, 2);
+      wait_header(1, count, 5000, first_ahead);
+    join
+    wait_delivered(20000);
+
+    // R = 0 from a far end that restarted without a link reset
+    wait_quiet(1, 1000);
+    inject_fct(1, 0, 1'b1);
+    repeat (2) @(negedge clk);
+    far_behind = int'(u_port_b.u_dist.far_release);
+    count      = headers[1];
+    fork
+      feed(0, 18, 4, 1, 4, 3, 2);
+      wait_header(1, count, 5000, first_behind);
+    join
+    wait_delivered(20000);
+    $display("  %0d frames lost, ahead: R_far %0d, first frame %0d; behind: R_far %0d, first frame %0d; %0d ignored",
+             lost, far_ahead, first_ahead, far_behind, first_behind, fct_ignored[1]);
+    finish("rewind_jump", lost == 4 && ignored_before == 1 && far_ahead == 60 && first_ahead == 60 && far_behind == 0
+                          && first_behind == 0 && rewinds[1] == 2 && fct_ignored[1] == 1 && delivered[1] == 22);
+  endtask
+
+  // Compare the FCT value that port p gives both lanes
+  task automatic check_release(input int p, input logic [8:0] expected_value, input string what, inout int wrong);
+    for (int l = 0; l < 2; l++) begin
+      if (lane_release(p, l) !== expected_value) begin
+        $display("  %s: lane %0d gets %h, expected %h", what, l, lane_release(p, l), expected_value);
+        wrong++;
+      end
+    end
+  endtask
+
+  // The lanes get the empty bit of the reorder buffer with R, and {1, 0} in a link-reset request cycle
+  task automatic test_empty_bit();
+    int tag;
+    int wrong;
+
+    restart();
+    tag = next_tag;
+    next_tag += 5;
+    wrong = 0;
+    check_release(0, 9'h100, "idle", wrong);
+
+    // Open frame 0, then release it
+    expect_frame(0, 0, tag, 4);
+    send_header(0, 0, 0, 0, 1);
+    send_payload(0, 0, tag, 0, 2, 1);
+    repeat (4) @(negedge clk);
+    check_release(0, 9'h000, "frame 0 open", wrong);
+    send_payload(0, 0, tag, 2, 2, 1);
+    send_end(0, 0, 4, 1'b1, 1);
+    repeat (60) @(negedge clk);
+    check_release(0, 9'h101, "frame 0 released", wrong);
+
+    // Commit frame 2 while frame 1 is missing
+    expect_frame(0, 0, tag + 1, 3);
+    expect_frame(0, 0, tag + 2, 5);
+    send_frame(0, 1, 2, 0, 5, tag + 2, 1'b1, 1);
+    repeat (60) @(negedge clk);
+    check_release(0, 9'h001, "frame 2 committed behind frame 1", wrong);
+    send_frame(0, 0, 1, 0, 3, tag + 1, 1'b1, 1);
+    repeat (100) @(negedge clk);
+    check_release(0, 9'h103, "frames 1 and 2 released", wrong);
+
+    // Roll back a bad frame
+    send_header(0, 1, 3, 0, 1);
+    send_payload(0, 1, tag + 3, 0, 2, 1);
+    repeat (4) @(negedge clk);
+    check_release(0, 9'h003, "frame 3 open", wrong);
+    send_end(0, 1, 2, 1'b0, 1);
+    repeat (4) @(negedge clk);
+    check_release(0, 9'h103, "frame 3 rolled back", wrong);
+
+    // Ask for a link reset while frame 4 waits behind frame 3
+    send_frame(0, 1, 4, 0, 2, tag + 4, 1'b1, 1);
+    repeat (60) @(negedge clk);
+    check_release(0, 9'h003, "frame 4 committed behind frame 3", wrong);
+    @(negedge clk);
+    set_link_reset_req(0, 0, 1'b1);
+    #1;
+    check_release(0, 9'h100, "link-reset request cycle", wrong);
+    @(negedge clk);
+    set_link_reset_req(0, 0, 1'b0);
+    repeat (10) @(negedge clk);
+    check_release(0, 9'h100, "after the link reset", wrong);
+    forget_link(0);
+    wait_delivered(2000);
+    finish("empty_bit", wrong == 0 && delivered[1] == 3 && link_resets[0] == 1);
   endtask
 
   // Short frames without FCT stop at the window, not at the credit
@@ -980,8 +1372,7 @@ module port_tb #(
         repeat (8000) @(negedge clk);
         stalled_at = out_next_sequence[1];
         fct_auto[1] = 1'b1;
-        fct_sent[1] = stalled_at;
-        inject_fct(1, stalled_at);
+        inject_fct(1, stalled_at, 1'b0);
       end
     join
     wait_delivered(20000);
@@ -1084,7 +1475,7 @@ module port_tb #(
     end
 
     // Send FCT ahead of anything dist has sent
-    inject_fct(0, 5);
+    inject_fct(0, 5, 1'b0);
     fork
       feed(0, 0, 20, 1, 10, 3, 2);
       feed(1, 20, 20, 1, 10, 3, 2);
@@ -1167,8 +1558,6 @@ module port_tb #(
   task automatic forget_link(input int p);
     out_next_sequence[p] = 0;
     fct_sent[p]          = 0;
-    charge_from[p]       = -1;
-    doubt_end[p]         = -1;
     next_header[p]       = 0;
     for (int s = 0; s < 256; s++) begin
       in_lane_of[p][s]  = -1;
@@ -1260,7 +1649,7 @@ module port_tb #(
                        && drops[0] == 0);
   endtask
 
-  // Only a lane in RUN when the requesting lane entered goes back to START, and the FCT value is the cleared one
+  // Only a lane in RUN when the requesting lane entered goes back to START, and the FCT value is the cleared one with the empty bit set
   // The requesting lane enters RUN in the cycle before its request, so lane 1 entering at offset -1 was in RUN
   // already, and offsets 0 to 2 enter with or after it.
   task automatic test_run_entry();
@@ -1288,7 +1677,7 @@ module port_tb #(
           set_lane(0, 1, 1'b1, 1'b1);
         end
         #1;
-        if (cycle >= 0 && (u_port_a.u_lane0.fct_release != 8'd0 || u_port_a.u_lane1.fct_release != 8'd0)) begin
+        if (cycle >= 0 && (lane_release(0, 0) != 9'h100 || lane_release(0, 1) != 9'h100)) begin
           stale++;
         end
         @(negedge clk);
@@ -1379,14 +1768,14 @@ module port_tb #(
     feed(1, 0, 20, 1, 10, 3, 2);
     wait_delivered(20000);
     held = int'(u_port_a.u_dist.far_release);
-    inject_fct(0, wrap(held - 3));
+    inject_fct(0, wrap(held - 3), 1'b0);
     repeat (4) @(negedge clk);
     quiet = fct_ignored[0];
     if (int'(u_port_a.u_dist.far_release) != held) begin
       $display("  release point %0d taken back to %0d", held, u_port_a.u_dist.far_release);
       errors++;
     end
-    inject_fct(0, wrap(held + 1));
+    inject_fct(0, wrap(held + 1), 1'b0);
     repeat (4) @(negedge clk);
     finish("stale_fct", held == 20 && quiet == 0 && fct_ignored[0] == 1 && int'(u_port_a.u_dist.far_release) == held);
   endtask
@@ -1452,8 +1841,12 @@ module port_tb #(
     if (only == "" || only == "skip_late") test_skip_late();
     if (only == "" || only == "duplicate") test_duplicate();
     if (only == "" || only == "credit") test_credit();
-    if (only == "" || only == "hold_discard") test_hold_discard();
-    if (only == "" || only == "wrap_hold") test_wrap_hold();
+    if (only == "" || only == "rewind") test_rewind();
+    if (only == "" || only == "rewind_held") test_rewind_held();
+    if (only == "" || only == "rewind_quiet") test_rewind_quiet();
+    if (only == "" || only == "rewind_wait") test_rewind_wait();
+    if (only == "" || only == "rewind_jump") test_rewind_jump();
+    if (only == "" || only == "empty_bit") test_empty_bit();
     if (only == "" || only == "window_limit") test_window_limit();
     if (only == "" || only == "wrap") test_wrap();
     if (only == "" || only == "route_discard") test_route_discard();

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
-rtl=$here/../../rtl
+rtl=${BENCH_RTL:-$here/../../rtl}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 work=${BUILD_DIR:-$here/../../build/unit}/lane
 mkdir -p "$work"

@@ -23,15 +23,16 @@ module sfr_lane (
   output logic        rx_off,
   output logic        tx_accept,
   output logic [8:0]  tx_space,
+  output logic        held_empty,
   input  logic        tx_wr_valid,
   input  logic [31:0] tx_wr_data,
   input  logic        tx_wr_last,
-  input  logic [7:0]  fct_release,
+  input  logic [8:0]  fct_release,
   output logic        rx_valid,
   output logic [1:0]  rx_kind,
   output logic [31:0] rx_data,
   output logic        fct_valid,
-  output logic [7:0]  fct_value,
+  output logic [8:0]  fct_value,
   output logic        ev_rx_bad,
   output logic        ev_retry,
   output logic        ev_ignored,
@@ -51,12 +52,23 @@ module sfr_lane (
   logic [1:0]  bench_rx_kind        = 2'd0;
   logic [31:0] bench_rx_data        = 32'd0;
   logic        bench_fct_valid      = 1'b0;
-  logic [7:0]  bench_fct_value      = 8'd0;
+  logic [8:0]  bench_fct_value      = 9'd0;
   int          link_reset_count     = 0;
   int          force_start_count    = 0;
   int          cut_records          = 0;
   logic        writing              = 1'b0;
   logic        running_seen         = 1'b0;
+
+  // Replay buffer occupancy, in frames
+  // A record is held from its first word until the far end acknowledges it, ack_delay cycles after
+  // its last word while the lane runs.
+  bit          bench_hold_acks      = 1'b0;
+  bit          bench_discard        = 1'b0;
+  int          ack_delay            = 40;
+  int          held_frames          = 0;
+  int          discarded_frames     = 0;
+  int          lane_cycle           = 0;
+  int          ack_due [$];
 
   assign txd             = 5'd0;
   assign running         = bench_running;
@@ -66,6 +78,7 @@ module sfr_lane (
   assign rx_off          = 1'b0;
   assign tx_accept       = bench_accept && enable;
   assign tx_space        = bench_space;
+  assign held_empty      = held_frames == 0 && !writing;
   assign rx_valid        = bench_rx_valid;
   assign rx_kind         = bench_rx_kind;
   assign rx_data         = bench_rx_data;
@@ -78,19 +91,61 @@ module sfr_lane (
   assign ev_run          = bench_running && !running_seen;
   assign ev_discard      = 1'b0;
 
+  // Hold records until acknowledged or discarded
+  // The count changes through a nonblocking update, so dist samples it like a register.
+  always @(posedge core_clk) begin
+    int held;
+    int open_record;
+
+    lane_cycle <= lane_cycle + 1;
+    held = held_frames;
+    open_record = int'(writing || (tx_wr_valid && !tx_wr_last));
+    if (!core_rst_n) begin
+      discarded_frames = 0;
+    end
+    if (!core_rst_n || link_reset) begin
+      held = 0;
+      ack_due.delete();
+    end else begin
+      if (tx_wr_valid && !writing) begin
+        held++;
+      end
+      if (tx_wr_valid && tx_wr_last) begin
+        ack_due.push_back(lane_cycle + ack_delay);
+      end
+      if (bench_discard) begin
+        discarded_frames += held - open_record;
+        held              = open_record;
+        ack_due.delete();
+        bench_discard     = 1'b0;
+      end
+      while (ack_due.size() > 0 && ack_due[0] <= lane_cycle && bench_running && !bench_hold_acks) begin
+        void'(ack_due.pop_front());
+        held--;
+      end
+    end
+    held_frames <= held;
+  end
+
   // Count link resets and forced restarts, and flag any reset that cuts a replay record
   always @(posedge core_clk) begin
     running_seen <= bench_running;
-    if (force_start) begin
-      force_start_count <= force_start_count + 1;
-    end
     if (tx_wr_valid) begin
       writing <= !tx_wr_last;
     end
-    if (link_reset) begin
-      link_reset_count <= link_reset_count + 1;
-      if (writing || tx_wr_valid) begin
-        cut_records <= cut_records + 1;
+    if (!core_rst_n) begin
+      link_reset_count  <= 0;
+      force_start_count <= 0;
+      cut_records       <= 0;
+    end else begin
+      if (force_start) begin
+        force_start_count <= force_start_count + 1;
+      end
+      if (link_reset) begin
+        link_reset_count <= link_reset_count + 1;
+        if (writing || tx_wr_valid) begin
+          cut_records <= cut_records + 1;
+        end
       end
     end
   end

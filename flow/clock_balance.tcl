@@ -622,10 +622,14 @@ proc delay_chain {need room} {
   return [list $chain $total]
 }
 
-# Insert a chain of delay cells ahead of an input pin, beside its cell
+# Insert a chain of delay cells ahead of an input pin, beside the pin
+# The pin, not the cell's origin, because an SRAM's origin can lie across the macro
+# from its clock pin.
 proc insert_chain {input chain} {
   global inserted
-  lassign [[$input getInst] getLocation] x y
+  set box [$input getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
   foreach cell $chain {
     set buffer [new_cell $cell clock_skew $x $y]
     [$buffer findITerm A] connect [$input getNet]

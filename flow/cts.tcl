@@ -796,7 +796,9 @@ proc sink_arrivals {net} {
 # few sinks near the root 0.25 ns before it, which together break the 0.6 ns skew
 # cap. A gate on a late branch moves one level up its tree, and early sinks get a
 # small buffer ahead of them, in up to three rounds. The reorder buffer read clocks
-# stay early on purpose.
+# stay early on purpose. Each small buffer starts at the first pin of its group: at
+# the cell's origin, run 031's buffer for port A's queue SRAM landed on the far side
+# of the macro and drove 0.33 pF to its clock pin (1.9 ns, 2.1 ns slew).
 set arrivals [sink_arrivals $tap_net]
 set median [lindex $arrivals [expr {[llength $arrivals] / 2}] 1]
 set late [expr {$median + 0.42}]
@@ -871,7 +873,9 @@ for {set round 1} {$round <= 3} {incr round} {
   set index 0
   dict for {net pins} $groups {
     set first [[ord::get_db_block] findInst [file dirname [lindex $pins 0]]]
-    lassign [$first getLocation] x y
+    set box [[$first findITerm [file tail [lindex $pins 0]]] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
     set loads {}
     foreach pin $pins {
       lappend loads [get_pins $pin]

@@ -354,11 +354,8 @@ module dulnain_edge_tb;
     board.route = value;
   endtask
 
-  // The far ends keep the same TIMERS.skip for the credit rule
   task automatic set_timers(int replay, int skip, int hold);
     reg_write(REG_TIMERS, {8'h00, 8'(hold), 8'(skip), 8'(replay)});
-    far(0).set_recovery(skip, core_period);
-    far(1).set_recovery(skip, core_period);
   endtask
 
   // Lanes stay in DISABLED after a chip reset until the route table and then CONTROL are written
@@ -2210,10 +2207,11 @@ module dulnain_edge_tb;
     end
   endtask
 
-  // Recovery after held-frame discards
+  // Credit after held-frame discards
   localparam real HOLD_LOS = 20000.0;
-  localparam real RECOVERY_LIMIT = 60000.0;
+  localparam real RELEASE_LIMIT = 60000.0;
   localparam real FRAME_TIME = 68.0 * WORD_TIME;
+  localparam real FCT_REFRESH = 256.0 * WORD_TIME;
 
   // TIMERS.skip of the next fresh start at both ends, and a shorter far skip timeout where a case
   // asks for one (0 keeps TIMERS.skip)
@@ -2263,9 +2261,17 @@ module dulnain_edge_tb;
     end
   endtask
 
+  // Frames from a far end, one word to max_length words long, on VCs in turn
+  task automatic queue_from(inout sfr_frame frames[$], input int port, int count, int max_length);
+    for (int i = 0; i < count; i++) begin
+      frames.push_back(board.make_frame(port, i % 4, $urandom_range(max_length, 1)));
+      far(port).queue_frame(frames[$]);
+    end
+  endtask
+
   // Queue four 64-word frames and a 1-word frame, either behind them on VC 0 or on VC 1 once dist has
   // had time to choose the first 64-word frame
-  task automatic queue_recovery(inout sfr_frame frames[$], input bit other_vc);
+  task automatic queue_later(inout sfr_frame frames[$], input bit other_vc);
     queue_for_a(frames, 4, 64, 0);
     if (other_vc)
       #10000.0;
@@ -2273,11 +2279,10 @@ module dulnain_edge_tb;
   endtask
 
   // Time from queueing frames at far end B until all have reached far end A when port A must first
-  // recover its credit: the way through port B, the recovery wait, one skip timeout of far end A for
-  // each lost link number, and the line time of the frames on one lane with an FCT wait
-  function automatic real recovery_limit(int lost, int frames);
-    return 3.0 * FRAME_TIME + far(0).recovery_ns() + lost * far(0).skip_limit * LANE_CYCLE
-           + (frames + 2) * FRAME_TIME;
+  // rewind: the way through port B, the quiet time and a full FCT refresh interval of the far lane,
+  // and the line time of the frames on one lane
+  function automatic real rewind_limit(int frames);
+    return 3.0 * FRAME_TIME + 512.0 * core_period + FCT_REFRESH + (frames + 2) * FRAME_TIME;
   endfunction
 
   function automatic int edfs_seen(int lane);
@@ -2304,6 +2309,35 @@ module dulnain_edge_tb;
                             edfs_seen(1), count, lanes));
   endtask
 
+  // Frames sent by a chip lane since its words were last forgotten, named by their first payload word
+  function automatic void ids_sent(int lane, ref int ids[$]);
+    bit open;
+    open = 0;
+    foreach (seen[lane][i]) begin
+      if (seen[lane][i].word.k && seen[lane][i].word.bytes[0] == K_SDF)
+        open = 1;
+      else if (open && !seen[lane][i].word.k) begin
+        ids.push_back(int'(32'(seen[lane][i].word.bytes) & 32'h007FFFFF));
+        open = 0;
+      end
+    end
+  endfunction
+
+  // Link numbers sent by the chip lanes in the mask since their words were last forgotten
+  function automatic int links_sent(bit [3:0] lanes);
+    bit sent[256];
+    int count;
+    count = 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (lanes[lane])
+        foreach (seen[lane][i])
+          if (seen[lane][i].word.k && seen[lane][i].word.bytes[0] == K_SDF && !sent[seen[lane][i].word.bytes[2]]) begin
+            sent[seen[lane][i].word.bytes[2]] = 1;
+            count++;
+          end
+    return count;
+  endfunction
+
   task automatic expect_irq(bit [15:0] bits, string check, string what);
     bit [31:0] value;
     reg_read(REG_IRQ_STATUS, value);
@@ -2311,12 +2345,14 @@ module dulnain_edge_tb;
       fail(check, $sformatf("IRQ_STATUS %08h after %s, bits %04h expected set", value, what, bits));
   endtask
 
-  // Wait for frames at far end A, and show the state of both far ends if any of them is missing
-  task automatic wait_delivered(sfr_frame frames[$], real limit_ns, string check, string what);
+  // Wait for frames at the far end of a port, and show the state of both far ends if any of them is missing
+  task automatic wait_delivered(sfr_frame frames[$], real limit_ns, string check, string what, input int port = 0);
     real start;
     int missing;
     int counts[4];
+    string end_name;
 
+    end_name = port == 0 ? "far end A" : "far end B";
     start = $realtime;
     missing = frames.size();
     while (missing > 0 && $realtime - start < limit_ns) begin
@@ -2326,20 +2362,21 @@ module dulnain_edge_tb;
         if (!board.records[frames[i].id].delivered)
           missing++;
     end
-    read_port(0, counts);
+    read_port(port, counts);
     if (missing > 0) begin
-      fail(check, $sformatf("%s: %0d of %0d frames not at far end A %0.1f us after %0.3f us (far release point %0d, %0d skips in the run, PORT_ERR A skipped %0d dropped %0d ignored FCT %0d)",
-                            what, missing, frames.size(), limit_ns / 1000.0, start / 1000.0, far(0).release_point,
-                            far(0).skips, counts[SKIPPED], counts[DROPPED], counts[FCT_IGNORED]));
+      fail(check, $sformatf("%s: %0d of %0d frames not at %s %0.1f us after %0.3f us (far release point %0d, %0d skips in the run, PORT_ERR %s skipped %0d dropped %0d ignored FCT %0d)",
+                            what, missing, frames.size(), end_name, limit_ns / 1000.0, start / 1000.0,
+                            far(port).release_point, far(port).skips, port == 0 ? "A" : "B", counts[SKIPPED],
+                            counts[DROPPED], counts[FCT_IGNORED]));
       $display("%s", partner_a.port.state());
       $display("%s", partner_b.port.state());
       foreach (frames[i])
         board.allow_loss_frame(frames[i].id);
     end
     else
-      note($sformatf("%s: %0d frames at far end A %0.1f us after %0.3f us, limit %0.1f us (far skips %0d, PORT_ERR A ignored FCT %0d)",
-                     what, frames.size(), ($realtime - start) / 1000.0, start / 1000.0, limit_ns / 1000.0,
-                     far(0).skips, counts[FCT_IGNORED]));
+      note($sformatf("%s: %0d frames at %s %0.1f us after %0.3f us, limit %0.1f us (far skips %0d, PORT_ERR %s ignored FCT %0d)",
+                     what, frames.size(), end_name, ($realtime - start) / 1000.0, start / 1000.0, limit_ns / 1000.0,
+                     far(port).skips, port == 0 ? "A" : "B", counts[FCT_IGNORED]));
   endtask
 
   // Far end A skips exactly the link numbers that it never received
@@ -2348,36 +2385,27 @@ module dulnain_edge_tb;
                  lost);
   endtask
 
-  // A frame that waits for credit after since can leave only once R_far has stood for the recovery time
-  function automatic void expect_after_recovery(sfr_frame frames[$], real since, string what);
-    real first;
-    first = first_arrival(frames);
-    if (first >= 0.0 && first - since < far(0).recovery_ns())
-      fail("recovery_early", $sformatf("%s: first frame at far end A %0.1f us after it was queued, before the recovery time of %0.1f us",
-                                       what, (first - since) / 1000.0, far(0).recovery_ns() / 1000.0));
-  endfunction
-
-  // Time at which the first of the frames reached far end A
-  function automatic real first_arrival(sfr_frame frames[$]);
-    real first;
-    first = -1.0;
-    foreach (frames[i]) begin
-      real at;
-      at = board.records[frames[i].id].delivered_at;
-      if (board.records[frames[i].id].delivered && (first < 0.0 || at < first))
-        first = at;
+  // After a rewind one of the later frames carries the link number that the far end waited for
+  function automatic void expect_rewound(sfr_frame later[$], bit [7:0] awaited, string what, int port = 0);
+    string links;
+    links = "";
+    foreach (later[i]) begin
+      if (board.records[later[i].id].out_link == int'(awaited))
+        return;
+      links = {links, $sformatf(" %0d", board.records[later[i].id].out_link)};
     end
-    return first;
+    fail("rewind_link", $sformatf("%s: no later frame at far end %s with link number %0d, which it waited for (links:%s)",
+                                  what, port == 0 ? "A" : "B", awaited, links));
   endfunction
 
   // Lanes of port A out of RUN past the hold limit with frames that the far end never took. The charge
-  // of those frames fills each lane, so the later frames wait for a credit recovery.
+  // of those frames fills each lane, and far end A holds nothing, so the later frames wait for a rewind.
   task automatic hold_stall_case(int phase, bit [1:0] port_lanes, bit other_vc);
     sfr_frame first[$];
     sfr_frame later[$];
     bit [3:0] lanes;
     int skips;
-    real queued;
+    bit [7:0] awaited;
 
     lanes = {2'b11, port_lanes};
     note($sformatf("phase %0d: three 64-word frames on each of lanes %02b of port A, far end deaf to them, then loss of signal, 1-word frame on VC %0d",
@@ -2405,22 +2433,21 @@ module dulnain_edge_tb;
     expect_irq(16'(port_lanes) << 12, "setup_hold_discard", "loss of signal past the hold limit");
     reg_expect(REG_STATUS, 32'(lanes), "status_after_los", 32'h0000000F);
 
-    // Port A must carry frames again once the recovery is due
+    // Port A must carry frames again once it has rewound to the release point of far end A
     skips = far(0).skips;
-    queued = $realtime;
-    queue_recovery(later, other_vc);
-    wait_delivered(later, recovery_limit(first.size(), later.size()), "frames_after_hold_discard",
-                   $sformatf("phase %0d", phase));
-    expect_skips(skips, first.size(), $sformatf("phase %0d", phase));
-    expect_after_recovery(later, queued, $sformatf("phase %0d", phase));
+    awaited = far(0).release_point;
+    queue_later(later, other_vc);
+    wait_delivered(later, rewind_limit(later.size()), "frames_after_hold_discard", $sformatf("phase %0d", phase));
+    expect_skips(skips, 0, $sformatf("phase %0d", phase));
+    expect_rewound(later, awaited, $sformatf("phase %0d", phase));
   endtask
 
-  // TIMERS.skip 4 (8.7 us) shortens the recovery wait from 282 us to 21.7 us. Far end A skips a lost
-  // number after 5 us, within twice the chip's skip timeout as the credit rule requires.
+  // TIMERS.skip keeps its reset value, because the rewind rests on no timer. Far end A would skip a
+  // missing number after 5 us, which shows a frame sent ahead of its release point at once.
   task automatic test_hold_stall();
     watchdog_ns = 1.0e6;
     #200.0;
-    case_skip = 4;
+    case_skip = 64;
     far_skip_ns = 5000.0;
     hold_stall_case(1, 2'b01, 1);
     hold_stall_case(2, 2'b01, 0);
@@ -2428,7 +2455,7 @@ module dulnain_edge_tb;
   endtask
 
   // Frames committed at far end A and held there while their ACKs are lost, so the credit that they
-  // take must stay counted after the discard until R_far passes them or a recovery is due
+  // take must stay counted after the discard until R_far passes them or far end A shows that it is empty
   task automatic hold_credit_case(int phase, bit first_only);
     sfr_frame first[$];
     sfr_frame later[$];
@@ -2473,25 +2500,26 @@ module dulnain_edge_tb;
     wait_running(4'hD, 20000.0, "lane_start_after_los");
     expect_irq(16'h1000, "setup_hold_discard", "loss of signal past the hold limit");
 
-    // The far end fails any frame that overruns its FIFO or passes the chip's charged words early
+    // The far end fails any frame that overruns its FIFO or passes the chip's charged words. Its FCTs
+    // show a reorder buffer that is not empty, so the chip must not rewind while it holds the frames.
     skips = far(0).skips;
-    queue_recovery(later, first_only);
-    #20000.0;
+    queue_later(later, first_only);
+    #(512.0 * core_period + 2.0 * FCT_REFRESH);
     note($sformatf("phase %0d: far FIFO of a0 holds %0d words before its release", phase, far(0).stored_words[0]));
     expect_count("committed_kept", "words in the far FIFO of a0 before its release", far(0).stored_words[0],
                  committed, committed);
     far(0).hold_release = 0;
 
     // The committed frames are released at once. With only the 1-word frame committed, R_far stops
-    // behind the lost frames, and the later frames wait for a recovery from the release on.
+    // behind the lost frames, far end A is then empty, and the later frames wait for a rewind to it.
     released = $realtime;
     if (first_only) begin
-      wait_delivered(later, recovery_limit(3, later.size()), "frames_after_recovery", $sformatf("phase %0d", phase));
-      expect_after_recovery(later, released, $sformatf("phase %0d", phase));
+      wait_delivered(later, rewind_limit(later.size()), "frames_after_rewind", $sformatf("phase %0d", phase));
+      expect_rewound(later, 8'd1, $sformatf("phase %0d", phase));
     end
     else
-      wait_delivered(later, RECOVERY_LIMIT, "frames_after_release", $sformatf("phase %0d", phase));
-    expect_skips(skips, first_only ? 3 : 0, $sformatf("phase %0d", phase));
+      wait_delivered(later, RELEASE_LIMIT, "frames_after_release", $sformatf("phase %0d", phase));
+    expect_skips(skips, 0, $sformatf("phase %0d", phase));
     committed = 0;
     foreach (first[i])
       if (board.records[first[i].id].delivered)
@@ -2502,10 +2530,11 @@ module dulnain_edge_tb;
                  first_only ? 1 : 3, first_only ? 1 : 3);
   endtask
 
-  // Frames committed at far end A and held there past the recovery time, with no lane entry since the
-  // link reset, when no frame was in flight. The link numbers have wrapped, so that the frames held
-  // lie around number 0. No recovery is due, so no frame may pass the charged words. Then a0 is
-  // filled to exactly 256 words again, which shows that every charge has come back.
+  // Frames committed at far end A and held there for several FCT refresh intervals after the quiet
+  // time, with no lane entry since the link reset. The link numbers have wrapped, so that the frames
+  // held lie around number 0. Far end A is not empty, so no rewind is due and no frame may pass the
+  // charged words. Then a0 is filled to exactly 256 words again, which shows that every charge has
+  // come back.
   task automatic hold_wrap_case(int phase);
     sfr_frame first[$];
     sfr_frame held[$];
@@ -2513,7 +2542,7 @@ module dulnain_edge_tb;
     sfr_frame blocked[$];
     real hold;
 
-    note($sformatf("phase %0d: frames around link number 0 committed at far end A and held there past the recovery time, no lane entry",
+    note($sformatf("phase %0d: frames around link number 0 committed at far end A and held there past the quiet time, no lane entry",
                    phase));
     fresh_start(4'hD);
     queue_for_a(first, 252, 1, 0);
@@ -2524,12 +2553,12 @@ module dulnain_edge_tb;
     far(0).hold_release = 1;
     queue_for_a(held, 3, 1, 0);
     queue_for_a(held, 4, 64, 0);
-    hold = 3.0 * far(0).recovery_ns() + 4.0 * FRAME_TIME;
+    hold = 512.0 * core_period + 3.0 * FCT_REFRESH + 4.0 * FRAME_TIME;
     #(hold);
     expect_count("committed_kept", $sformatf("words in the far FIFO of a0 after %0.1f us", hold / 1000.0),
                  far(0).stored_words[0], 201, 201);
     far(0).hold_release = 0;
-    wait_delivered(held, RECOVERY_LIMIT, "frames_after_release", $sformatf("phase %0d", phase));
+    wait_delivered(held, RELEASE_LIMIT, "frames_after_release", $sformatf("phase %0d", phase));
     #(64.0 * WORD_TIME + 2000.0);
 
     // Four frames of 63 words and their headers fill a0 to exactly 256 words, and one more word waits
@@ -2542,21 +2571,18 @@ module dulnain_edge_tb;
     far(0).hold_release = 0;
     foreach (blocked[i])
       fill.push_back(blocked[i]);
-    wait_delivered(fill, RECOVERY_LIMIT, "frames_after_fill", $sformatf("phase %0d", phase));
+    wait_delivered(fill, RELEASE_LIMIT, "frames_after_fill", $sformatf("phase %0d", phase));
   endtask
 
-  // TIMERS.skip 24 (52 us) makes the recovery wait 108 us, well beyond the time for which far end A
-  // holds the committed frames, and still keeps the case that needs a recovery short. Far end A skips
-  // a lost number after 5 us. The case without a lane entry sets TIMERS.skip 2, so that the far end
-  // can hold its frames for three recovery waits (13 us each) in a short run.
+  // Far end A skips a missing number after 5 us, so that a frame sent ahead of its release point shows
+  // at once
   task automatic test_hold_credit();
     watchdog_ns = 1.0e6;
     #200.0;
-    case_skip = 24;
+    case_skip = 64;
     far_skip_ns = 5000.0;
     hold_credit_case(1, 0);
     hold_credit_case(2, 1);
-    case_skip = 2;
     far_skip_ns = 0.0;
     hold_wrap_case(3);
   endtask
@@ -2567,10 +2593,11 @@ module dulnain_edge_tb;
     sfr_frame first[$];
     sfr_frame later[$];
     real start;
+    real restarted;
     bit far_flag;
     bit [31:0] value;
     int skips;
-    real queued;
+    int lead;
     string restart;
 
     if (long_reset)
@@ -2598,6 +2625,8 @@ module dulnain_edge_tb;
       fail("setup_lane_start", "far lane a0 not in RUN 20 us after a0 was enabled");
     #(offset);
     far_flag = far(0).link_reset_flag;
+    skips = far(0).skips;
+    restarted = $realtime;
     if (long_reset)
       far_restart(0, 12000.0);
     else begin
@@ -2618,26 +2647,32 @@ module dulnain_edge_tb;
       fail("setup_hold_discard", $sformatf("IRQ_STATUS %08h after the far restart, a0 discarded nothing", value));
 
     // The three frames fit in the credit, so all of them have link numbers once dist has written
-    // them, about 2 us after the entry. They stay charged, and the first later frame waits for a
-    // recovery. Far end A skips each lost number.
-    skips = far(0).skips;
-    queued = $realtime;
-    queue_recovery(later, round == 2 || round == 3);
-    wait_delivered(later, recovery_limit(first.size(), later.size()), "frames_after_far_restart",
+    // them, about 2 us after the entry. Those written before a0 left RUN are discarded and stay
+    // charged. A frame still waiting in dist then leaves at the entry with its link number, and
+    // far end A skips the lost numbers before it. Otherwise the later frames wait until the chip
+    // rewinds to far end A's release point of 0, and far end A skips nothing.
+    queue_later(later, round == 2 || round == 3);
+    wait_delivered(later, rewind_limit(later.size()) + 3.0 * far(0).skip_limit * LANE_CYCLE, "frames_after_far_restart",
                    $sformatf("phase %0d", round));
-    note($sformatf("phase %0d: far end A skipped %0d link numbers", round, far(0).skips - skips));
-    expect_count("far_skips", $sformatf("phase %0d: link numbers skipped by far end A", round), far(0).skips - skips,
-                 offset < 1700.0 ? 1 : 3, 3);
-    if (far(0).skips - skips == 3)
-      expect_after_recovery(later, queued, $sformatf("phase %0d", round));
+    lead = -1;
+    foreach (first[i])
+      if (board.records[first[i].id].delivered && board.records[first[i].id].delivered_at > restarted
+          && (lead < 0 || board.records[first[i].id].out_link < lead))
+        lead = board.records[first[i].id].out_link;
+    note($sformatf("phase %0d: far end A skipped %0d link numbers, first frame after its restart at link number %0d",
+                   round, far(0).skips - skips, lead < 0 ? board.records[later[0].id].out_link : lead));
+    if (lead < 0) begin
+      lead = 0;
+      expect_rewound(later, 8'd0, $sformatf("phase %0d", round));
+    end
+    expect_skips(skips, lead, $sformatf("phase %0d", round));
   endtask
 
-  // TIMERS.skip 4 (8.7 us) shortens the recovery wait from 282 us to 21.7 us, and far end A skips a
-  // lost number after 5 us
+  // Far end A skips a missing number after 5 us
   task automatic test_rearm_stall();
     watchdog_ns = 1.0e6;
     #200.0;
-    case_skip = 4;
+    case_skip = 64;
     far_skip_ns = 5000.0;
     for (int round = 0; round < 4; round++)
       rearm_round(round + 1, 600.0 + 1100.0 * round + $urandom_range(200, 0), round % 2 == 0);
@@ -2646,10 +2681,10 @@ module dulnain_edge_tb;
   // Repeated discards on one lane
   // Lane a0 alone carries port A, and far end A loses every frame of a0 on the wire and answers none.
   // Two 64-word frames leave on a0, and each loss of signal outlasts the hold limit, so a0 discards
-  // what it holds. The next frame reaches port A while a0 is out of RUN and leaves after the entry,
-  // to be lost as well: a 64-word frame, then for a third discard a 60-word frame that fills the
-  // charged words of a0 to exactly 256. Four 64-word frames must then get through once a recovery is
-  // due, and far end A skips the lost numbers.
+  // what it holds. The next frame reaches port A while a0 is out of RUN and leaves at the entry,
+  // before the far lane's first FCT, to be lost as well: a 64-word frame, then for a third discard a
+  // 60-word frame that fills the charged words of a0 to exactly 256. Four 64-word frames must then
+  // get through once far end A has let port A rewind, and far end A skips no link number.
   task automatic discard_round(int round, int discards, real offset);
     sfr_frame lost[$];
     sfr_frame later[$];
@@ -2683,23 +2718,21 @@ module dulnain_edge_tb;
         wait_edfs(2'b01, 1, "setup_frame_after_entry");
     end
 
-    // Far end A takes frames again, and the later frames wait for a recovery
+    // Far end A takes frames again, and the later frames leave with the link numbers from its
+    // release point of 0
     far_lane(0).lose_frames = 0;
     queued = $realtime;
     queue_for_a(later, 4, 64, 0);
-    wait_delivered(later, recovery_limit(lost.size(), later.size()), "frames_after_discards",
-                   $sformatf("phase %0d", round));
-    expect_skips(skips, lost.size(), $sformatf("phase %0d", round));
-    expect_after_recovery(later, queued, $sformatf("phase %0d", round));
-    if (first_arrival(later) >= 0.0)
-      note($sformatf("phase %0d: %0d lost frames, recovery wait %0.1f us, far skip timeout %0.1f us, first later frame %0.1f us after queueing",
-                     round, lost.size(), far(0).recovery_ns() / 1000.0, far(0).skip_limit * LANE_CYCLE / 1000.0,
-                     (first_arrival(later) - queued) / 1000.0));
+    wait_delivered(later, rewind_limit(later.size()), "frames_after_discards", $sformatf("phase %0d", round));
+    expect_skips(skips, 0, $sformatf("phase %0d", round));
+    expect_rewound(later, 8'd0, $sformatf("phase %0d", round));
+    if (board.records[later[0].id].delivered)
+      note($sformatf("phase %0d: %0d lost frames, first later frame %0.1f us after queueing", round, lost.size(),
+                     (board.records[later[0].id].delivered_at - queued) / 1000.0));
   endtask
 
-  // Most rounds set TIMERS.skip 4 (8.7 us) at both ends, which makes the recovery wait 21.7 us and
-  // each skip at far end A 8.7 us, so that they can vary the loss of signal over many phases. Other
-  // rounds keep the reset value 64 (282 us and 138.8 us) and the largest value 255 (1.11 ms and 553 us).
+  // The rounds vary TIMERS.skip at both ends, from 4 (8.7 us) to the largest value 255 (553 us), which
+  // must change nothing at port A, and the phase of each loss of signal
   int discard_skips[$] = '{4, 4, 4, 4, 4, 4, 64, 255, 4, 64};
 
   task automatic test_double_discard();
@@ -2714,14 +2747,17 @@ module dulnain_edge_tb;
     far_discard_round(discard_skips.size() + 1, 1000.0 * $urandom_range(12, 0));
   endtask
 
-  // The same two discards at far end B, whose own dist must recover its credit on b0. Frames from
-  // far end B on b0 never reach the chip, and far lane b0 discards them once it has been out of RUN
-  // for 256 lane cycles. The chip skips the lost numbers after its own skip timeout.
+  // The same two discards at far end B, whose own dist must rewind on b0. Frames from far end B on
+  // b0 never reach the chip, and far lane b0 discards them once it has been out of RUN for 256 lane
+  // cycles. Port B of the chip holds nothing, so each FCT of the chip that reaches far end B after
+  // its quiet time, on either lane, rewinds it to the chip's release point of 0. A frame stamped
+  // after a rewind and then lost leaves a number that the chip skips, once the later frames are
+  // committed behind it.
   task automatic far_discard_round(int round, real offset);
     sfr_frame lost[$];
     sfr_frame later[$];
     int counts[4];
-    int recoveries;
+    int rewinds;
     int stamped;
     int discards;
     real limit;
@@ -2732,7 +2768,7 @@ module dulnain_edge_tb;
     far(1).lane_allowed[1] = 0;
     far_lane(2).hold_limit = 256;
     far_lane(2).drop_frame = 1000000;
-    recoveries = far(1).recoveries;
+    rewinds = far(1).rewinds;
     stamped = far(1).stamped;
     discards = far_lane(2).hold_discards;
     for (int k = 0; k < 3; k++)
@@ -2756,19 +2792,265 @@ module dulnain_edge_tb;
     end
     expect_count("setup_far_discards", "frames discarded by far lane b0", far_lane(2).hold_discards - discards, 3, 3);
 
-    // Far lane b0 sends again, and the later frames wait at far end B for its recovery
+    // Far lane b0 sends again, and the later frames wait at far end B for its rewind, which needs its
+    // own quiet time of 10.24 us and a full FCT refresh interval of the chip
     far_lane(2).drop_frame = 0;
-    limit = 3.0 * FRAME_TIME + far(1).recovery_ns() + 3.0 * case_skip * 256.0 * core_period + 8.0 * FRAME_TIME;
+    limit = 3.0 * FRAME_TIME + 512.0 * 2.0 * LANE_CYCLE + FCT_REFRESH + 3.0 * case_skip * 256.0 * core_period
+            + 8.0 * FRAME_TIME;
     for (int k = 0; k < 4; k++) begin
       later.push_back(board.make_frame(1, 0, 64));
       far(1).queue_frame(later[$]);
     end
     wait_delivered(later, limit, "frames_after_far_discards", $sformatf("phase %0d", round));
-    expect_count("far_recovery", "credit recoveries of far end B", far(1).recoveries - recoveries, 1, 1);
     read_port(1, counts);
-    expect_count("chip_skips", "PORT_ERR B skipped frames", counts[SKIPPED], 3, 3);
+    note($sformatf("phase %0d: far end B rewound %0d times, first later frame at link number %0d, PORT_ERR B skipped %0d",
+                   round, far(1).rewinds - rewinds, board.records[later[0].id].link_seq, counts[SKIPPED]));
+    expect_count("far_rewinds", "rewinds of far end B", far(1).rewinds - rewinds, 1, 2);
+    expect_count("chip_skips", "PORT_ERR B skipped frames", counts[SKIPPED], board.records[later[0].id].link_seq,
+                 board.records[later[0].id].link_seq);
     far(1).lane_allowed[1] = 1;
     far_lane(2).hold_limit = 1024;
+  endtask
+
+  // A far router that waits
+  // Far end B commits six 64-word frames, three a lane, and holds them, as a router does that waits
+  // for room in a full VC region. Four more frames wait at port B for credit. A restart of b1, by an
+  // INIT or by loss of signal, must open no credit however long far end B waits, because its FCTs
+  // show a reorder buffer that is not empty.
+  task automatic far_wait_round(int round, real period, bit by_los);
+    sfr_frame frames[$];
+    int drops;
+    int skips;
+    real start;
+    real hold;
+
+    note($sformatf("phase %0d: core clock %0.3f ns, far end B holds six frames, b1 restarts by %s", round, period,
+                   by_los ? "loss of signal" : "INIT"));
+    core_period = period;
+    case_skip = 64;
+    far_skip_ns = 0.0;
+    fresh_start(4'hF);
+    reg_write(REG_TIMERS, TIMERS_DEFAULT);
+    far(1).hold_release = 1;
+    drops = far(1).drops;
+    skips = far(1).skips;
+
+    // Ten 64-word frames from far end A on the four VCs in turn
+    for (int i = 0; i < 10; i++) begin
+      frames.push_back(board.make_frame(0, i % 4, 64));
+      far(0).queue_frame(frames[$]);
+    end
+    start = $realtime;
+    while (far(1).stored_words[0] + far(1).stored_words[1] < 390 && $realtime - start < 40000.0)
+      #200.0;
+    #(4.0 * FRAME_TIME);
+    expect_count("setup_committed", "words committed in the far FIFO of b0", far(1).stored_words[0], 195, 195);
+    expect_count("setup_committed", "words committed in the far FIFO of b1", far(1).stored_words[1], 195, 195);
+    expect_count("setup_sent", "link numbers sent on b0 and b1", links_sent(4'b1100), 6, 6);
+    if (far_lane(2).reply_pending || far_lane(3).reply_pending)
+      fail("setup_acked", "far end B has not sent every ACK");
+
+    // Restart b1 while the far router waits
+    if (by_los)
+      hold_los(3, 200.0 + 1.0 * $urandom_range(1800, 0));
+    else
+      far_lane(3).enter_start("test");
+    wait_running(4'hF, 20000.0, "lane_start_after_restart");
+    expect_irq(16'h0088, "setup_restart", "the restart of b1");
+
+    // Hold the frames for 195 units of the reset TIMERS.skip (423 us at 118 MHz), far beyond any
+    // time-based credit recovery
+    hold = 1.5 * (2.0 * 64.0 + 2.0) * 256.0 * period;
+    #(hold);
+    note($sformatf("phase %0d: after %0.1f us far end B holds %0d and %0d words, %0d link numbers sent on b0 and b1",
+                   round, hold / 1000.0, far(1).stored_words[0], far(1).stored_words[1], links_sent(4'b1100)));
+    expect_count("committed_kept", "words in the far FIFO of b0 before the release", far(1).stored_words[0], 195, 195);
+    expect_count("committed_kept", "words in the far FIFO of b1 before the release", far(1).stored_words[1], 195, 195);
+    expect_count("credit_held", "link numbers sent on b0 and b1 before the release", links_sent(4'b1100), 6, 6);
+
+    // The far router goes on
+    far(1).hold_release = 0;
+    wait_delivered(frames, RELEASE_LIMIT, "frames_after_far_wait", $sformatf("phase %0d", round), 1);
+    expect_count("far_drops", "frames dropped by far end B", far(1).drops - drops, 0, 0);
+    expect_count("far_skips", "link numbers skipped by far end B", far(1).skips - skips, 0, 0);
+  endtask
+
+  task automatic test_far_wait_entry();
+    watchdog_ns = 4.0e6;
+    #200.0;
+    far_wait_round(1, 8.47, 0);
+    far_wait_round(2, 8.47, 1);
+    far_wait_round(3, 13.333, 0);
+    far_wait_round(4, 13.333, 1);
+  endtask
+
+  // A window of lost frames
+  // Port A runs on a0 alone. Far end A loses every frame of a0 on the wire and answers none, so 64
+  // one-word frames fill the window of 64 link numbers. A loss of signal past the hold limit discards
+  // them, and far end A, which holds nothing, lets port A rewind. The six frames held back and four
+  // 64-word frames must then leave with the link numbers that far end A waits for.
+  task automatic test_lost_window();
+    sfr_frame first[$];
+    sfr_frame rest[$];
+    int sent[$];
+    int again[$];
+    bit lost[int];
+    int skips;
+    int resent;
+
+    watchdog_ns = 2.0e6;
+    #200.0;
+    note("phase 1: 70 one-word frames for port A on a0 alone, far end A loses every one");
+    case_skip = 64;
+    far_skip_ns = 0.0;
+    fresh_start(4'hD);
+    set_timers(255, 64, 1);
+    far_lane(0).lose_frames = 1;
+    skips = far(0).skips;
+    for (int i = 0; i < 70; i++)
+      queue_for_a(first, 1, 1, i % 4);
+    wait_edfs(2'b01, 64, "setup_window_sent");
+    #(4.0 * FRAME_TIME);
+    ids_sent(0, sent);
+    foreach (sent[i])
+      lost[sent[i]] = 1;
+    foreach (first[i])
+      if (!lost.exists(first[i].id))
+        rest.push_back(first[i]);
+      else
+        board.allow_loss_frame(first[i].id);
+    note($sformatf("phase 1: a0 sent %0d frames, %0d held back", lost.num(), rest.size()));
+    expect_count("window_sent", "frames sent on a0 before the loss of signal", lost.num(), 64, 64);
+
+    note("phase 2: a0 loses signal for 20 us, past the hold limit");
+    hold_los(0, HOLD_LOS);
+    far_lane(0).lose_frames = 0;
+    forget_seen();
+    wait_running(4'hD, 20000.0, "lane_start_after_los");
+    expect_irq(16'h1000, "hold_discard", "loss of signal past the hold limit");
+
+    note("phase 3: four 64-word frames for port A");
+    queue_for_a(rest, 4, 64, 0);
+    wait_delivered(rest, 1200000.0, "frames_after_lost_window", "phase 3");
+    expect_skips(skips, 0, "phase 3");
+    expect_rewound(rest, 8'd0, "phase 3");
+
+    // None of the 64 discarded frames leaves again
+    ids_sent(0, again);
+    resent = 0;
+    foreach (again[i])
+      if (lost.exists(again[i]))
+        resent++;
+    note($sformatf("phase 3: a0 discarded %0d frames at its hold limit and sent %0d frames after its entry, %0d of them discarded ones",
+                   lost.num(), again.size(), resent));
+    expect_count("discard_resent", "discarded frames sent again on a0", resent, 0, 0);
+  endtask
+
+  // Link numbers ahead after a chip reset
+  // A chip reset at one end that the other end does not take as a link reset leaves the other end's
+  // next link number 100 ahead of the reset end's release point of 0, so that all its frames fall
+  // outside the window. The end that sends them must rewind to that release point once it is quiet,
+  // in either direction. With frames in flight at the restart, the 64 sent before the rewind are lost.
+  task automatic ahead_round(int round, bit chip_ahead, bit in_flight);
+    sfr_frame setup_a[$];
+    sfr_frame setup_b[$];
+    sfr_frame flight[$];
+    sfr_frame later_a[$];
+    sfr_frame later_b[$];
+    int resets;
+    int rewinds;
+    int drops;
+    int skips;
+    int lost;
+    int counts[4];
+    bit [31:0] value;
+
+    note($sformatf("phase %0d: %s, %s", round,
+                   chip_ahead ? "far end A restarts, the chip 100 link numbers ahead" :
+                                "the chip restarts, far end A 100 link numbers ahead",
+                   in_flight ? "70 frames in flight" : "no frame in flight"));
+
+    // The chip stays unarmed after the link reset, because far end A sends it no frame and its FCT
+    // and INIT words carry link_reset 1 until its own restart
+    far(0).flag_held = chip_ahead;
+    fresh_start(4'hF);
+    if (chip_ahead)
+      queue_from(setup_b, 1, 100, 1);
+    else begin
+      queue_from(setup_a, 0, 100, 1);
+      queue_from(setup_b, 1, 30, 1);
+      wait_delivered(setup_a, 100000.0, "setup_delivered", $sformatf("phase %0d", round), 1);
+    end
+    wait_delivered(setup_b, 100000.0, "setup_delivered", $sformatf("phase %0d", round));
+    #(FCT_REFRESH);
+    resets = far(0).link_resets;
+    rewinds = far(0).rewinds;
+    drops = far(0).drops;
+    skips = far(0).skips;
+
+    if (chip_ahead) begin
+      far_restart(0, 20.0);
+      far(0).flag_held = 0;
+      if (in_flight)
+        queue_from(flight, 1, 70, 1);
+      wait_running(4'hF, 20000.0, "lane_start_after_far_reset");
+      reg_read(REG_IRQ_STATUS, value);
+      if (value[8])
+        fail("setup_no_link_reset", $sformatf("IRQ_STATUS %08h: the chip took the far restart as a link reset", value));
+    end
+    else begin
+      // Far end A is put straight into the state that it would be in had every word that re-arms
+      // it since the link reset been lost
+      far(0).link_armed = 0;
+      chip_reset(20.0);
+      wait_far_left(4'hF, 5000.0, "setup_far_left");
+      if (in_flight)
+        queue_from(flight, 0, 70, 1);
+      start_lanes();
+      wait_running(4'hF, 20000.0, "lane_start_after_chip_reset");
+      expect_count("setup_no_link_reset", "link resets of far end A", far(0).link_resets - resets, 0, 0);
+    end
+
+    // Without frames in flight the rewind is due at the first FCT with the empty bit after the quiet time
+    if (!in_flight)
+      #(2.0 * FCT_REFRESH);
+    queue_from(later_a, 0, 8, 16);
+    queue_from(later_b, 1, 8, 16);
+    wait_delivered(later_b, 200000.0, "frames_to_far_a", $sformatf("phase %0d", round));
+    wait_delivered(later_a, 200000.0, "frames_from_far_a", $sformatf("phase %0d", round), 1);
+    #(4.0 * FRAME_TIME);
+
+    lost = 0;
+    foreach (flight[i])
+      if (!board.records[flight[i].id].delivered)
+        lost++;
+    read_port(0, counts);
+    note($sformatf("phase %0d: %0d of %0d frames in flight lost, far end A dropped %0d and rewound %0d times, PORT_ERR A dropped %0d",
+                   round, lost, flight.size(), far(0).drops - drops, far(0).rewinds - rewinds, counts[DROPPED]));
+    expect_count("flight_lost", "frames in flight lost", lost, in_flight ? 64 : 0, in_flight ? 64 : 0);
+    expect_count("far_skips", "link numbers skipped by far end A", far(0).skips - skips, 0, 0);
+    expect_count("chip_skips", "PORT_ERR A skipped frames", counts[SKIPPED], 0, 0);
+    if (chip_ahead) begin
+      expect_count("far_drops", "frames dropped by far end A", far(0).drops - drops, lost, lost);
+      if (!in_flight)
+        expect_rewound(later_b, 8'd0, $sformatf("phase %0d", round));
+    end
+    else begin
+      expect_count("chip_drops", "PORT_ERR A dropped frames", counts[DROPPED], lost, lost);
+      expect_count("far_rewinds", "rewinds of far end A", far(0).rewinds - rewinds, 1, 1);
+      expect_rewound(later_b, 8'd30, $sformatf("phase %0d", round));
+    end
+  endtask
+
+  task automatic test_rearm_ahead();
+    watchdog_ns = 3.0e6;
+    #200.0;
+    case_skip = 64;
+    far_skip_ns = 0.0;
+    ahead_round(1, 0, 0);
+    ahead_round(2, 0, 1);
+    ahead_round(3, 1, 0);
+    ahead_round(4, 1, 1);
   endtask
 
   // Sustained payload rate
@@ -3872,6 +4154,9 @@ module dulnain_edge_tb;
       "hold_credit": test_hold_credit();
       "rearm_stall": test_rearm_stall();
       "double_discard": test_double_discard();
+      "far_wait_entry": test_far_wait_entry();
+      "lost_window": test_lost_window();
+      "rearm_ahead": test_rearm_ahead();
       "rate_credit": test_rate_credit();
       "resend_answers": test_resend_answers();
       "link_reset_entry": test_link_reset_entry();

@@ -390,11 +390,8 @@ module dulnain_tb;
     board.route = value;
   endtask
 
-  // The far ends keep the same TIMERS.skip for the credit rule
   task automatic set_timers(int replay, int skip, int hold);
     reg_write(REG_TIMERS, {8'h00, 8'(hold), 8'(skip), 8'(replay)});
-    far(0).set_recovery(skip, core_period);
-    far(1).set_recovery(skip, core_period);
   endtask
 
   // Lanes stay in DISABLED after a chip reset until the route table and then CONTROL are written
@@ -1808,7 +1805,7 @@ module dulnain_tb;
     end
 
     // Check the fill, and again after a restart of the filled lanes, which must open no credit. The
-    // chip's credit recovery waits 282 us at the reset TIMERS.skip, far longer than the round holds.
+    // far end holds the frames, so its FCTs show no empty reorder buffer and the chip cannot rewind.
     wait_fill_quiet(lane_index, 10000.0);
     for (int restart = 0; restart < 2; restart++) begin
       string when;

@@ -304,10 +304,8 @@ package sfr_partner_pkg;
 
     // Lane start states
     function void enter_start(string reason);
-      if (running) begin
+      if (running)
         note($sformatf("%s leaves RUN (%s)", name, reason));
-        port.lane_left_run();
-      end
       running = 0;
       start_num++;
       got_init = 0;
@@ -658,16 +656,18 @@ package sfr_partner_pkg;
         return word;
       end
 
-      // Advertise the release point
+      // Advertise the release point, with the empty bit taken at the same step
       if ((port.release_point != fct_last && fct_slots >= 64) || fct_slots >= 256) begin
+        bit empty;
         fct_last = port.release_point;
         fct_slots = 0;
-        port.advertise(fct_last);
+        empty = port.reorder_empty();
+        port.advertise(fct_last, empty);
         if (drop_fct > 0)
           drop_fct--;
         else begin
           fct_out++;
-          word = fct_word(fct_last);
+          word = fct_word(fct_last, empty);
           if (corrupt[ERR_FCT] > 0) begin
             corrupt[ERR_FCT]--;
             return flip_byte_bit(word, 1, 3);
@@ -684,13 +684,15 @@ package sfr_partner_pkg;
       return idle_word();
     endfunction
 
-    // FCT b2 bit 0 carries the port's link-reset flag
-    function word_t fct_word(bit [7:0] value);
-      return control_word(K_FCT, value, {7'b0, port.link_reset_flag});
+    // FCT b2 carries the empty bit and the port's link-reset flag
+    // A word that a test injects claims no empty reorder buffer unless asked, so that it can never
+    // start a rewind at the chip.
+    function word_t fct_word(bit [7:0] value, bit empty = 0);
+      return control_word(K_FCT, value, {6'b0, empty, port.sent_flag()});
     endfunction
 
     function word_t init_word(bit ack_valid, bit running_bit);
-      return control_word(K_INIT, {start_num, far_num}, {ack_valid, running_bit, port.link_reset_flag, 5'b0});
+      return control_word(K_INIT, {start_num, far_num}, {ack_valid, running_bit, port.sent_flag(), 5'b0});
     endfunction
 
     function void start_frame();
@@ -1039,7 +1041,7 @@ package sfr_partner_pkg;
         K_INIT: got_init_word(word.bytes[1], word.bytes[2]);
         K_ACK: if (running) ack_received(word.bytes[1], word_end);
         K_NACK: if (running) nack_received(word.bytes[1], word_end);
-        K_FCT: if (running) port.fct_received(index, word.bytes[1]);
+        K_FCT: if (running) port.fct_received(index, word.bytes[1], word.bytes[2][1]);
         K_SDF: if (running) got_sdf(word);
         K_EDF: if (running && rx_in_frame) got_edf(word);
         default: control_bad++;
@@ -1082,8 +1084,8 @@ package sfr_partner_pkg;
     function void check_fct_flag(bit [7:0] b2);
       if (!expect_clean)
         return;
-      if (b2[7:1] != 0)
-        fail("fct_format", $sformatf("%s: FCT from the chip with b2 %02h, bits 7:1 must be 0", name, b2));
+      if (b2[7:2] != 0)
+        fail("fct_format", $sformatf("%s: FCT from the chip with b2 %02h, bits 7:2 must be 0", name, b2));
       if (!b2[0] && port.watch_chip_flag)
         fail("fct_flag", $sformatf("%s: FCT from the chip with flag 0 before this far end sent any word in RUN", name));
       if (b2[0] && port.chip_frame_time >= 0.0 && $realtime - port.chip_frame_time > 1000.0)
@@ -1251,6 +1253,7 @@ package sfr_partner_pkg;
     bit [7:0] far_release;
     int record_lane[256];
     int record_length[256];
+    int record_id[256];
     bit record_charged[256];
     int outstanding[2];
     bit lane_allowed[2];
@@ -1260,18 +1263,14 @@ package sfr_partner_pkg;
     real chip_frame_time;
     string rearm_cause;
 
-    // Credit recovery of this end's dist. The marks are compared modulo 256, so each is closed once
-    // R_far reaches it.
-    bit [7:0] doubt_end;
-    bit [7:0] recover_point;
-    bit doubt_open;
-    bit recover_open;
-    real stall_since;
-    int recoveries;
+    // Rewind of this end's dist. Its port steps once per transmit cycle of lane 0, so the quiet time
+    // of 512 steps lasts 10.24 us.
+    localparam int QUIET_STEPS = 512;
+    int quiet_steps;
+    int rewinds;
 
-    // TIMERS.skip of this end in units of 256 core cycles, which the tests set equal to the chip's
-    int skip_units;
-    real skip_unit_ns;
+    // FCT and INIT words carry link_reset 1 while a test holds the chip's link-reset request open
+    bit flag_held;
 
     // Resequencer
     bit [7:0] release_point;
@@ -1282,6 +1281,7 @@ package sfr_partner_pkg;
     int skip_wait;
     bit check_credit;
     int fifo_drops;
+    int drops;
 
     // Time per payload word of the copy that releases a frame, as the router of a chip like this one
     // takes; 0 releases at once
@@ -1289,19 +1289,14 @@ package sfr_partner_pkg;
     bit copying;
     real copy_done;
 
-    // The chip's dist as this end sees it: frames taken from it, their charge, the release point
-    // advertised to it and the times that point changed
+    // The chip's dist as this end sees it: frames taken from it, their charge and the release point
+    // advertised to it
     bit chip_seen[256];
     int chip_lane[256];
     int chip_words[256];
     bit chip_charged[256];
     bit [7:0] advertised;
     bit credit_view;
-    bit chip_doubt;
-    bit lane_left;
-    real release_changes[$];
-    int chip_recoveries;
-    real chip_recovery_time;
 
     // Statistics
     int stamped;
@@ -1321,9 +1316,8 @@ package sfr_partner_pkg;
       lane_allowed[1] = 1;
       skip_limit = 4000;
       copy_word_ns = 0.0;
-      skip_units = 64;
-      skip_unit_ns = 256.0 * 8.47;
       check_credit = 1;
+      flag_held = 0;
       reset();
     endfunction
 
@@ -1334,11 +1328,7 @@ package sfr_partner_pkg;
       outstanding[1] = 0;
       foreach (record_charged[i])
         record_charged[i] = 0;
-      doubt_end = 0;
-      recover_point = 0;
-      doubt_open = 0;
-      recover_open = 0;
-      stall_since = -1.0;
+      quiet_steps = 0;
       release_point = 0;
       foreach (slot[i])
         slot[i] = null;
@@ -1358,21 +1348,9 @@ package sfr_partner_pkg;
       lanes[1].reset();
     endfunction
 
-    // Set TIMERS.skip of this end for the credit rule, keeping the skip timeout of its resequencer
-    function void set_recovery(int units, real core_period);
-      skip_units = units == 0 ? 1 : units;
-      skip_unit_ns = 256.0 * core_period;
-    endfunction
-
-    // Set TIMERS.skip of this end; its resequencer skips after the same time
+    // Set the skip timeout of the resequencer as TIMERS.skip would at a core clock period
     function void set_skip(int units, real core_period);
-      set_recovery(units, core_period);
-      skip_limit = int'(skip_units * skip_unit_ns / 20.0);
-    endfunction
-
-    // Time that R_far must stay unchanged before a credit recovery
-    function real recovery_ns();
-      return (2.0 * skip_units + 2.0) * skip_unit_ns;
+      skip_limit = int'((units == 0 ? 1 : units) * 256.0 * core_period / 20.0);
     endfunction
 
     function string state();
@@ -1382,9 +1360,9 @@ package sfr_partner_pkg;
       foreach (slot[i])
         if (slot[i] != null)
           present++;
-      text = $sformatf("%s queued %0d next %0d far release %0d outstanding %0d/%0d release %0d present %0d stored %0d/%0d recoveries %0d, chip recoveries %0d",
-                       name, queued(), next_seq, far_release, outstanding[0], outstanding[1], release_point, present,
-                       stored_words[0], stored_words[1], recoveries, chip_recoveries);
+      text = $sformatf("%s queued %0d next %0d far release %0d outstanding %0d/%0d quiet %0d rewinds %0d release %0d present %0d stored %0d/%0d drops %0d",
+                       name, queued(), next_seq, far_release, outstanding[0], outstanding[1], quiet_steps, rewinds,
+                       release_point, present, stored_words[0], stored_words[1], drops);
       for (int l = 0; l < 2; l++)
         text = {text, $sformatf("\n  %s run %0d held %0d words %0d base %0d sent %0d rewind %0d expected %0d nacked %0d current %0d word %0d cycle %0d words in %0d fct out %0d realign %0d errors %0d aligned %0d pos %0d",
                                 lanes[l].name, lanes[l].running, lanes[l].held.size(), lanes[l].held_words,
@@ -1408,23 +1386,13 @@ package sfr_partner_pkg;
     endfunction
 
     // One link reset per request, and a lane still in RUN restarts with the link
-    // Every entry puts the frames in flight under doubt, at both ends
     function void lane_entered_run(int lane, bit link_reset_seen);
-      doubt_end = next_seq;
-      doubt_open = next_seq != far_release;
-      if (lane_left)
-        chip_doubt = 1;
       if (!link_reset_seen || !link_armed)
         return;
       link_reset();
       link_armed = 0;
       if (lanes[1 - lane].running)
         lanes[1 - lane].enter_start("link reset");
-      lane_left = 0;
-    endfunction
-
-    function void lane_left_run();
-      lane_left = 1;
     endfunction
 
     // Keep the flag until the far end shows that it has acted on it
@@ -1449,7 +1417,9 @@ package sfr_partner_pkg;
     endfunction
 
     // Chip reset released: the chip's link-reset flag is set until it hears from a far lane in RUN
+    // The chip's dist has started again, so its charge is known again only after a link reset.
     function void mark_chip_reset();
+      credit_view = 0;
       watch_chip_flag = 1;
       chip_frame_time = -1.0;
       lanes[0].run_since_mark = 0;
@@ -1471,11 +1441,7 @@ package sfr_partner_pkg;
       outstanding[1] = 0;
       foreach (record_charged[i])
         record_charged[i] = 0;
-      doubt_end = 0;
-      recover_point = 0;
-      doubt_open = 0;
-      recover_open = 0;
-      stall_since = -1.0;
+      quiet_steps = 0;
       release_point = 0;
       foreach (slot[i])
         slot[i] = null;
@@ -1493,49 +1459,37 @@ package sfr_partner_pkg;
         chip_charged[i] = 0;
       end
       advertised = 0;
-      chip_doubt = 0;
-      lane_left = 0;
-      release_changes.delete();
-      release_changes.push_back($realtime);
     endfunction
 
     // One port cycle: stripe one frame, release what is in order
     function void step(real now);
-      dist_step(now);
+      dist_step();
       release_step(now);
     endfunction
 
-    // R_far lies before a frame that was in flight at the last lane entry or recovery, or that was
-    // sent after the last recovery while R_far still lay before the recovery point
-    function bit in_doubt();
-      return doubt_open && doubt_end != far_release;
+    // Both lane FIFOs hold no word, committed or open
+    function bit reorder_empty();
+      return stored_words[0] == 0 && stored_words[1] == 0 && !lanes[0].rx_in_frame && !lanes[1].rx_in_frame;
     endfunction
 
-    function bit recovering();
-      return recover_open && recover_point != far_release;
+    function bit sent_flag();
+      return link_reset_flag || flag_held;
     endfunction
 
-    // Release the charge of every frame in flight on both lanes
-    function void recover(real now);
-      note($sformatf("%s recovers its credit: R_far %0d unchanged for %0.1f us with frames %0d to %0d in flight, %0d and %0d words charged",
-                     name, far_release, (now - stall_since) / 1000.0, far_release, 8'(next_seq - 1), outstanding[0],
-                     outstanding[1]));
-      foreach (record_charged[i])
-        record_charged[i] = 0;
-      outstanding[0] = 0;
-      outstanding[1] = 0;
-      doubt_end = next_seq;
-      recover_point = next_seq;
-      doubt_open = 1;
-      recover_open = 1;
-      stall_since = -1.0;
-      recoveries++;
+    // Count the steps in which no frame of this end is held for replay or written
+    function void dist_step();
+      bit idle;
+      idle = stripe();
+      if (!idle || held() > 0)
+        quiet_steps = 0;
+      else if (quiet_steps < QUIET_STEPS)
+        quiet_steps++;
     endfunction
 
-    function void dist_step(real now);
+    // Take one frame into a replay buffer; 1 when none was taken
+    function bit stripe();
       int vc;
       sfr_frame frame;
-      bit room[2];
       bit ok[2];
       int lane;
 
@@ -1545,30 +1499,13 @@ package sfr_partner_pkg;
           vc = (vc_turn + i) % 4;
           break;
         end
-      if (vc < 0 || link_reset_flag || 8'(next_seq - far_release) >= RESEQ_WINDOW) begin
-        stall_since = -1.0;
-        return;
-      end
+      if (vc < 0 || link_reset_flag || 8'(next_seq - far_release) >= RESEQ_WINDOW)
+        return 1;
       frame = queue[vc][0];
-      for (int l = 0; l < 2; l++) begin
-        room[l] = lane_allowed[l] && lanes[l].can_take(frame.length);
-        ok[l] = room[l] && outstanding[l] + frame.length + 1 <= LANE_WORDS;
-      end
-
-      // A frame that waits for credit alone, with frames in doubt, starts the recovery wait
-      if (!ok[0] && !ok[1]) begin
-        if (!(room[0] || room[1]) || !in_doubt()) begin
-          stall_since = -1.0;
-          return;
-        end
-        if (stall_since < 0.0)
-          stall_since = now;
-        if (now - stall_since < recovery_ns())
-          return;
-        recover(now);
-        ok = room;
-      end
-      stall_since = -1.0;
+      for (int l = 0; l < 2; l++)
+        ok[l] = lane_allowed[l] && lanes[l].can_take(frame.length) && outstanding[l] + frame.length + 1 <= LANE_WORDS;
+      if (!ok[0] && !ok[1])
+        return 1;
 
       if (ok[0] && ok[1])
         lane = lane_turn;
@@ -1579,73 +1516,80 @@ package sfr_partner_pkg;
       lane_turn = 1 - lane;
       void'(queue[vc].pop_front());
       vc_turn = (vc + 1) % 4;
-      if (recovering())
-        doubt_end = next_seq + 1;
       frame.link_seq = next_seq;
       frame.lane = lane;
       record_lane[next_seq] = lane;
       record_length[next_seq] = frame.length;
+      record_id[next_seq] = frame.id;
       record_charged[next_seq] = 1;
       outstanding[lane] += frame.length + 1;
       next_seq++;
       stamped++;
       lanes[lane].accept(frame);
       board.stamped(frame);
+      return 0;
     endfunction
 
-    // A value far behind comes from an FCT overtaken on the other lane and is dropped without a count
-    function void fct_received(int lane, bit [7:0] value);
+    // An FCT that shows an empty chip after the quiet time rewinds N and R_far to its value
+    // A value far behind comes from an FCT overtaken on the other lane and is dropped without a count.
+    function void fct_received(int lane, bit [7:0] value, bit empty);
       bit [7:0] distance;
+      if (empty && quiet_steps >= QUIET_STEPS) begin
+        rewind(value);
+        return;
+      end
       distance = value - far_release;
       if (distance > 8'(next_seq - far_release)) begin
         if (distance < 128)
           fct_ignored++;
         return;
       end
-      if (value != far_release)
-        stall_since = -1.0;
       while (far_release != value) begin
         if (record_charged[far_release])
           outstanding[record_lane[far_release]] -= record_length[far_release] + 1;
         record_charged[far_release] = 0;
         far_release++;
-        if (far_release == doubt_end)
-          doubt_open = 0;
-        if (far_release == recover_point)
-          recover_open = 0;
       end
     endfunction
 
+    // The frames from the FCT's R to N are lost, or every charged frame when R lies outside the
+    // frames sent, as after a chip reset at the far end. Only a move of N counts as a rewind.
+    function void rewind(bit [7:0] value);
+      bit [7:0] first;
+      string ids;
+      first = 8'(value - far_release) <= 8'(next_seq - far_release) ? value : far_release;
+      if (value != next_seq) begin
+        ids = "";
+        for (bit [7:0] s = first; s != next_seq; s++)
+          if (record_charged[s]) begin
+            board.allow_loss_frame(record_id[s]);
+            ids = {ids, $sformatf(" %0d/%0d", record_id[s], s)};
+          end
+        note($sformatf("%s rewinds from R_far %0d and N %0d to %0d, %0d and %0d words charged, id/link:%s", name,
+                       far_release, next_seq, value, outstanding[0], outstanding[1], ids));
+        rewinds++;
+      end
+      foreach (record_charged[i])
+        record_charged[i] = 0;
+      outstanding[0] = 0;
+      outstanding[1] = 0;
+      far_release = value;
+      next_seq = value;
+    endfunction
+
     // An FCT leaves this end: the chip's R_far can be no further on, so its frames before the value
-    // are no longer counted
-    function void advertise(bit [7:0] value);
+    // are no longer counted. An empty bit lets the chip rewind, which frees every charge.
+    function void advertise(bit [7:0] value, bit empty);
       while (advertised != value) begin
         chip_seen[advertised] = 0;
         chip_charged[advertised] = 0;
         advertised++;
       end
-    endfunction
-
-    // The chip may recover once R_far has stood for the recovery time. The chip can still hold the
-    // value before the latest change until an FCT brings the new one, which takes up to the refresh
-    // interval and a frame time, so the change taken is the last one older than that.
-    localparam real FCT_DELAY = (256.0 + 68.0) * 4.0 * 20.0;
-
-    function bit chip_recovery_allowed(real now);
-      real changed;
-      if (!chip_doubt)
-        return 0;
-      changed = release_changes[0];
-      foreach (release_changes[i])
-        if (release_changes[i] <= now - FCT_DELAY)
-          changed = release_changes[i];
-      return now - changed >= recovery_ns();
-    endfunction
-
-    function void release_changed(real now);
-      release_changes.push_back(now);
-      while (release_changes.size() > 2 && release_changes[1] <= now - FCT_DELAY)
-        void'(release_changes.pop_front());
+      if (empty)
+        foreach (chip_seen[i]) begin
+          chip_seen[i] = 0;
+          chip_charged[i] = 0;
+        end
     endfunction
 
     // Charged words of the chip's lane with this frame, counted from the advertised release point.
@@ -1659,24 +1603,24 @@ package sfr_partner_pkg;
       for (bit [7:0] s = advertised; s != link; s++)
         if (chip_seen[s] && chip_charged[s] && chip_lane[s] == lane)
           words += chip_words[s];
-      if (words > LANE_WORDS) begin
-        if (chip_recovery_allowed(now)) begin
-          note($sformatf("%s: chip lane %0d sends link %0d onto %0d charged words, a credit recovery that the rule allows",
-                         name, lane, link, words - length - 1));
-          for (bit [7:0] s = advertised; s != link; s++)
-            chip_charged[s] = 0;
-          chip_recoveries++;
-          chip_recovery_time = now;
-          chip_doubt = 1;
-        end
-        else if (check_credit)
-          fail("lane_credit_charge", $sformatf("%s lane %0d: link %0d takes the chip's charged words to %0d from advertised release point %0d, and no credit recovery is due",
-                                               name, lane, link, words, advertised));
-      end
+      if (words > LANE_WORDS && check_credit)
+        fail("lane_credit_charge", $sformatf("%s lane %0d: link %0d takes the chip's charged words to %0d from advertised release point %0d",
+                                             name, lane, link, words, advertised));
       chip_seen[link] = 1;
       chip_lane[link] = lane;
       chip_words[link] = length + 1;
       chip_charged[link] = 1;
+    endfunction
+
+    // Without a link reset since the last chip reset at either end, the chip's link numbers may lie
+    // outside the window until it rewinds, and the frames that it sends there are lost by rule
+    function void lose_outside(sfr_frame frame);
+      int id;
+      id = frame.words[0][22:0];
+      note($sformatf("%s drops frame %0d, link %0d on lane %0d, outside the window from release point %0d", name, id,
+                     frame.link_seq, frame.lane, release_point));
+      if (id < board.records.size())
+        board.allow_loss_frame(id);
     endfunction
 
     // A frame that finds no room in its lane FIFO is dropped, which the chip's credit must prevent
@@ -1685,22 +1629,29 @@ package sfr_partner_pkg;
 
       offset = frame.link_seq - release_point;
       if (offset >= RESEQ_WINDOW) begin
-        if (offset < 128)
+        drops++;
+        if (!credit_view)
+          lose_outside(frame);
+        else if (offset < 128)
           fail("window_overrun", $sformatf("%s got link %0d on lane %0d with release point %0d", name,
                                            frame.link_seq, frame.lane, release_point));
         return;
       end
-      if (slot[frame.link_seq] != null)
+      if (slot[frame.link_seq] != null) begin
+        drops++;
         return;
+      end
       if (stored_words[frame.lane] + frame.length + 1 > LANE_WORDS) begin
         if (check_credit)
           fail("lane_credit_overrun", $sformatf("%s lane %0d holds %0d words, link %0d adds %0d", name, frame.lane,
                                                 stored_words[frame.lane], frame.link_seq, frame.length + 1));
         fifo_drops++;
+        drops++;
         return;
       end
       stored_words[frame.lane] += frame.length + 1;
       slot[frame.link_seq] = frame;
+      board.committed(frame.words[0], frame.link_seq);
     endfunction
 
     function void release_step(real now);
@@ -1725,7 +1676,6 @@ package sfr_partner_pkg;
         release_point++;
         released++;
         skip_wait = 0;
-        release_changed(now);
         board.deliver(index, frame.vc, frame.words, now);
       end
 
@@ -1744,7 +1694,6 @@ package sfr_partner_pkg;
         skips++;
         release_point++;
         skip_wait = 0;
-        release_changed(now);
       end
     endfunction
   endclass

@@ -41,6 +41,7 @@ package sfr_scoreboard_pkg;
     bit lost;
     int link_seq;
     int lane;
+    int out_link;
   } frame_record_t;
 
   class sfr_scoreboard;
@@ -85,6 +86,7 @@ package sfr_scoreboard_pkg;
       record.delivered = 0;
       record.may_lose = 0;
       record.lost = 0;
+      record.out_link = -1;
       stream_ids[source][vc].push_back(frame.id);
       records.push_back(record);
       if (record.discard)
@@ -96,6 +98,14 @@ package sfr_scoreboard_pkg;
       records[frame.id].stamped = 1;
       records[frame.id].link_seq = frame.link_seq;
       records[frame.id].lane = frame.lane;
+    endfunction
+
+    // Link number of a frame committed at the far end of its output port
+    function void committed(bit [31:0] word0, int link);
+      int id;
+      id = word0[22:0];
+      if (id < records.size())
+        records[id].out_link = link;
     endfunction
 
     // Rate bookkeeping at the far ends

@@ -609,7 +609,15 @@ frame and no open frame.
 has held a frame in its replay buffer, nor ``dist`` written one, in that core cycle and the 511
 before it. A rewind sets R_far and N to the FCT's R and clears the outstanding words of
 both lanes, whatever the value of R, and nothing is counted. The next frame then carries the
-link sequence number that the far end waits for.
+link sequence number that the far end waits for. A link reset restarts the count of quiet
+cycles. A change of the empty bit alone does not bring an FCT forward, so a rewind comes at
+most 512 core cycles plus one FCT refresh (256 word slots, 20.48 us) after the last frame left
+the replay buffers.
+
+A frame that waits in ``dist`` is written to a lane as soon as the lane can take it, for
+example at its entry to RUN, before the far end's first FCT has arrived. No rewind is then
+possible, and the far end skips the lost numbers ahead of that frame once it is committed, as
+section Release describes.
 
 A rewind is safe for these reasons:
 

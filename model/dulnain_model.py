@@ -193,8 +193,8 @@ def nack_word(lane_seq):
     return control_word(K_NACK, lane_seq & 0xFF, 0x00)
 
 
-def fct_word(release_point):
-    return control_word(K_FCT, release_point & 0xFF, 0x00)
+def fct_word(release_point, empty=False, link_reset=False):
+    return control_word(K_FCT, release_point & 0xFF, (int(empty) << 1) | int(link_reset))
 
 
 def data_word(word):
@@ -251,6 +251,14 @@ def parse_init(word):
     }
 
 
+def parse_fct(word):
+    return {
+        "release_point": word.b1,
+        "empty": bool(word.b2 & 0x02),
+        "link_reset": bool(word.b2 & 0x01),
+    }
+
+
 def check_frame(words):
     """True if SDF, payload and EDF of a received frame agree in length and CRC-16."""
     sdf, *payload, edf = words
@@ -272,7 +280,7 @@ DEFAULT_ROUTE = 0xBA98FEDC
 REGION_WORDS = 64
 LENGTH_ENTRIES = 4
 LANE_FIFO_WORDS = 256
-SKIP_UNIT_CYCLES = 256
+REWIND_QUIET_CYCLES = 512
 
 
 @dataclass
@@ -319,6 +327,11 @@ class Reseq:
         frame.lane = lane
         self.slots[offset] = frame
         return True
+
+    @property
+    def empty(self):
+        """The FCT empty bit: both lane FIFOs hold no word."""
+        return not any(self.lane_words)
 
     def head(self):
         return self.slots.get(0)
@@ -369,83 +382,73 @@ class VcQueue:
 class Dist:
     """Striping of a port's outgoing frames over its two lanes, with the credit rule.
 
-    Each frame is charged to its lane when it is sent and returned when R_far passes it. A credit
-    recovery releases the charge of every frame in flight once a frame has waited for credit alone
-    while R_far stood still for 2 x TIMERS.skip + 2 skip units, with R_far before a frame that was
-    in flight at the last lane entry or recovery. The wait is counted from the later of the start
-    of the credit wait and the last change of R_far. Each mark is closed once R_far reaches it, since
-    the link numbers wrap.
+    Each frame is charged to its lane when it is sent and returned when R_far passes it. A good
+    FCT with the empty bit set rewinds N and R_far to its R and clears every charge, provided that
+    for the 512 core cycles before it no replay buffer of the port held a frame and no frame was
+    written.
     """
 
-    def __init__(self, window=32, skip=0x40):
+    def __init__(self, window=32):
         self.window = window
-        self.recovery_cycles = (2 * max(skip, 1) + 2) * SKIP_UNIT_CYCLES
         self.next_seq = 0
         self.far_release = 0
         self.outstanding = {}
         self.last_lane = 1
         self.next_vc = 0
         self.lane_up = [True, True]
-        self.doubt_end = None
-        self.recover_point = None
-        self.waiting_since = None
-        self.recoveries = 0
+        self.held = [0, 0]
+        self.quiet_since = 0
+        self.rewinds = 0
+        self.ignored_fcts = 0
 
     def _in_flight(self):
         return (self.next_seq - self.far_release) % 256
 
-    def _lies_before(self, point):
-        return point is not None and point != self.far_release
-
-    def enter_run(self):
-        """A lane of the port entered RUN: the frames in flight may have been lost."""
-        self.doubt_end = self.next_seq if self._in_flight() else None
-
     def lane_words(self, lane):
-        return sum(words for owner, words, charged in self.outstanding.values() if owner == lane and charged)
-
-    def _room(self, lane, frame):
-        return self.lane_up[lane] and self._in_flight() < self.window
+        return sum(words for owner, words in self.outstanding.values() if owner == lane)
 
     def can_take(self, lane, frame):
-        return (self._room(lane, frame)
+        return (self.lane_up[lane]
+                and self._in_flight() < self.window
                 and self.lane_words(lane) + len(frame.payload) + 1 <= LANE_FIFO_WORDS)
 
-    def take_fct(self, release_point):
-        """Accept a far release point, or return False if it is ignored."""
+    def free(self, lane, frames, now):
+        """Frames leave the replay buffer of a lane (acknowledged or discarded) at core cycle now."""
+        assert 0 < frames <= self.held[lane]
+        self.held[lane] -= frames
+        if not any(self.held):
+            self.quiet_since = now
+
+    def link_reset(self, now):
+        """Link reset at core cycle now: held frames are discarded and the quiet count restarts."""
+        self.next_seq = 0
+        self.far_release = 0
+        self.outstanding = {}
+        self.held = [0, 0]
+        self.quiet_since = now
+
+    def quiet(self, now):
+        return self.quiet_since is not None and now - self.quiet_since >= REWIND_QUIET_CYCLES
+
+    def take_fct(self, release_point, empty=False, now=0):
+        """Take a good FCT at core cycle now, or return False if its value is ignored."""
+        if empty and self.quiet(now):
+            self.next_seq = release_point
+            self.far_release = release_point
+            self.outstanding = {}
+            self.rewinds += 1
+            return True
+
         ahead = (release_point - self.far_release) % 256
         if ahead > self._in_flight():
+            # Count a value ahead of the frames sent, not an older one overtaken on the other lane
+            if ahead < 128:
+                self.ignored_fcts += 1
             return False
         for _ in range(ahead):
             self.outstanding.pop(self.far_release, None)
             self.far_release = (self.far_release + 1) % 256
-            if self.far_release == self.doubt_end:
-                self.doubt_end = None
-            if self.far_release == self.recover_point:
-                self.recover_point = None
-        if ahead:
-            self.waiting_since = None
         return True
-
-    def _recover(self):
-        self.outstanding = {seq: (lane, words, False) for seq, (lane, words, _) in self.outstanding.items()}
-        self.doubt_end = self.next_seq
-        self.recover_point = self.next_seq
-        self.waiting_since = None
-        self.recoveries += 1
-
-    def _usable(self, frame, now):
-        usable = [lane for lane in (0, 1) if self.can_take(lane, frame)]
-        credit_only = any(self._room(lane, frame) for lane in (0, 1))
-        if usable or not credit_only or not self._lies_before(self.doubt_end):
-            self.waiting_since = None
-            return usable
-        if self.waiting_since is None:
-            self.waiting_since = now
-        if now - self.waiting_since < self.recovery_cycles:
-            return []
-        self._recover()
-        return [lane for lane in (0, 1) if self.can_take(lane, frame)]
 
     def send(self, queue, now=0):
         """Stripe one frame from the queue at core cycle now and return it, or None if none can go."""
@@ -454,17 +457,17 @@ class Dist:
             if not queue.frames[vc]:
                 continue
             frame = queue.frames[vc][0]
-            usable = self._usable(frame, now)
+            usable = [lane for lane in (0, 1) if self.can_take(lane, frame)]
             if not usable:
                 return None
             lane = usable[0] if len(usable) == 1 else 1 - self.last_lane
             queue.frames[vc].popleft()
             self.next_vc = (vc + 1) % 4
             self.last_lane = lane
-            if self._lies_before(self.recover_point):
-                self.doubt_end = (self.next_seq + 1) % 256
+            self.held[lane] += 1
+            self.quiet_since = None
             frame = Frame(vc, frame.payload, self.next_seq, lane)
-            self.outstanding[self.next_seq] = (lane, len(frame.payload) + 1, True)
+            self.outstanding[self.next_seq] = (lane, len(frame.payload) + 1)
             self.next_seq = (self.next_seq + 1) % 256
             return frame
         return None
@@ -477,8 +480,7 @@ class Switch:
         self.route = route
         self.reseq = [Reseq(window, skip_cycles), Reseq(window, skip_cycles)]
         self.queues = [VcQueue(), VcQueue()]
-        skip = skip_cycles // SKIP_UNIT_CYCLES
-        self.dist = [Dist(window, skip), Dist(window, skip)]
+        self.dist = [Dist(window), Dist(window)]
         self.next_port = 0
         self.route_discards = [0, 0]
         self.now = 0

@@ -124,6 +124,17 @@ def test_checked_control_words(builder, kind, k_value):
     assert parsed.kind == kind and parsed.good and parsed.b1 == 0x5A
 
 
+@pytest.mark.parametrize("empty,link_reset,b2,crc", [
+    (False, False, 0x00, 0x7B), (False, True, 0x01, 0x7C), (True, False, 0x02, 0x75),
+])
+def test_fct_flags(empty, link_reset, b2, crc):
+    word = dm.fct_word(0x20, empty=empty, link_reset=link_reset)
+    assert word == [(0xDC, True), (0x20, False), (b2, False), (crc, False)]
+    parsed = dm.parse_control(word)
+    assert parsed.kind == "FCT" and parsed.good
+    assert dm.parse_fct(parsed) == {"release_point": 0x20, "empty": empty, "link_reset": link_reset}
+
+
 def test_data_word_byte_order():
     assert dm.data_word(0x44332211) == [(0x11, False), (0x22, False), (0x33, False), (0x44, False)]
 
@@ -254,10 +265,10 @@ def test_dist_credit_and_window():
     assert [frame.lane for frame in sent] == [0, 1] * 4
     assert dist.lane_words(0) == 256 and dist.lane_words(1) == 256
 
-    # A lane entry opens no credit, an FCT ahead of the frames sent is ignored
-    dist.enter_run()
+    # An FCT ahead of the frames sent is ignored and counted
     assert dist.send(queue) is None
     assert not dist.take_fct(9)
+    assert dist.ignored_fcts == 1
     assert dist.take_fct(2)
     assert [frame.link_seq for frame in send_all(dist, queue, 63)] == [8, 9]
 
@@ -267,8 +278,8 @@ def test_dist_credit_and_window():
     assert len(sent) == 16
 
 
-def one_lane_dist(skip=1):
-    dist = dm.Dist(window=64, skip=skip)
+def one_lane_dist():
+    dist = dm.Dist(window=64)
     dist.lane_up = [True, False]
     return dist
 
@@ -287,86 +298,165 @@ def test_dist_exact_fit():
     assert send_one(dist, 1) is None
 
 
-def test_dist_recovery_after_lane_entry():
-    dist = one_lane_dist(skip=1)
+def test_dist_rewind_after_discard():
+    dist = one_lane_dist()
     queue = dm.VcQueue()
     assert len(send_all(dist, queue, 63)) == 4
+    assert dist.send(queue) is None
 
-    # No frame is in doubt before a lane entry, however long the wait
-    assert dist.send(queue, now=0) is None
-    assert dist.send(queue, now=100000) is None
+    # The hold limit discards all four frames, so the far end never commits them
+    dist.free(0, 4, now=1000)
+    assert dist.take_fct(0, empty=True, now=1511)
+    assert dist.rewinds == 0 and dist.send(queue, now=1511) is None
 
-    # After the entry the waiting frame goes once R_far has stood for 4 skip units
-    dist.enter_run()
-    assert dist.send(queue, now=100001) is None
-    assert dist.send(queue, now=100001 + 4 * 256 - 1) is None
-    frame = dist.send(queue, now=100001 + 4 * 256)
-    assert frame is not None and frame.link_seq == 4
-    assert dist.recoveries == 1 and dist.lane_words(0) == 64
-
-    # R_far passing the recovered frames returns nothing for them
-    assert dist.take_fct(4)
-    assert dist.lane_words(0) == 64
+    # After 512 quiet cycles the empty FCT returns every charge
+    assert dist.take_fct(0, empty=True, now=1512)
+    assert dist.rewinds == 1 and dist.lane_words(0) == 0
+    frame = dist.send(queue, now=1512)
+    assert frame is not None and frame.link_seq == 0
 
 
-def test_dist_recovery_wait_restarts_on_fct():
-    dist = one_lane_dist(skip=1)
-    for _ in range(6):
-        assert send_one(dist, 40) is not None
-    assert dist.lane_words(0) == 246
-    dist.enter_run()
-    assert send_one(dist, 63, now=0) is None
-
-    # R_far moves by one frame, which does not make room for the next, and the wait starts again
-    assert dist.take_fct(1)
-    assert dist.lane_words(0) == 205
-    assert send_one(dist, 63, now=2000) is None
-    assert send_one(dist, 63, now=2000 + 1023) is None
-    assert send_one(dist, 63, now=2000 + 1024) is not None
-
-
-def test_dist_no_recovery_once_released():
-    dist = one_lane_dist(skip=1)
+def test_dist_no_rewind_while_far_end_holds_frames():
+    dist = one_lane_dist()
     queue = dm.VcQueue()
     send_all(dist, queue, 63)
-    dist.enter_run()
+    dist.free(0, 4, now=0)
 
-    # R_far passes every frame in flight at the entry, and the frames sent after it are not in doubt
-    assert dist.take_fct(4)
-    assert len(send_all(dist, queue, 63)) == 4
-    assert dist.send(queue, now=0) is None
-    assert dist.send(queue, now=10 ** 6) is None
-    assert dist.recoveries == 0
+    # The far router waits, so every FCT carries an empty bit of 0 and dist waits with it
+    for now in (600, 10 ** 6, 10 ** 9):
+        assert dist.take_fct(0, empty=False, now=now)
+        assert dist.send(queue, now=now) is None
+    assert dist.rewinds == 0 and dist.lane_words(0) == 256
+
+    # Two frames released at the far end make room for two more
+    assert dist.take_fct(2, empty=False, now=10 ** 9)
+    assert [frame.link_seq for frame in send_all(dist, queue, 63, now=10 ** 9)] == [4, 5]
 
 
-def test_dist_recovery_covers_both_lanes_and_chains():
-    dist = dm.Dist(window=64, skip=1)
+def test_dist_no_rewind_without_quiet_time():
+    dist = one_lane_dist()
+    for _ in range(3):
+        send_one(dist, 63)
+    dist.free(0, 3, now=0)
+
+    # A frame held in a replay buffer stops the rewind however old the last discard
+    assert send_one(dist, 63, now=600) is not None
+    dist.take_fct(0, empty=True, now=5000)
+    assert dist.rewinds == 0
+
+    # The quiet time starts again when the last frame leaves the replay buffer
+    dist.free(0, 1, now=5000)
+    dist.take_fct(0, empty=True, now=5511)
+    assert dist.rewinds == 0
+    dist.take_fct(0, empty=True, now=5512)
+    assert dist.rewinds == 1 and dist.next_seq == 0 and dist.lane_words(0) == 0
+
+
+def test_dist_rewind_to_any_release_point():
+    dist = dm.Dist(window=64)
     queue = dm.VcQueue()
-    assert len(send_all(dist, queue, 63)) == 8
-    dist.enter_run()
-    assert dist.send(queue, now=0) is None
-    assert dist.send(queue, now=1024) is not None
-    assert dist.lane_words(0) + dist.lane_words(1) == 64
+    now = 0
+    for link_seq in range(100):
+        frame = dist.send(queue_with(queue, 1), now)
+        dist.free(frame.lane, 1, now)
+        assert dist.take_fct(max(link_seq - 9, 0), now=now)
+        now += 10
+    assert (dist.next_seq, dist.far_release) == (100, 90)
 
-    # The frames sent after the recovery stay in doubt while R_far lies before the recovery point,
-    # so a second recovery needs no lane entry
-    assert len(send_all(dist, queue, 63, now=1024)) == 7
-    assert dist.send(queue, now=2000) is None
-    assert dist.send(queue, now=2000 + 1024) is not None
-    assert dist.recoveries == 2
+    # A chip reset of the far end that is not taken as a link reset: its R restarts at 0
+    assert not dist.take_fct(0, now=now)
+    assert dist.ignored_fcts == 0
+    assert dist.take_fct(0, empty=True, now=now + 512)
+    assert (dist.next_seq, dist.far_release, dist.rewinds) == (0, 0, 1)
+    assert dist.lane_words(0) == 0 and dist.lane_words(1) == 0
+    assert dist.send(queue_with(queue, 1), now + 512).link_seq == 0
 
 
-def test_dist_no_recovery_after_wrap():
-    dist = one_lane_dist(skip=1)
-    dist.enter_run()
+def test_dist_link_reset_restarts_quiet_time():
+    dist = one_lane_dist()
+    send_one(dist, 63)
+    dist.free(0, 1, now=0)
 
-    # Bring the link numbers round to 252, then fill the lane with frames around number 0
-    for _ in range(252):
-        assert send_one(dist, 1) is not None
-        assert dist.take_fct(dist.next_seq)
-    for length in (1, 1, 1, 64, 64, 64):
-        assert send_one(dist, length) is not None
-    assert dist.next_seq == 2 and dist.lane_words(0) == 201
-    assert send_one(dist, 64, now=0) is None
-    assert send_one(dist, 64, now=10 ** 6) is None
-    assert dist.recoveries == 0
+    # An empty FCT from before the link reset must not rewind to the old R
+    dist.link_reset(now=1000)
+    assert (dist.next_seq, dist.far_release) == (0, 0)
+    assert not dist.take_fct(5, empty=True, now=1100)
+    assert dist.rewinds == 0
+    dist.take_fct(5, empty=True, now=1512)
+    assert dist.rewinds == 1 and dist.next_seq == 5
+
+
+def queue_with(queue, length):
+    queue.push(0, dm.Frame(0, [0] * length))
+    return queue
+
+
+class FarPort:
+    """Far reseq fed by dist, with lanes that may lose frames and a router that may wait."""
+
+    def __init__(self):
+        self.dist = dm.Dist(window=64)
+        self.reseq = dm.Reseq(window=64)
+        self.queue = dm.VcQueue()
+        self.now = 0
+        self.released = []
+
+    def send(self, length, deliver=True):
+        frame = self.dist.send(queue_with(self.queue, length), self.now)
+        if frame is None:
+            self.queue.frames[0].pop()
+            return None
+        if deliver:
+            self.reseq.receive(frame.lane, frame.link_seq, dm.Frame(0, list(frame.payload)))
+        self.dist.free(frame.lane, 1, self.now)
+        return frame
+
+    def release(self, count):
+        for _ in range(count):
+            self.released.append(self.reseq.pop().link_seq)
+
+    def fct(self, cycles):
+        self.now += cycles
+        return self.dist.take_fct(self.reseq.release_point, self.reseq.empty, self.now)
+
+
+def test_rewind_follows_far_end():
+    port = FarPort()
+
+    # Frames 0 to 3 arrive and are released, frames 4 to 11 are lost by a hold-limit discard
+    for _ in range(4):
+        assert port.send(63) is not None
+    port.release(4)
+    port.fct(10)
+    for _ in range(8):
+        assert port.send(63, deliver=False) is not None
+    assert port.send(63) is None
+
+    # The far end waits at R = 4 with nothing behind it, and the rewind resumes from there
+    port.fct(100)
+    assert port.dist.rewinds == 0 and port.send(63) is None
+    port.fct(512)
+    assert port.dist.rewinds == 1 and port.dist.next_seq == 4
+    frame = port.send(63)
+    assert frame.link_seq == 4
+    port.release(1)
+    assert port.released == [0, 1, 2, 3, 4] and port.reseq.skips == 0
+
+
+def test_waiting_router_never_overruns_far_fifo():
+    port = FarPort()
+
+    # The far router takes nothing, so each lane fills to its credit and no further
+    while port.send(63) is not None:
+        pass
+    assert port.reseq.lane_words == [256, 256]
+    for _ in range(20):
+        port.fct(10 ** 4)
+        assert port.send(63) is None
+    assert port.dist.rewinds == 0
+
+    # Releases return the credit frame by frame
+    port.release(1)
+    port.fct(10)
+    assert port.send(63).link_seq == 8
+    assert port.send(63) is None

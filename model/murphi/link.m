@@ -17,6 +17,9 @@ const
   RESET_X : true;
   RESET_Y : true;
 
+  -- Loss of signal at x only with frames held, which the hold limit then discards at once
+  DISCARD_ON_LOSS : false;
+
   -- Release point advances allowed past a frame that a lane still holds. This stands
   -- for the hold limit and replay timeout firing long before 256 - 2 x RESEQ_WINDOW
   -- releases.
@@ -35,6 +38,8 @@ const
   FLAG_HELD_UNTIL_FAR_RUN : true;
   NO_FRAMES_WHILE_FLAG : true;
   RESET_ONCE_PER_REQUEST : true;
+  REWIND : true;
+  FRESH_FCT : true;
 
 type
   seq_t : 0..SEQ_COUNT-1;
@@ -63,6 +68,8 @@ type
     ack_valid : boolean;
     running : boolean;
     link_reset : boolean;
+    empty : boolean;
+    fresh : boolean;
   end;
 
   channel_t : record
@@ -155,6 +162,9 @@ var
   y_fct : seq_t;
   y_parity : boolean;
 
+  -- Ghost: frame numbers line up with x, which a far reset that x does not take breaks
+  y_aligned : boolean;
+
   faults : fault_t;
   resets : reset_t;
   frames_sent : 0..FRAME_LIMIT;
@@ -206,7 +216,7 @@ end;
 
 procedure pop(var ch : channel_t);
 begin
-  for i : 0..CHANNEL_WORDS-2 do
+  for i : 0..CHANNEL_WORDS-1 do
     if i + 1 < ch.count then
       ch.word[i] := ch.word[i + 1];
     end;
@@ -220,6 +230,18 @@ begin
   for i : 0..CHANNEL_WORDS-1 do
     if i < ch.count then
       if ch.word[i].lane = l then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function carries_frame(ch : channel_t) : boolean;
+begin
+  for i : 0..CHANNEL_WORDS-1 do
+    if i < ch.count then
+      if ch.word[i].kind = SDF | ch.word[i].kind = EDF then
         return true;
       end;
     end;
@@ -307,6 +329,12 @@ begin
   return (y_release + 2 * SEQ_COUNT - f) % (2 * SEQ_COUNT);
 end;
 
+-- A far reset moves the ghost R by up to WINDOW, so the guard holds at any age from AGE_LIMIT on
+function too_old(f : full_t) : boolean;
+begin
+  return behind(f) >= AGE_LIMIT & behind(f) < SEQ_COUNT;
+end;
+
 function may_advance() : boolean;
 begin
   if !AGE_GUARD then
@@ -315,14 +343,14 @@ begin
   for l : lane_t do
     for i : 0..REPLAY_FRAMES-1 do
       if i < x_replay[l].count then
-        if behind(x_replay[l].entry[i].link) = AGE_LIMIT then
+        if too_old(x_replay[l].entry[i].link) then
           return false;
         end;
       end;
     end;
     if y_lane[l].state = RUN then
       if y_rx[l].open then
-        if behind(y_rx[l].open_link) = AGE_LIMIT then
+        if too_old(y_rx[l].open_link) then
           return false;
         end;
       end;
@@ -330,7 +358,7 @@ begin
   end;
   for i : 0..CHANNEL_WORDS-1 do
     if i < to_y.count then
-      if to_y.word[i].kind = SDF & !to_y.word[i].bad & behind(to_y.word[i].link) = AGE_LIMIT then
+      if to_y.word[i].kind = SDF & !to_y.word[i].bad & too_old(to_y.word[i].link) then
         return false;
       end;
     end;
@@ -408,14 +436,41 @@ begin
   replay_idle(x_replay[l]);
 end;
 
+-- End the quiet time of every FCT on its way
+procedure end_quiet();
+begin
+  if REWIND then
+    for i : 0..CHANNEL_WORDS-1 do
+      if i < to_x.count then
+        if to_x.word[i].kind = FCT then
+          if to_x.word[i].empty then
+            to_x.word[i].fresh := false;
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- Ghost wrap of link number 0 as the far end stands, so the release checks stay aligned
+function restart_number() : full_t;
+begin
+  if seq_of(y_release) = 0 then
+    return y_release;
+  end;
+  return 0;
+end;
+
 procedure x_link_reset();
 begin
+  y_aligned := true;
   for l : lane_t do
     replay_clear(x_replay[l]);
   end;
-  x_next := 0;
+  x_next := restart_number();
   x_far := 0;
   undefine x_owner;
+  end_quiet();
   x_epoch := (x_epoch + 1) % 4;
 end;
 
@@ -598,7 +653,7 @@ begin
   alias rx : y_rx[l] do
     if good then
       d := (rx.open_link + 2 * SEQ_COUNT - y_release) % (2 * SEQ_COUNT);
-      if d < WINDOW & rx.open_epoch = x_epoch then
+      if d < WINDOW & rx.open_epoch = x_epoch & y_aligned then
         y_accepted[d] := true;
       end;
       request(l, ACK_REQUEST, rx.expected);
@@ -666,6 +721,7 @@ begin
      & !(RESET_ONCE_PER_REQUEST & y_episode) then
     y_episode := true;
     reseq_clear();
+    y_aligned := true;
     if y_lane[other(l)].state = RUN then
       y_leave_run(other(l));
     end;
@@ -688,8 +744,32 @@ end;
 
 -- Chip resets
 
+-- A chip reset loses the words on their way to that end. Its receive side stays in reset for far
+-- longer than a word slot, so its INIT words still on their way out, and the INIT replies that
+-- the other end owes for them, are lost as well.
+procedure flush(var inward : channel_t; var outward : channel_t; var h : array [lane_t] of handshake_t);
+var kept : channel_t;
+begin
+  undefine inward;
+  inward.count := 0;
+  undefine kept;
+  kept.count := 0;
+  for i : 0..CHANNEL_WORDS-1 do
+    if i < outward.count then
+      if outward.word[i].kind != INIT then
+        push(kept, outward.word[i]);
+      end;
+    end;
+  end;
+  outward := kept;
+  for l : lane_t do
+    h[l].reply_due := false;
+  end;
+end;
+
 procedure x_chip_reset();
 begin
+  flush(to_x, to_y, y_lane);
   for l : lane_t do
     chip_start(x_lane[l]);
     replay_clear(x_replay[l]);
@@ -704,15 +784,34 @@ begin
   x_epoch := (x_epoch + 1) % 4;
 end;
 
-procedure y_chip_reset();
+-- The far end restarts at R = 0. Its ghost wrap is taken from the nearest 0 to its old R, since
+-- every frame that the sender still holds or may send before the numbers line up again lies
+-- within WINDOW of the old R, and so keeps its order against the new R when the sender takes no
+-- link reset.
+function reset_number() : full_t;
+var ahead : seq_t;
 begin
+  ahead := seq_diff(0, seq_of(y_release));
+  if ahead <= WINDOW then
+    return (y_release + ahead) % (2 * SEQ_COUNT);
+  end;
+  return (y_release + ahead + SEQ_COUNT) % (2 * SEQ_COUNT);
+end;
+
+procedure y_chip_reset();
+var start : full_t;
+begin
+  flush(to_y, to_x, x_lane);
   for l : lane_t do
     chip_start(y_lane[l]);
     undefine y_rx[l];
   end;
   y_flag := true;
   y_episode := false;
+  start := reset_number();
   reseq_clear();
+  y_release := start;
+  y_aligned := false;
   y_fct := 0;
 end;
 
@@ -746,10 +845,36 @@ begin
        & outstanding(l) < LANE_FRAMES;
 end;
 
-procedure take_fct(r : seq_t);
+-- A rewind to N itself does what the ordinary FCT does, so it is taken as one
+function rewinds(w : word_t) : boolean;
+begin
+  if !REWIND | x_replay[0].count > 0 | x_replay[1].count > 0 then
+    return false;
+  end;
+  if !w.empty | w.number = seq_of(x_next) then
+    return false;
+  end;
+  return w.fresh | !FRESH_FCT;
+end;
+
+procedure take_fct(w : word_t);
 var d : seq_t;
 begin
-  d := seq_diff(r, x_far);
+  -- Rewind, with the ghost wrap of R from the far end and a new round for the release checks.
+  -- A far end that has released nothing since its own reset takes the first round it sees.
+  if rewinds(w) then
+    x_next := (y_release + 2 * SEQ_COUNT - seq_diff(seq_of(y_release), w.number)) % (2 * SEQ_COUNT);
+    x_far := w.number;
+    undefine x_owner;
+    y_aligned := true;
+    x_epoch := (x_epoch + 1) % 4;
+    if !isundefined(y_expect_epoch) then
+      y_expect_epoch := x_epoch;
+    end;
+    return;
+  end;
+
+  d := seq_diff(w.number, x_far);
   if d <= in_flight() then
     for i : 0..WINDOW-1 do
       if i + d < in_flight() then
@@ -758,7 +883,7 @@ begin
         undefine x_owner[i];
       end;
     end;
-    x_far := r;
+    x_far := w.number;
   end;
 end;
 
@@ -801,6 +926,7 @@ begin
   y_expect_epoch := 0;
   y_fct := 0;
   y_parity := false;
+  y_aligned := true;
   faults := 0;
   resets := 0;
   frames_sent := 0;
@@ -907,6 +1033,7 @@ ruleset l : lane_t do
     x_owner[in_flight()] := l;
     x_next := (x_next + 1) % (2 * SEQ_COUNT);
     x_last_lane := l;
+    end_quiet();
   end;
 end;
 
@@ -958,7 +1085,7 @@ ruleset l : lane_t do
         end;
       case FCT:
         if h.state = RUN then
-          take_fct(w.number);
+          take_fct(w);
         end;
       else
         error "frame word on the acknowledge path";
@@ -1013,6 +1140,14 @@ ruleset l : lane_t do
     undefine w;
     w.kind := FCT;
     w.number := seq_of(y_release);
+
+    -- Mark the FCT fresh when every frame of x has reached reseq
+    if REWIND then
+      w.empty := y_fifo[0].count = 0 & y_fifo[1].count = 0;
+      if w.empty then
+        w.fresh := x_replay[0].count = 0 & x_replay[1].count = 0 & !carries_frame(to_y);
+      end;
+    end;
     send(to_x, l, w);
     y_fct := w.number;
   end;
@@ -1076,11 +1211,13 @@ begin
       y_expect_epoch := f.entry[0].epoch;
     end;
     assert f.entry[0].epoch = y_expect_epoch "frame from another link start released";
-    for i : 0..LANE_FRAMES-2 do
-      f.entry[i] := f.entry[i + 1];
+    for i : 0..LANE_FRAMES-1 do
+      if i + 1 < f.count then
+        f.entry[i] := f.entry[i + 1];
+      end;
     end;
-    undefine f.entry[LANE_FRAMES - 1];
     f.count := f.count - 1;
+    undefine f.entry[f.count];
   end;
   advance_release();
   y_parity := !y_parity;
@@ -1148,9 +1285,13 @@ end;
 ruleset l : lane_t do
   rule "loss of signal at x"
     SIGNAL_FAULTS_X & faults < FAULT_LIMIT & x_lane[l].state = RUN
+    & (!DISCARD_ON_LOSS | x_replay[l].count > 0)
   ==>
   begin
     x_leave_run(l);
+    if DISCARD_ON_LOSS then
+      replay_clear(x_replay[l]);
+    end;
     faults := faults + 1;
   end;
 

@@ -13,6 +13,9 @@ const
   DISCARD_FAULTS : true;
   CHECK_PROGRESS : true;
 
+  -- Faults without a count, so any number of them is explored
+  FAULTS_UNLIMITED : false;
+
   -- Release point advances allowed past a frame that a lane still holds (hold limit
   -- and replay timeout fire long before the numbers wrap). The skip timeout is also far
   -- longer than a frame, so no skip passes a frame that is arriving.
@@ -24,7 +27,7 @@ const
   HEADER_CLOSES_OPEN : true;
   OPEN_PER_LANE : true;
   RESET_HOLDS_LANES : true;
-  SKIP_ON_FAR_NEXT : true;
+  REWIND : true;
 
 type
   seq_t : 0..SEQ_COUNT-1;
@@ -115,7 +118,6 @@ var
   copy_left : position_t;
   copy_index : word_index_t;
   reset_pending : boolean;
-  far_next_seen : full_t;
   expect_epoch : epoch_t;
   parity : boolean;
 
@@ -337,7 +339,6 @@ begin
   end;
   release := 0;
   base := 0;
-  far_next_seen := 0;
   undefine expect_epoch;
 end;
 
@@ -466,9 +467,7 @@ ruleset deliver0 : boolean; deliver1 : boolean; ready : boolean; skip : boolean 
                   & !(RESET_HOLDS_LANES & reset_pending))
     & (ready -> copying)
     & (skip -> !copying & !reset_pending & slot[base].state != PRESENT & may_advance()
-              & (exists d : 1..WINDOW-1 do slot[physical(d)].state = PRESENT end
-                 | (SKIP_ON_FAR_NEXT & far_next_seen != release
-                    & behind(far_next_seen) >= 2 * SEQ_COUNT - WINDOW))
+              & (exists d : 1..WINDOW-1 do slot[physical(d)].state = PRESENT end)
               & forall l : lane_t do
                   !lane[l].holding
                   & !(fifo[l].state = STORING & fifo[l].open_link = release)
@@ -572,12 +571,8 @@ end;
 -- Far end
 
 ruleset l : lane_t; length : length_t do
-  -- The far end repeats its next number often enough that the copy seen here is never
-  -- mistaken for one ahead of the release point
   rule "far end sends a frame"
     far_count() < WINDOW & lane[l].count < QUEUE_FRAMES
-    & (!SKIP_ON_FAR_NEXT
-       | (far_next + 1 + 2 * SEQ_COUNT - far_next_seen) % (2 * SEQ_COUNT) < 2 * SEQ_COUNT - WINDOW)
     & far_words(l) + length + 1 <= FIFO_WORDS
   ==>
   begin
@@ -613,61 +608,84 @@ begin
   far_release := seq_of(release);
 end;
 
-rule "far end next number arrives"
-  SKIP_ON_FAR_NEXT & far_next_seen != far_next & !reset_pending
+-- The FCT is taken in the cycle it leaves, which stands for an FCT sent after every frame of
+-- the far end reached its lane FIFO. A rewind to the far end's own N changes nothing.
+rule "far end rewinds on an empty FCT"
+  REWIND & !reset_pending & !copying & seq_of(far_next) != seq_of(release)
+  & forall l : lane_t do
+      fifo[l].used = 0 & lane[l].count = 0 & !lane[l].holding & !lane[l].leave
+    end
 ==>
 begin
-  far_next_seen := far_next;
+  far_next := release;
+  far_release := seq_of(release);
+  undefine far_table;
+
+  -- Start a new round, so that no frame sent before it may be released after it
+  far_epoch := 1 - far_epoch;
+  expect_epoch := far_epoch;
 end;
 
 -- Faults
 
+function fault_allowed() : boolean;
+begin
+  return FAULTS_UNLIMITED | faults < FAULT_LIMIT;
+end;
+
+procedure count_fault();
+begin
+  if !FAULTS_UNLIMITED then
+    faults := faults + 1;
+  end;
+end;
+
 ruleset l : lane_t do
   ruleset v : seq_t do
     rule "header link number corrupted"
-      CORRUPTION_FAULTS & faults < FAULT_LIMIT & lane[l].count > 0 & lane[l].position = 0
+      CORRUPTION_FAULTS & fault_allowed() & lane[l].count > 0 & lane[l].position = 0
       & !lane[l].corrupt & seq_of(lane[l].frame[0].link) != v
     ==>
     begin
       lane[l].sent_link := v;
       lane[l].corrupt := true;
-      faults := faults + 1;
+      count_fault();
     end;
   end;
 
   rule "frame check fails"
-    CORRUPTION_FAULTS & faults < FAULT_LIMIT & lane[l].count > 0 & !lane[l].corrupt
+    CORRUPTION_FAULTS & fault_allowed() & lane[l].count > 0 & !lane[l].corrupt
   ==>
   begin
     lane[l].corrupt := true;
-    faults := faults + 1;
+    count_fault();
   end;
 
   rule "acknowledge lost"
-    RESTART_FAULTS & faults < FAULT_LIMIT & lane[l].count > 0 & !lane[l].corrupt & !lane[l].repeat
+    RESTART_FAULTS & fault_allowed() & lane[l].count > 0 & !lane[l].corrupt & !lane[l].repeat
   ==>
   begin
     lane[l].repeat := true;
-    faults := faults + 1;
+    count_fault();
   end;
 
   rule "lane restarts"
-    RESTART_FAULTS & faults < FAULT_LIMIT & lane[l].count > 0 & lane[l].position > 0
+    RESTART_FAULTS & fault_allowed() & lane[l].count > 0 & lane[l].position > 0
   ==>
   begin
     lane_restart(l);
-    faults := faults + 1;
+    count_fault();
   end;
 
   rule "hold limit discards"
-    DISCARD_FAULTS & faults < FAULT_LIMIT & lane[l].count > 0
+    DISCARD_FAULTS & fault_allowed() & lane[l].count > 0
   ==>
   begin
     lane_restart(l);
     lane[l].count := 0;
     undefine lane[l].frame;
     undefine lane[l].sent_link;
-    faults := faults + 1;
+    count_fault();
   end;
 end;
 

@@ -24,18 +24,22 @@ link_corruption|link|pass|FAULT_LIMIT=1 RESET_LIMIT=0 LOSS_FAULTS=false SIGNAL_F
 link_signal|link|pass|FAULT_LIMIT=1 RESET_LIMIT=0 LOSS_FAULTS=false CORRUPTION_FAULTS=false CHANNEL_WORDS=2 FRAME_LIMIT=5
 link_reset_x|link|pass|FAULT_LIMIT=0 RESET_LIMIT=1 RESET_Y=false CHANNEL_WORDS=2
 link_reset_y|link|pass|FAULT_LIMIT=0 RESET_LIMIT=1 RESET_X=false CHANNEL_WORDS=2 CHECK_PROGRESS=false
+link_discard|link|pass|FAULT_LIMIT=2 DISCARD_ON_LOSS=true RESET_LIMIT=0 LOSS_FAULTS=false CORRUPTION_FAULTS=false SIGNAL_FAULTS_Y=false CHANNEL_WORDS=2 LANE_FRAMES=1 FRAME_LIMIT=4
+link_far_reset|link|pass|FAULT_LIMIT=0 RESET_LIMIT=2 RESET_X=false SEQ_COUNT=8 CHANNEL_WORDS=1 LANE_FRAMES=1 REPLAY_FRAMES=1
 link_written_link_reset|link|frame from another link start released|FAULT_LIMIT=0 RESET_LIMIT=1 CHANNEL_WORDS=2 RESET_MEMORY_LATEST=false RESET_FORCES_OTHER=false FLAG_HELD_UNTIL_FAR_RUN=false NO_FRAMES_WHILE_FLAG=false RESET_ONCE_PER_REQUEST=false
 link_written_abandon|link|abandoned words released as a frame|FAULT_LIMIT=1 RESET_LIMIT=0 LOSS_FAULTS=false CORRUPTION_FAULTS=false CHANNEL_WORDS=2 FRAME_LIMIT=5 ROLLBACK_ON_LEAVE=false
 link_written_slot_mark|link|accepted frame skipped|FAULT_LIMIT=1 RESET_LIMIT=0 LOSS_FAULTS=false SIGNAL_FAULTS_X=false SIGNAL_FAULTS_Y=false OPEN_PER_LANE=false
 link_no_age_guard|link|frame released out of link order|FAULT_LIMIT=1 RESET_LIMIT=0 LOSS_FAULTS=false CORRUPTION_FAULTS=false CHANNEL_WORDS=2 FRAME_LIMIT=5 AGE_GUARD=false
-reseq_base|reseq|pass|FAULT_LIMIT=0 RESET_LIMIT=0 MAX_LENGTH=2 SKIP_ON_FAR_NEXT=false
-reseq_corruption|reseq|pass|RESET_LIMIT=0 RESTART_FAULTS=false DISCARD_FAULTS=false CHECK_PROGRESS=false
-reseq_restart|reseq|pass|RESET_LIMIT=0 CORRUPTION_FAULTS=false DISCARD_FAULTS=false CHECK_PROGRESS=false
-reseq_discard|reseq|pass|RESET_LIMIT=0 CORRUPTION_FAULTS=false RESTART_FAULTS=false
+link_no_rewind|link|every frame released, skipped or discarded" violated|FAULT_LIMIT=2 DISCARD_ON_LOSS=true RESET_LIMIT=0 LOSS_FAULTS=false CORRUPTION_FAULTS=false SIGNAL_FAULTS_Y=false CHANNEL_WORDS=2 LANE_FRAMES=1 FRAME_LIMIT=4 REWIND=false
+link_stale_fct|link|frame from another link start released|FAULT_LIMIT=2 DISCARD_ON_LOSS=true RESET_LIMIT=0 LOSS_FAULTS=false CORRUPTION_FAULTS=false SIGNAL_FAULTS_Y=false CHANNEL_WORDS=2 LANE_FRAMES=1 FRAME_LIMIT=4 FRESH_FCT=false
+reseq_base|reseq|pass|FAULT_LIMIT=0 RESET_LIMIT=0 MAX_LENGTH=2
+reseq_corruption|reseq|pass|RESET_LIMIT=0 RESTART_FAULTS=false DISCARD_FAULTS=false
+reseq_restart|reseq|pass|RESET_LIMIT=0 CORRUPTION_FAULTS=false DISCARD_FAULTS=false
+reseq_discard|reseq|pass|RESET_LIMIT=0 CORRUPTION_FAULTS=false RESTART_FAULTS=false FAULTS_UNLIMITED=true
 reseq_link_reset|reseq|pass|FAULT_LIMIT=0
 reseq_written_abandon|reseq|accepted frame skipped|RESET_LIMIT=0 CORRUPTION_FAULTS=false DISCARD_FAULTS=false ROLLBACK_ON_LEAVE=false HEADER_CLOSES_OPEN=false OPEN_PER_LANE=false
-reseq_leave_overtakes_words|reseq|accepted frame skipped|RESET_LIMIT=0 CORRUPTION_FAULTS=false RESTART_FAULTS=false LEAVE_IN_ORDER=false
-reseq_written_skip|reseq|violated|RESET_LIMIT=0 CORRUPTION_FAULTS=false RESTART_FAULTS=false SKIP_ON_FAR_NEXT=false
+reseq_leave_overtakes_words|reseq|violated|RESET_LIMIT=0 CORRUPTION_FAULTS=false RESTART_FAULTS=false LEAVE_IN_ORDER=false
+reseq_no_rewind|reseq|violated|RESET_LIMIT=0 CORRUPTION_FAULTS=false RESTART_FAULTS=false REWIND=false
 reseq_written_reset_deferral|reseq|payload without header at reseq|FAULT_LIMIT=0 RESET_HOLDS_LANES=false
 EOF
 )
@@ -90,7 +94,7 @@ while IFS='|' read -r name model expect overrides; do
     if [ $status -eq 0 ] && grep -q "No error found" "$build/$name.log"; then
       echo "  pass: ${states:-?} states in $seconds s"
     else
-      message=$(grep -E "Assertion failed|Invariant|liveness|deadlock|error" "$build/$name.log" | head -1)
+      message=$(grep -E "Assertion failed|Invariant|violated|deadlock" "$build/$name.log" | head -1)
       echo "FAIL: $name: ${message:-exit status $status} (trace in $build/$name.log)"
       failures=$((failures + 1))
     fi

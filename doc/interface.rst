@@ -632,13 +632,20 @@ A rewind is safe for these reasons:
 
 A far end whose router waits for room in a full VC region keeps the frame at its R, so its
 FCTs carry an empty bit of 0 and ``dist`` waits for R_far to move, however long that takes.
-No frame is therefore sent that the far lane FIFO has no room for. The rule rests neither on
-the far end's skip timeout nor on how long its router waits. It holds for any number of
-discards and far resets, and after a chip reset of the far end that this end does not take as
-a link reset it brings N into line with the far end's R = 0 once the frames in flight are
-gone. A far end that sends an empty bit of 0 in every FCT keeps the credit rule, but frames
+The rule rests neither on the far end's skip timeout nor on how long its router waits, and it
+holds for any number of discards. After a chip reset of the far end that this end does not
+take as a link reset, it brings N into line with the far end's R = 0 once the frames in flight
+are gone. A far end that sends an empty bit of 0 in every FCT keeps the credit rule, but frames
 lost with nothing committed behind them then hold the credit and the window until a link
 reset.
+
+One case breaks the credit rule. A frame that R_far has passed but whose ACK has not arrived
+stays in its replay buffer uncharged. If the far end then has a chip reset that this end does
+not take as a link reset, a lane start sends the frame again, the far end's new window can
+accept it, and the far lane FIFO can hold more than 256 words. This needs a second chip reset
+of the far end before this end has re-armed, which the FCT refresh brings about within about
+256 word slots (20.48 us) of the link start (see Link start and link reset); every other chip
+reset of the far end is taken as a link reset, which clears the replay buffers.
 
 FCT
 ---

@@ -18,27 +18,38 @@ design review table in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**Release 1.6** is the RTL of release 1.5 with three more repairs, each with a test that fails
-on release 1.5 and passes on the repair:
+**Release 1.7** is the RTL of release 1.6 with the credit rewind in place of the time-based
+credit recovery, each part with a test that fails on release 1.6 and passes on release 1.7:
 
-- Credit. A lane's normal credit is again 256 words, and the 65-word reserve is gone. In its
-  place `dist` recovers its credit when a frame waits for credit alone, the frames in flight
-  at the last lane entry are not all released, and R_far has not moved for 2 x TIMERS.skip + 2
-  skip units while the frame waited (interface specification, section Credit). Any number of
-  hold-limit discards or far chip resets in a row is recovered, and the payload rate no longer
-  drops below 740 Mbit/s at a 75 MHz core clock (`+test=double_discard`, `rate_credit`, and
-  `hold_stall`, `hold_credit`, `rearm_stall` on the new rule).
-- Replay. An ACK or NACK outside the valid range in the cycle of the replay timer's expiry no
-  longer drops the expiry, so the resend and its count come at the expiry
-  (`+test=expiry_ignored`).
+- Credit. The FCT carries the empty bit of the sending reorder buffer, and `dist` rewinds R_far
+  and N to an empty FCT's R once no frame of the port has been held for replay for 512 core
+  cycles (interface specification, section Credit). A far end whose router waits is never sent
+  more than its lane FIFO holds (`far_wait_entry`), 64 lost link numbers no longer stop the
+  port (`lost_window`), and after a chip reset before the far end has re-armed, the end whose
+  numbers run ahead rewinds to the other's R (`rearm_ahead`). `hold_stall`, `hold_credit`,
+  `rearm_stall` and `double_discard` follow the rule. The lowest port direction of
+  `rate_credit` carries 752.0 Mbit/s at 75 MHz and 752.2 Mbit/s at 118 MHz, and the chip
+  bench's workload 746 Mbit/s.
+- Floorplan. A tie cell drives up to eight neighbouring pins in place of one, so the starting
+  utilization is 52.4% on the fixed core (run 031's floorplan), against 53.6% for run 030.
 
-The repairs of release 1.5 (SPI transfer cut by reset, ACK range during a resend, running
-disparity from the first comma, link-reset entry) stay, with their tests. Two passages of the
-interface specification were corrected (section Frames, on a first symbol with a disparity
-error, and the row for an ACK freeing frames during a resend in Requests that meet).
+The repairs of releases 1.5 and 1.6 stay, with their tests. On release 1.7's RTL (385f477)
+the chip bench passes 12 of 12, the edge-case bench 24 of 24, the port unit bench 108 of 108
+and the lane unit bench 51 of 51, and `make function` passes (bench 21 of 21, coverage and
+mutants). The Murphi models give 21 of 22 runs as expected; `link_far_reset` fails (see the
+open items).
 
-Its layout is run 030 ([runs/030_release.rst](runs/030_release.rst)), `make signoff` from an
-empty folder at 968497d, whose last-fix stage stopped on `RSZ-3017` and was run again with
+Release 1.7's layout, run 031 ([runs/031_release.rst](runs/031_release.rst)), is not
+finished. It is `make synth place cts route_global route finish` from an empty folder, started
+again twice on the faults in its record (the empty flag's path into the lanes, the first tie
+split, and a clock buffer at an SRAM's origin, each repaired), and it had reached the balance
+stage at 7747d43 when it was stopped. Its floorplan starts at 52.4%
+utilization. After the touchup stage the worst setup path is -1.600 ns, on port A's lane 1
+receive-to-transmit crossing, whose two weak drivers route around an SRAM and which the
+last-fix stage's far-load rule takes; hold is -0.338 ns. No sign-off ran on it.
+
+The last finished layout is release 1.6's, run 030
+([runs/030_release.rst](runs/030_release.rst)), `make signoff` from an empty folder at 968497d, whose last-fix stage stopped on `RSZ-3017` and was run again with
 0bf76cd; the whole sign-off and the project's checks ran on its finished database with the
 tree at 4d9202a (no flow file differs from 0bf76cd). The figures below are that run's. It
 carries the flow changes for run 028's misses (the clock-slew detour rule after each
@@ -73,6 +84,9 @@ miss. Release 1.5's layout (run 028) gave SIGNOFF FAIL on slack, clocks and cons
 | Mutants, coverage (chip bench alone) | 26 of 30; 99.3% and 98.2% | 25 of 30; 99.0% and 97.8% | 28 of 30 (24 by the chip bench alone); 98.2% and 96.8% (99.7% and 99.6% with the edge-case entries) |
 | Payload rate (at least 740 Mbit/s) | 746 Mbit/s | 740 Mbit/s | 746 Mbit/s |
 
+Run 031 (release 1.7, not finished) starts at 52.4% utilization and routes globally with 0
+overflow and 15.65% usage.
+
 Release 1.6's RTL starts at 53.6% utilization on the fixed die (the floorplan databases of
 runs 029 and 030): the recovery adds about 90 flops, and the die never grows after RTL freeze.
 On release 1.6's RTL, `make function` (signoff `--only lock,design,bench,mutants,coverage`,
@@ -89,10 +103,11 @@ layouts, with their records in [runs/026_release.rst](runs/026_release.rst) and
 Closed:
 - Specification, interface and review table; protocol model checks and a reference model.
 - Full-size RTL of every unit with the eight SRAMs, pads and clock control, with revision B's
-  register values, the repairs of release 1.5 and the credit and replay repairs above.
-- The chip bench (12 runs), the edge-case bench (21 runs: 20 in two sign-off entries, nine
-  of them for repaired defects, and `rate_credit`, whose 12 ms of traffic take 48 s, only in
-  `make edge`, which CI runs with every other edge-case run) and the unit benches; mutants
+  register values, the repairs of release 1.5, the replay repair of release 1.6 and the
+  credit rewind of release 1.7.
+- The chip bench (12 runs), the edge-case bench (24 runs: 22 in two sign-off entries, eleven
+  of them for repaired defects, and `far_wait_entry` and `rate_credit`, whose 12 ms of traffic
+  take 48 s, only in `make edge`, which CI runs with every other edge-case run) and the unit benches; mutants
   and coverage in CI; the edge-case bench's first eleven runs on the final netlist in
   `make signoff`.
 - Synthesis, scan, floorplan, pad ring, power grid, spare cells, placement, clock trees,
@@ -102,7 +117,7 @@ Closed:
 - The `ref_clk` duty range in the `func` constraints, and the pad sheet regenerated from them.
 - The interface specification, plan and integration notes for the repaired chip: the SPI
   reset, the running disparity from the first comma, the replay range during a resend, the
-  credit rule with its recovery, the link-reset entry and its FCTs, and the gaps in
+  credit rule with its rewind and the FCT's empty bit, the link-reset entry and its FCTs, and the gaps in
   retransmission counting, link order, striping, the replay timer, answers while a NACK is
   outstanding, damaged words (with a first symbol that has a disparity error) and ACKs that
   free frames during a resend.
@@ -117,12 +132,13 @@ Closed:
 Open, each with its row in `signoff/pending` or listed here:
 - signoff's `top_layer` item counts the bond-pad ports on TopMetal2; the row starts with
   'tool:', and `make top_layer` stands in for it (signoff 1.6d, runs 024 to 026, and again in runs 028 and 030: unchanged).
+- Release 1.7 has no finished layout and no sign-off (run 031 stopped in its balance stage,
+  above). Its last-fix stage must still take the far-load path of -1.600 ns, and the timing
+  stage the hold of -0.338 ns.
 - Release 1.6 (run 030) is not signed off: the whole `signoff run` ends SIGNOFF OPEN on the
-  `top_layer` tool row, and the project's `utilization` check fails. The starting
-  utilization is 53.6% against the requirements' 53%: the die is fixed at RTL freeze, and
-  release 1.6's RTL adds about 90 flops to it; no synthesis change was tried. Run 028's
-  misses (hold, `shift` output setup, clock-pin slew, core insertion) do not recur in run
-  030.
+  `top_layer` tool row, and the project's `utilization` check fails at 53.6% (release 1.7's
+  floorplan starts at 52.4%). Run 028's misses (hold, `shift` output setup, clock-pin slew,
+  core insertion) do not recur in run 030.
 - Run 028 stopped twice on the faults in its record and was continued from the last database
   with each fix, was fast-forwarded to commits that change only the benches and the last-fix
   stage before it reached them, and its timing items were judged again with the constraints
@@ -140,23 +156,27 @@ Open, each with its row in `signoff/pending` or listed here:
   without reset, and the test input of lane b0's receive reset multiplexer. Neither changes
   anything at the pins that the specification defines (reasons in
   [runs/012_closure.rst](runs/012_closure.rst)).
-- The credit recovery rests on time. It is safe when the far end's skip timeout is at most
-  twice this end's (the integration notes ask for the same TIMERS.skip at both ends). A far
-  end that holds the frame at its R for longer than the recovery time, because its router
-  waits for a full VC region, and that still holds frames of a lane that entered RUN since,
-  can receive frames after a recovery that its lane FIFO has no room for. It drops and counts
-  them, and they are lost. This follows from the rule and is not tested.
-- The recovery releases credit, not the window. If 64 link numbers in a row are lost (for
-  example 64 one-word frames in two replay buffers that the hold limit discards), no later
-  number fits the far end's window, and the port stops until a link reset. After a chip
-  reset before the far end has re-armed, a far end whose next link number is 64 or more ahead
-  finds every frame dropped by the window check in the same way. Neither case is tested.
+- The rewind rests on the quiet time: 512 core cycles (4.34 us at 118 MHz) must exceed the
+  time from the ACK of a frame to its commit at the far end plus the age of an FCT when it
+  arrives. That bound is argued from the design's own latencies (the 300 ns ACK limit, the
+  word order at the transmitter, the crossings), not measured at the pins, and the bench's
+  far end applies the same 512 steps in its own 20 ns time base.
+- A far end that always sends an empty bit of 0 keeps the credit rule but never lets the chip
+  rewind; that case is not tested.
+- The Murphi run `link_far_reset` fails (`make model`, 21 of 22 runs as expected): after a
+  second chip reset of the far end before the chip has re-armed, a lane start resends a frame
+  that R_far has passed but whose ACK was lost, uncharged, and the far end's new window accepts
+  it, so a far lane FIFO can be written beyond its 256 words. The rewind does not cause it and
+  does not mend it (interface specification, section Credit). A mend is to resend after a lane
+  start only the held frames in [R_far, N); it passed one longer run of the model (65 million
+  states) outside `make model` and is not in the RTL. No bench test covers the case.
 - The payload rate at 75 MHz depends on the far end's release timing: `rate_credit`'s far end
   copies each released frame at one word per core cycle, as this chip does. With a far end
-  that releases at once, release 1.5 also reached 746 Mbit/s at 75 MHz. Release 1.6 gives
-  752.0 to 752.1 Mbit/s at 75 MHz and 752.2 Mbit/s at 118 MHz as the lowest port direction
-  in `rate_credit`'s six configurations, and 746.9 Mbit/s in the chip bench's workload at
-  118 MHz, against 733.2 to 733.4 Mbit/s for release 1.5 at 75 MHz in `rate_credit`.
+  that releases at once, release 1.5 also reached 746 Mbit/s at 75 MHz. Release 1.7 gives
+  752.0 Mbit/s at 75 MHz and 752.2 Mbit/s at 118 MHz as the lowest port direction in
+  `rate_credit` (release 1.6: 752.0 to 752.1 and 752.2), and 746 Mbit/s in the chip bench's
+  workload at 118 MHz, against 733.2 to 733.4 Mbit/s for release 1.5 at 75 MHz in
+  `rate_credit`.
 - `expiry_ignored` sees only the pins, so that a round met the expiry cycle itself is shown
   indirectly (15 of 200 rounds arrive within one lane cycle of it). The lane unit bench's
   `expiry_outside_ack` forces the cycle and checks it directly.
@@ -168,8 +188,8 @@ Open, each with its row in `signoff/pending` or listed here:
   report's wrong writes in about 1 of 50 cases came from metastability at an SCLK edge,
   which RTL simulation cannot show; the latch removes the release inside a transfer that
   caused it.
-- `make edge_gatesim` runs the first eleven edge-case runs on the final netlist. The nine
-  runs of the second sign-off entry and `rate_credit` run on no netlist, since signoff's
+- `make edge_gatesim` runs the first eleven edge-case runs on the final netlist. The eleven
+  runs of the second sign-off entry, `far_wait_entry` and `rate_credit` run on no netlist, since signoff's
   gate-level check takes the chip bench alone.
 - Verilator draws the random initial values by variable name, and the synthesized and final
   netlists name their flops differently, so the gate-level runs of the two netlists at one

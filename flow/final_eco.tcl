@@ -154,7 +154,22 @@ puts "final_eco: $sized_count drivers and SRAM pins over their limits on the ext
 # -0.039 ns in run 024, where an sg13g2_xnor2_1 drives a repair buffer 470 um away.
 set far_margin [expr {[info exists ::env(FAR_MARGIN)] ? $::env(FAR_MARGIN) : 0.25}]
 set far_distance [expr {[info exists ::env(FAR_DISTANCE)] ? $::env(FAR_DISTANCE) : 150}]
+# The scan-out buffers are freed for this step, as for repair_design. A chain's last
+# register may also drive logic: in run 031 link_slot0[9] of lane a1 drove its crossing
+# loads beside it and u_scan_out0 920 um away (233 fF, 0.84 ns), every path of the
+# rx_clk_a1 to tx_clk_a crossing that missed (down to -0.368 ns) started there, and the
+# resizer refused the buffer while u_scan_out0 was dont_touch (RSZ-3006).
+set held {}
+foreach inst [$block getInsts] {
+  if {[string match *u_scan_out* [$inst getName]] && [$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 buffer_far_loads final_eco far_load_buf $far_margin $far_distance
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 # Delay the earliest core clock leaves into the core skew target
 # The timing stage does this after its setup repair; any leaf still early here is

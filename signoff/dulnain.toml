@@ -25,4 +25,4 @@ plusargs = ["+test=registers", "+test=frames", "+test=replay", "+test=lanes", "+
 top = "dulnain_edge_tb"
 files = ["tb/sfr_link_pkg.sv", "tb/sfr_scoreboard_pkg.sv", "tb/sfr_partner_pkg.sv", "tb/link_partner.sv",
          "tb/spi_master.sv", "tb/dulnain_edge_tb.sv"]
-plusargs = ["+test=spi_reset", "+test=first_comma", "+test=hold_stall", "+test=hold_credit", "+test=rearm_stall", "+test=resend_answers", "+test=link_reset_entry", "+test=expiry_ignored", "+test=double_discard", "+test=lost_window", "+test=rearm_ahead"]
+plusargs = ["+test=spi_reset", "+test=first_comma", "+test=hold_stall", "+test=hold_credit", "+test=rearm_stall", "+test=resend_answers", "+test=link_reset_entry", "+test=expiry_ignored", "+test=double_discard", "+test=lost_window", "+test=rearm_ahead", "+test=credit_exact"]

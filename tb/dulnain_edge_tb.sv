@@ -2230,6 +2230,8 @@ module dulnain_edge_tb;
     end
     far(0).hold_release = 0;
     far(1).hold_release = 0;
+    far(0).hide_empty = 0;
+    far(1).hide_empty = 0;
     rst_n = 1'b0;
     fork
       far_restart(0, 20.0);
@@ -3142,6 +3144,155 @@ module dulnain_edge_tb;
     #200.0;
     foreach (rate_periods[i])
       rate_round(i + 1, rate_periods[i], window, lowest);
+  endtask
+
+  // Exact lane credit after long traffic
+
+  // Frames from the far end of the other port, which the reset routes send out of port
+  task automatic queue_out(inout sfr_frame frames[$], input int port, int count, int length, int vc);
+    for (int i = 0; i < count; i++) begin
+      frames.push_back(board.make_frame(1 - port, vc, length));
+      far(1 - port).queue_frame(frames[$]);
+    end
+  endtask
+
+  // Wait until both far lanes of a port have advertised its release point
+  task automatic wait_advertised(int port, string check);
+    real start;
+    start = $realtime;
+    while ((far_lane(2 * port).fct_last != far(port).release_point
+            || far_lane(2 * port + 1).fct_last != far(port).release_point)
+           && $realtime - start < 2.0 * FCT_REFRESH)
+      #100.0;
+    if ($realtime - start >= 2.0 * FCT_REFRESH)
+      fail(check, $sformatf("far lanes of port %0d did not advertise release point %0d in %0.1f us", port,
+                            far(port).release_point, 2.0 * FCT_REFRESH / 1000.0));
+    #(4.0 * WORD_TIME);
+  endtask
+
+  // Fill both lanes of a port while its far end holds every frame. With the lanes taken in turn,
+  // six 63-word frames and two of last_length words charge each lane with 256 or 255 words, and the
+  // 1-word frame behind them must wait. A lane whose credit has shrunk by a word cannot reach 256, and
+  // one whose credit has grown by a word takes the 1-word frame at 255.
+  task automatic credit_fill(int phase, int port, int last_length);
+    sfr_frame fill[$];
+    sfr_frame blocked[$];
+    sfr_frame all[$];
+    int length_of[int];
+    int sent[$];
+    int frames[2];
+    int words[2];
+    int expected;
+    bit blocked_sent;
+    real start;
+    string name;
+
+    name = port == 0 ? "A" : "B";
+    expected = 3 * 64 + last_length + 1;
+    blocked_sent = 0;
+    note($sformatf("phase %0d: far end %s holds its frames, six 63-word and two %0d-word frames and then a 1-word frame for port %s",
+                   phase, name, last_length, name));
+    far(port).hold_release = 1;
+    forget_seen();
+    queue_out(fill, port, 6, 63, 0);
+    queue_out(fill, port, 2, last_length, 0);
+    queue_out(blocked, port, 1, 1, 0);
+    foreach (fill[i])
+      length_of[fill[i].id] = fill[i].length;
+
+    // Wait for the eight frames, then for several FCT refresh intervals
+    start = $realtime;
+    while (board.records[fill[$].id].out_link < 0 && $realtime - start < 12.0 * FRAME_TIME)
+      #200.0;
+    #(4.0 * FCT_REFRESH);
+
+    // Count the words charged to each lane from the pins
+    for (int l = 0; l < 2; l++) begin
+      sent.delete();
+      ids_sent(2 * port + l, sent);
+      frames[l] = 0;
+      words[l] = 0;
+      foreach (sent[i])
+        if (length_of.exists(sent[i])) begin
+          frames[l]++;
+          words[l] += length_of[sent[i]] + 1;
+        end
+        else if (sent[i] == blocked[0].id)
+          blocked_sent = 1;
+    end
+    note($sformatf("phase %0d: %s took %0d frames of %0d words, %s %0d frames of %0d words, 1-word frame %s after %0.1f us",
+                   phase, lane_name(2 * port), frames[0], words[0], lane_name(2 * port + 1), frames[1], words[1],
+                   blocked_sent ? "sent" : "waiting", ($realtime - start) / 1000.0));
+    for (int l = 0; l < 2; l++) begin
+      expect_count("credit_frames", $sformatf("phase %0d: frames on %s with its credit full", phase, lane_name(2 * port + l)),
+                   frames[l], 4, 4);
+      expect_count("credit_words", $sformatf("phase %0d: words charged to %s", phase, lane_name(2 * port + l)), words[l],
+                   expected, expected);
+    end
+    if (blocked_sent)
+      fail("credit_blocked", $sformatf("phase %0d: the 1-word frame went out with %0d and %0d words charged to the lanes of port %s",
+                                       phase, words[0], words[1], name));
+
+    // Release every frame once
+    far(port).hold_release = 0;
+    foreach (fill[i])
+      all.push_back(fill[i]);
+    all.push_back(blocked[0]);
+    wait_delivered(all, RELEASE_LIMIT, "frames_after_fill", $sformatf("phase %0d", phase), port);
+    wait_advertised(port, "fill_advertised");
+  endtask
+
+  // Every length parity on every link number of the table, then the credit of both lanes to the word.
+  // The far end hides its empty bit throughout, because a rewind would clear any drift in the charged
+  // words before it could be seen.
+  task automatic credit_round(int phase, int port);
+    sfr_frame traffic[$];
+    bit odd[64];
+    bit even[64];
+    int covered;
+    string name;
+
+    name = port == 0 ? "A" : "B";
+    note($sformatf("phase %0d: 192 frames for port %s, lengths 1 to 63 in turn", phase, name));
+    far(port).hide_empty = 1;
+    for (int i = 0; i < 192; i++)
+      queue_out(traffic, port, 1, i % 63 + 1, 0);
+    wait_delivered(traffic, 600000.0, "traffic_delivered", $sformatf("phase %0d", phase), port);
+
+    // Check that both parities fell on each link number modulo 64
+    foreach (traffic[i]) begin
+      int link;
+      link = board.records[traffic[i].id].out_link;
+      if (link < 0)
+        continue;
+      if (traffic[i].length % 2 == 1)
+        odd[link % 64] = 1;
+      else
+        even[link % 64] = 1;
+    end
+    covered = 0;
+    for (int r = 0; r < 64; r++)
+      if (odd[r] && even[r])
+        covered++;
+    expect_count("parity_cover", $sformatf("phase %0d: link numbers modulo 64 with both length parities", phase), covered,
+                 64, 64);
+
+    // Let the far release point reach the chip
+    wait_advertised(port, "traffic_advertised");
+
+    credit_fill(phase + 1, port, 63);
+    credit_fill(phase + 2, port, 62);
+    far(port).hide_empty = 0;
+  endtask
+
+  task automatic test_credit_exact();
+    watchdog_ns = 3.0e6;
+    #200.0;
+    case_skip = 64;
+    far_skip_ns = 0.0;
+    fresh_start(4'hF);
+    credit_round(1, 0);
+    credit_round(4, 1);
   endtask
 
   // Resend answers and link-reset entry
@@ -4158,6 +4309,7 @@ module dulnain_edge_tb;
       "lost_window": test_lost_window();
       "rearm_ahead": test_rearm_ahead();
       "rate_credit": test_rate_credit();
+      "credit_exact": test_credit_exact();
       "resend_answers": test_resend_answers();
       "link_reset_entry": test_link_reset_entry();
       "expiry_ignored": test_expiry_ignored();

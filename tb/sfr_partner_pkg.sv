@@ -661,7 +661,7 @@ package sfr_partner_pkg;
         bit empty;
         fct_last = port.release_point;
         fct_slots = 0;
-        empty = port.reorder_empty();
+        empty = port.reorder_empty() && !port.hide_empty;
         port.advertise(fct_last, empty);
         if (drop_fct > 0)
           drop_fct--;
@@ -1271,6 +1271,9 @@ package sfr_partner_pkg;
 
     // FCT and INIT words carry link_reset 1 while a test holds the chip's link-reset request open
     bit flag_held;
+
+    // FCTs carry an empty bit of 0 while set, so that the chip never rewinds
+    bit hide_empty;
 
     // Resequencer
     bit [7:0] release_point;

@@ -32,6 +32,7 @@ tests=(
   "+test=lost_window"
   "+test=rearm_ahead"
   "+test=rate_credit"
+  "+test=credit_exact"
   "+test=scan_enable"
   "+test=spi_reset"
   "+test=first_comma"

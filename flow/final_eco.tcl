@@ -41,6 +41,52 @@ set snapshot [eco_snapshot]
 # Take out clock slew buffers that legalization moved far from their driver and loads
 remove_clock_slew_detours final_eco
 
+# Give slow clock sinks a buffer beside them
+# The balance and timing stages move sinks and route again. In run 031 a leaf buffer's one
+# register lay 225 um away, across lane b1's replay SRAM (194 ps at the slow corner here,
+# and 157 ps against the 150 ps limit at the typical corner in the sign-off). The tree
+# stages' slew repair puts the buffer of so far a group half way, which here lies on the
+# SRAM, so each group of sinks over the limit gets an sg13g2_buf_8 at its own middle.
+set sink_slew_limit [expr {[info exists ::env(SINK_SLEW_LIMIT)] ? $::env(SINK_SLEW_LIMIT) : 0.17}]
+set sinks [all_registers -clock_pins]
+foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp*"] {
+  lappend sinks [get_pins [get_full_name $gate]/CLK]
+}
+set slow_sinks [dict create]
+foreach pin $sinks {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $sink_slew_limit} {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend slow_sinks [[$iterm getNet] getName] $iterm
+    puts [format "final_eco: %s/%s at %.3f ns" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew]
+  }
+}
+set sink_buffers 0
+dict for {name loads} $slow_sinks {
+  set net [$block findNet $name]
+  foreach group [clock_slew_groups $loads [$net getFirstOutput] 200.0 1e9] {
+    lassign $group place moved
+    lassign $place x y
+    set index 0
+    while {[$block findInst clock_sink_buf_$index] ne "NULL" || [$block findNet clock_sink_net_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_sink_buf_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block clock_sink_net_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach load $moved {
+      $load disconnect
+      $load connect $output
+    }
+    incr sink_buffers
+  }
+}
+puts "final_eco: $sink_buffers clock sink buffers for [dict size $slow_sinks] nets with sinks over $sink_slew_limit ns"
+
 # Find the transmit drive registers short of the shift output budget
 set shift_list $reports/8_5_shift_outputs.txt
 set ::env(SHIFT_DB) $build/8_4_timing.odb
@@ -167,6 +213,82 @@ foreach inst [$block getInsts] {
   }
 }
 buffer_far_loads final_eco far_load_buf $far_margin $far_distance
+
+# Buffer the far loads on the transmit output paths
+# The far-load rule above sees no transmit output path, since those are false in this
+# stage. In run 031 the sign-off found two: a0_txd[3] in shift mode, whose drive register
+# also fed the scan input of lane a1's drive register 760 um away (389 fF, -0.619 ns), and
+# a0_txd[0] in func mode, whose sg13g2_xnor2_1 drove the scan-out multiplexer 390 um away
+# (119 fF, -0.202 ns). The walk goes back from each transmit pad through four cells or to a
+# register, and every drive-1 or drive-2 cell on the way gets a buffer beside it for its
+# loads more than far_distance um away.
+set txd_drivers [dict create]
+set reach [expr {$far_distance * $dbu}]
+foreach pad [$block getInsts] {
+  if {![string match u_pad_*_txd* [$pad getName]]} {
+    continue
+  }
+  set queue [list [list [[$pad findITerm c2p] getNet] 1]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net depth
+    set queue [lrange $queue 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set cell [$driver getInst]
+    if {[[$cell getMaster] getType] ne "CORE"} {
+      continue
+    }
+    dict set txd_drivers [$cell getName] $driver
+    if {$depth >= 4 || [regexp {^sg13g2_(s?df|dl)} [[$cell getMaster] getName]]} {
+      continue
+    }
+    foreach input [$cell getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend queue [list [$input getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+}
+set txd_count 0
+dict for {name iterm} $txd_drivers {
+  set driver [$iterm getInst]
+  set master [[$driver getMaster] getName]
+  if {![regexp {^sg13g2_.*_[12]$} $master] || [$driver isDoNotTouch]} {
+    continue
+  }
+  set net [$iterm getNet]
+  set box [$driver getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set far {}
+  foreach load [$net getITerms] {
+    if {$load eq $iterm || ![$load isInputSignal]} {
+      continue
+    }
+    set load_box [[$load getInst] getBBox]
+    set load_x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+    set load_y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
+    if {abs($load_x - $x) + abs($load_y - $y) > $reach} {
+      lappend far [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  incr txd_count
+  set buffer_name txd_far_buf_$txd_count
+  if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $far \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net} message]} {
+    puts "final_eco: [$driver getName] left as it is: $message"
+    incr txd_count -1
+    continue
+  }
+  puts "final_eco: [$driver getName] ($master) on a transmit output path, [llength $far] loads over $far_distance um away now on $buffer_name"
+}
+puts "final_eco: $txd_count far-load buffers on the transmit output paths"
 foreach inst $held {
   $inst setDoNotTouch 1
 }

@@ -261,6 +261,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--tie-low", metavar="PORT", help="drive this output pad from a constant 0")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each step and each run")
+    parser.add_argument("--build-timeout", type=int, default=5400,
+                        help="seconds for the Verilator build, whose bench module alone took over 1800 s in run 031")
     args = parser.parse_args()
 
     started = time.time()
@@ -277,7 +279,7 @@ def main():
     if args.tie_low:
         tie_output_low(netlist, args.tie_low)
     models = cell_models(work, netlist_masters(netlist), args.timeout)
-    binary = build(work, models + [netlist] + files, args.jobs, args.timeout)
+    binary = build(work, models + [netlist] + files, args.jobs, args.build_timeout)
 
     # Run every test at every start, longest first
     order = sorted(((test, seed) for test in tests for seed in args.seeds),

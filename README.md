@@ -8,7 +8,7 @@ about 29,000 logic cells, 420 spare cells and eight two-port SRAMs in a 76-pad r
 quad flat pack. It is built flat as one sign-off level, `dulnain`, with the modes `func` and
 `shift`.
 
-![Routed chip, release 1.6 (run 030)](doc/images/routed.png)
+![Routed chip, release 1.7 (run 031)](doc/images/routed.png)
 
 The specification is in [doc/plan.rst](doc/plan.rst) (units, floorplan, clocks, budgets) and
 [doc/interface.rst](doc/interface.rst) (pads, link protocol, registers). Integration notes are
@@ -34,58 +34,50 @@ credit recovery, each part with a test that fails on release 1.6 and passes on r
   utilization is 52.4% on the fixed core (run 031's floorplan), against 53.6% for run 030.
 
 The repairs of releases 1.5 and 1.6 stay, with their tests. On release 1.7's RTL (385f477)
-the chip bench passes 12 of 12, the edge-case bench 24 of 24, the port unit bench 108 of 108
-and the lane unit bench 51 of 51, and `make function` passes (bench 21 of 21, coverage and
-mutants). The Murphi models give 21 of 22 runs as expected; `link_far_reset` fails (see the
-open items).
+the chip bench passes 12 of 12, the port unit bench 108 of 108 and the lane unit bench 51 of
+51, and `make function` passes (bench 21 of 21, coverage and mutants). The edge-case bench
+passes 25 of 25 at 15d88ce, with `credit_exact`, which fills each lane of both ports to
+exactly 256 or 255 words after every frame length has used every link number. The Murphi
+models give 21 of 22 runs as expected; `link_far_reset` fails (see the open items).
 
-Release 1.7's layout, run 031 ([runs/031_release.rst](runs/031_release.rst)), is not
-finished. It is `make synth place cts route_global route finish` from an empty folder, started
-again twice on the faults in its record (the empty flag's path into the lanes, the first tie
-split, and a clock buffer at an SRAM's origin, each repaired), and it had reached the balance
-stage at 7747d43 when it was stopped. Its floorplan starts at 52.4%
-utilization. After the touchup stage the worst setup path is -1.600 ns, on port A's lane 1
-receive-to-transmit crossing, whose two weak drivers route around an SRAM and which the
-last-fix stage's far-load rule takes; hold is -0.338 ns. No sign-off ran on it.
+Release 1.7's layout is run 031 ([runs/031_release.rst](runs/031_release.rst)): synthesis
+to the timing stage at 7747d43 (started again twice on the faults in its record), then the
+last-fix and finish stages at 6bc3120, whose fixes came from the run's own first two finishes
+(a chain's last register driving its scan-out wire, far loads on the transmit output paths and
+clock sinks left far from their leaf buffer). The whole sign-off and the project's checks ran
+on its finished database with the tree at 6bc3120, and `edge_gatesim` again at 83a6640. The
+figures below are that run's.
 
-The last finished layout is release 1.6's, run 030
-([runs/030_release.rst](runs/030_release.rst)), `make signoff` from an empty folder at 968497d, whose last-fix stage stopped on `RSZ-3017` and was run again with
-0bf76cd; the whole sign-off and the project's checks ran on its finished database with the
-tree at 4d9202a (no flow file differs from 0bf76cd). The figures below are that run's. It
-carries the flow changes for run 028's misses (the clock-slew detour rule after each
-legalization that follows a clock slew repair, and the smallest sufficient delay cell for the
-port-register skew), listed with their effect in the record. Run 029 (RTL 1eb640d) was
-stopped in its touchup stage when the bench found a fault in that RTL (runs/runs.csv).
+Every sign-off group that has reported passes except `routing`, whose one failing item is
+`top_layer`, the 'tool:' row of `signoff/pending` (it counts the bond-pad ports on TopMetal2;
+`make top_layer` passes): slack 36 of 36, clocks 28 of 28, LVS 24 of 24, equivalence 7 of 7,
+gate-level 24 of 24, power and IR drop. DRC 3 of 3. The `mutants` group was still running when these figures were written. Of the project's checks, `clock_report` fails
+on the core skew with SRAM pins (0.627 ns against 0.6 ns, see the open items), `edge_gatesim`
+failed in the whole run on its 1800 s build limit and passes when run again with the build's
+own limit (83a6640), and every other one passes, `utilization` (52.4%) included. Release 1.7
+is therefore not signed off: the tool row, as in releases 1.2, 1.3 and 1.6, plus the core
+skew miss.
 
-Run 030 gave `SIGNOFF OPEN dulnain (not signed off): 27 passed; open: routing`. The one
-failing item is signoff's `top_layer`, whose pending row starts with 'tool:' (it counts the
-bond-pad ports on TopMetal2; `make top_layer` passes). DRC 0 violations, LVS 24 of 24,
-equivalence 7 of 7, gate-level 24 of 24, power 114.96 mW, IR drop 0.40%. The clone had no
-lock folder, so `lock` read not applicable there; `signoff run --only lock` in the project's
-checkout passed 2 of 2. Of the project's checks, `utilization` fails (starting utilization
-53.6%) and every other one passes, `clock_report` included. Release 1.6 is therefore not
-signed off: SIGNOFF OPEN on the tool row, as releases 1.2 and 1.3 were, plus the utilization
-miss. Release 1.5's layout (run 028) gave SIGNOFF FAIL on slack, clocks and constrained
+Release 1.6's layout (run 030, [runs/030_release.rst](runs/030_release.rst)) gave SIGNOFF
+OPEN on the same tool row, with the project's `utilization` check failing at 53.6%. Release
+1.5's layout (run 028) gave SIGNOFF FAIL on slack, clocks and constrained
 ([runs/028_release.rst](runs/028_release.rst)).
 
-| Figure, slow corner unless named | Release 1.3 (run 026) | Release 1.5 (run 028) | Release 1.6 (run 030) |
-|---|---|---|---|
-| `func` setup, slow / typical / fast | +0.100 / +0.903 / +1.195 ns | +0.017 / +0.548 / +0.847 ns | +0.327 / +0.978 / +1.115 ns |
-| `shift` setup, slow | +0.384 ns | -0.160 ns (`b1_txd[4]`, 8 of 24 outputs) | +0.220 ns (`b1_txd[4]`) |
-| Hold, fast, `func` / `shift` | +0.041 / +0.044 ns | -0.032 / -0.032 ns (one lockup latch) | +0.036 / +0.041 ns |
-| Transmit outputs, `func` setup at the duty range, slow | not modelled | met (every `func` setup item passes) | met |
-| Core insertion and skew (3.5 and 0.6 ns) | 3.209 and 0.552 ns | 3.629 and 0.542 ns | 3.458 and 0.556 ns |
-| Clock-pin slew, typical (150 ps) and slow (170 ps) | 147.6 and 184 ps | 150.56 and 189 ps (one pin) | 124.01 and 164 ps |
-| Port-register skew, worst of both modes | 0.923 ns | 0.982 ns | 0.856 ns |
-| Hold buffers, share of cell area | 3.74% | 3.84% | 3.36% |
-| Starting utilization (53%) | 52.9% | 53.2% | 53.6% (miss) |
-| Lowest metal fill window (deck: 25%) | 29.81% (Metal2) | 29.29% (Metal2) | 29.30% (Metal2) |
-| Global route | 0 overflow, 16.85% | 0 overflow, 15.75% | 0 overflow, 15.71% |
-| Mutants, coverage (chip bench alone) | 26 of 30; 99.3% and 98.2% | 25 of 30; 99.0% and 97.8% | 28 of 30 (24 by the chip bench alone); 98.2% and 96.8% (99.7% and 99.6% with the edge-case entries) |
-| Payload rate (at least 740 Mbit/s) | 746 Mbit/s | 740 Mbit/s | 746 Mbit/s |
-
-Run 031 (release 1.7, not finished) starts at 52.4% utilization and routes globally with 0
-overflow and 15.65% usage.
+| Figure, slow corner unless named | Release 1.3 (run 026) | Release 1.5 (run 028) | Release 1.6 (run 030) | Release 1.7 (run 031) |
+|---|---|---|---|---|
+| `func` setup, slow / typical / fast | +0.100 / +0.903 / +1.195 ns | +0.017 / +0.548 / +0.847 ns | +0.327 / +0.978 / +1.115 ns | +0.289 / +0.812 / +0.974 ns |
+| `shift` setup, slow | +0.384 ns | -0.160 ns (`b1_txd[4]`, 8 of 24 outputs) | +0.220 ns (`b1_txd[4]`) | +0.285 ns |
+| Hold, fast, `func` / `shift` | +0.041 / +0.044 ns | -0.032 / -0.032 ns (one lockup latch) | +0.036 / +0.041 ns | +0.009 / +0.009 ns |
+| Transmit outputs, `func` setup at the duty range, slow | not modelled | met (every `func` setup item passes) | met | met |
+| Core insertion and skew (3.5 and 0.6 ns) | 3.209 and 0.552 ns | 3.629 and 0.542 ns | 3.458 and 0.556 ns | 3.464 and 0.627 ns (miss) |
+| Clock-pin slew, typical (150 ps) and slow (170 ps) | 147.6 and 184 ps | 150.56 and 189 ps (one pin) | 124.01 and 164 ps | within both (clocks 28 of 28) |
+| Port-register skew, worst of both modes | 0.923 ns | 0.982 ns | 0.856 ns | within its budget (clocks 28 of 28) |
+| Hold buffers, share of cell area | 3.74% | 3.84% | 3.36% | 3.30% |
+| Starting utilization (53%) | 52.9% | 53.2% | 53.6% (miss) | 52.4% |
+| Lowest metal fill window (deck: 25%) | 29.81% (Metal2) | 29.29% (Metal2) | 29.30% (Metal2) | 29.84% (Metal2) |
+| Global route | 0 overflow, 16.85% | 0 overflow, 15.75% | 0 overflow, 15.71% | 0 overflow, 15.65% |
+| Mutants, coverage (chip bench alone) | 26 of 30; 99.3% and 98.2% | 25 of 30; 99.0% and 97.8% | 28 of 30 (24 by the chip bench alone); 98.2% and 96.8% (99.7% and 99.6% with the edge-case entries) | not yet reported; 99.2% and 98.2% |
+| Payload rate (at least 740 Mbit/s) | 746 Mbit/s | 740 Mbit/s | 746 Mbit/s | 746 Mbit/s (752.0 in `rate_credit`) |
 
 Release 1.6's RTL starts at 53.6% utilization on the fixed die (the floorplan databases of
 runs 029 and 030): the recovery adds about 90 flops, and the die never grows after RTL freeze.
@@ -105,9 +97,10 @@ Closed:
 - Full-size RTL of every unit with the eight SRAMs, pads and clock control, with revision B's
   register values, the repairs of release 1.5, the replay repair of release 1.6 and the
   credit rewind of release 1.7.
-- The chip bench (12 runs), the edge-case bench (24 runs: 22 in two sign-off entries, eleven
-  of them for repaired defects, and `far_wait_entry` and `rate_credit`, whose 12 ms of traffic
-  take 48 s, only in `make edge`, which CI runs with every other edge-case run) and the unit benches; mutants
+- The chip bench (12 runs), the edge-case bench (25 runs: 23 in two sign-off entries, twelve
+  of them for repaired defects and exact credit, and `far_wait_entry` and `rate_credit`, whose
+  12 ms of traffic take 48 s, only in `make edge`, which CI runs with every other edge-case
+  run) and the unit benches; mutants
   and coverage in CI; the edge-case bench's first eleven runs on the final netlist in
   `make signoff`.
 - Synthesis, scan, floorplan, pad ring, power grid, spare cells, placement, clock trees,
@@ -132,9 +125,12 @@ Closed:
 Open, each with its row in `signoff/pending` or listed here:
 - signoff's `top_layer` item counts the bond-pad ports on TopMetal2; the row starts with
   'tool:', and `make top_layer` stands in for it (signoff 1.6d, runs 024 to 026, and again in runs 028 and 030: unchanged).
-- Release 1.7 has no finished layout and no sign-off (run 031 stopped in its balance stage,
-  above). Its last-fix stage must still take the far-load path of -1.600 ns, and the timing
-  stage the hold of -0.338 ns.
+- Release 1.7 (run 031) misses the core skew target: 0.627 ns with SRAM pins at the slow
+  corner against 0.6 ns (`make clock_report`). The last-fix stage gave `command[20]` of port
+  B lane 1's transmitter, the only sink of its leaf buffer and 225 um away across an SRAM, a
+  buffer of its own for the clock-pin slew limit (157 ps at the typical corner before), which
+  made it the latest core clock sink by 0.076 ns. The next layout must meet both, for example by
+  moving that leaf buffer beside its sink.
 - Release 1.6 (run 030) is not signed off: the whole `signoff run` ends SIGNOFF OPEN on the
   `top_layer` tool row, and the project's `utilization` check fails at 53.6% (release 1.7's
   floorplan starts at 52.4%). Run 028's misses (hold, `shift` output setup, clock-pin slew,
@@ -166,10 +162,17 @@ Open, each with its row in `signoff/pending` or listed here:
 - The Murphi run `link_far_reset` fails (`make model`, 21 of 22 runs as expected): after a
   second chip reset of the far end before the chip has re-armed, a lane start resends a frame
   that R_far has passed but whose ACK was lost, uncharged, and the far end's new window accepts
-  it, so a far lane FIFO can be written beyond its 256 words. The rewind does not cause it and
-  does not mend it (interface specification, section Credit). A mend is to resend after a lane
-  start only the held frames in [R_far, N); it passed one longer run of the model (65 million
-  states) outside `make model` and is not in the RTL. No bench test covers the case.
+  it, so a far lane FIFO can be written beyond its 256 words (interface specification, section
+  Credit). The mend, a lane start that resends only the held frames in [R_far, N), is commit
+  76678c4 on branch `far-reset-mend`, outside main and every layout: with it the model run
+  passes, the unit cases `start_range` and `resend_charged` and the edge-case test
+  `far_reset_resend` pass (each fails on release 1.7), the edge-case bench passes 26 of 26, and
+  the chip bench fails `errors` at its default seed (below), so it is not merged.
+- The chip bench's `errors` test fails at seed 12 on release 1.7 (seeds 1 to 11 pass, and
+  sign-off runs the default seed): a D.18.7 in the wrong form on lane b1, sent 0.54 us after the
+  lane's third restart in a row, is answered by the next restart 2.26 us later, outside the
+  bench's 2 us window (`alternate_7_rejected`). With the mend above it fails at seed 1 only. The
+  cause is not traced.
 - The payload rate at 75 MHz depends on the far end's release timing: `rate_credit`'s far end
   copies each released frame at one word per core cycle, as this chip does. With a far end
   that releases at once, release 1.5 also reached 746 Mbit/s at 75 MHz. Release 1.7 gives
@@ -188,7 +191,7 @@ Open, each with its row in `signoff/pending` or listed here:
   report's wrong writes in about 1 of 50 cases came from metastability at an SCLK edge,
   which RTL simulation cannot show; the latch removes the release inside a transfer that
   caused it.
-- `make edge_gatesim` runs the first eleven edge-case runs on the final netlist. The eleven
+- `make edge_gatesim` runs the first eleven edge-case runs on the final netlist. The twelve
   runs of the second sign-off entry, `far_wait_entry` and `rate_credit` run on no netlist, since signoff's
   gate-level check takes the chip bench alone.
 - Verilator draws the random initial values by variable name, and the synthesized and final

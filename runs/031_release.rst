@@ -198,8 +198,9 @@ project's checks gave:
    * - design, size, structure, equiv, antenna, placement, crossings, parasitics, electrical,
        corners, bench, lvs, exceptions, clocks, constrained, sdc, power, ir, coverage, macros,
        gatesim, rtl
-     - PASS (LVS 24 of 24, equivalence 7 of 7, gate-level 24 of 24, clocks 28 of 28, slack 36
-       of 36, coverage 99.2% of lines and 98.2% of branches by the chip bench alone)
+     - PASS (LVS 24 of 24, equivalence 7 of 7, gate-level 24 of 24, clocks 28 of 28 with the
+       typical clock-pin slew at 115 ps and the port-register skew at 0.826 ns, power 113.15 mW,
+       IR drop 0.42%, coverage 99.2% of lines and 98.2% of branches by the chip bench alone)
    * - slack
      - PASS 36 of 36: ``func`` setup +0.289 / +0.812 / +0.974 ns (slow, typical, fast),
        ``shift`` setup +0.285 ns slow, hold +0.009 ns (``func``) and +0.009 ns (``shift``) at
@@ -209,10 +210,16 @@ project's checks gave:
        ``signoff/pending``, unchanged with signoff 1.6d)
    * - drc
      - PASS 3 of 3
-   * - mutants, verdict
-     - still running when this record was written
+   * - mutants
+     - PASS 2 of 2: 28 of 30 killed, control 100%; the survivors are the two of earlier
+       releases, and ``credit_exact`` kills the third of 385f477's run
+   * - goals; levels, faults, record, lock
+     - PASS; not applicable (``lock`` passed 2 of 2 in the project's checkout)
+   * - verdict
+     - ``SIGNOFF OPEN dulnain (not signed off): 27 passed; open: routing``
    * - ``scan_shift``, ``reset_xsim``, ``utilization`` (52.4%), ``top_layer``, ``views_set``,
-       ``spares``, ``capture_table`` (81.4 um)
+       ``spares``, ``capture_table`` (81.4 um), ``pad_sheet``, ``current_density``,
+       ``pad_check``, ``power_groups``
      - PASS
    * - ``edge_gatesim``
      - FAIL in the whole run (the Verilator build took over its 1800 s limit); PASS when run

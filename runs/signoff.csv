@@ -1,19 +1,19 @@
 name,figure,value
 dulnain,bench_ack_latency_max_cycles,11.83
 dulnain,bench_payload_mbps,746
-dulnain,cell_area_um2,831714
+dulnain,cell_area_um2,798040
 dulnain,core_area_um2,2.88799e+06
 dulnain,die_area_um2,5.86608e+06
-dulnain,excepted_endpoints,11025
+dulnain,excepted_endpoints,10957
 dulnain,exceptions,30
-dulnain,hold_slack_ns,0.035828
+dulnain,hold_slack_ns,0.008805
 dulnain,max_delays_ns,8
 dulnain,period_ns,8.47
-dulnain,power_mw,114.963
-dulnain,setup_slack_ns,0.220206
-dulnain,synth_cells,37816
-dulnain,timed_endpoints,32441
-dulnain,wire_length_um,2.84808e+06
+dulnain,power_mw,113.146
+dulnain,setup_slack_ns,0.284842
+dulnain,synth_cells,37042
+dulnain,timed_endpoints,32114
+dulnain,wire_length_um,2.83551e+06
 dulnain_b,bench_ack_latency_max_cycles,11.83
 dulnain_b,bench_payload_mbps,746
 dulnain_b,cell_area_um2,806058

@@ -48,15 +48,17 @@ clock sinks left far from their leaf buffer). The whole sign-off and the project
 on its finished database with the tree at 6bc3120, and `edge_gatesim` again at 83a6640. The
 figures below are that run's.
 
-Every sign-off group that has reported passes except `routing`, whose one failing item is
-`top_layer`, the 'tool:' row of `signoff/pending` (it counts the bond-pad ports on TopMetal2;
-`make top_layer` passes): slack 36 of 36, clocks 28 of 28, LVS 24 of 24, equivalence 7 of 7,
-gate-level 24 of 24, power and IR drop. DRC 3 of 3. The `mutants` group was still running when these figures were written. Of the project's checks, `clock_report` fails
-on the core skew with SRAM pins (0.627 ns against 0.6 ns, see the open items), `edge_gatesim`
-failed in the whole run on its 1800 s build limit and passes when run again with the build's
-own limit (83a6640), and every other one passes, `utilization` (52.4%) included. Release 1.7
-is therefore not signed off: the tool row, as in releases 1.2, 1.3 and 1.6, plus the core
-skew miss.
+The whole run gave `SIGNOFF OPEN dulnain (not signed off): 27 passed; open: routing`. The
+one failing item is `top_layer`, the 'tool:' row of `signoff/pending` (it counts the bond-pad
+ports on TopMetal2; `make top_layer` passes). Slack 36 of 36, clocks 28 of 28, DRC 0
+violations, LVS 24 of 24, equivalence 7 of 7, gate-level 24 of 24, power 113.15 mW, IR drop
+0.42%, mutants 28 of 30. The clone had no lock folder, so `lock` read not applicable there;
+`signoff run --only lock` in the project's checkout passed 2 of 2. Of the project's checks,
+`clock_report` fails on the core skew with SRAM pins (0.627 ns against 0.6 ns, see the open
+items), `edge_gatesim` failed in the whole run on its 1800 s build limit and passes when run
+again with the build's own limit (83a6640), and every other one passes, `utilization` (52.4%)
+included. Release 1.7 is therefore not signed off: SIGNOFF OPEN on the tool row, as in
+releases 1.2, 1.3 and 1.6, plus the core skew miss.
 
 Release 1.6's layout (run 030, [runs/030_release.rst](runs/030_release.rst)) gave SIGNOFF
 OPEN on the same tool row, with the project's `utilization` check failing at 53.6%. Release
@@ -70,13 +72,13 @@ OPEN on the same tool row, with the project's `utilization` check failing at 53.
 | Hold, fast, `func` / `shift` | +0.041 / +0.044 ns | -0.032 / -0.032 ns (one lockup latch) | +0.036 / +0.041 ns | +0.009 / +0.009 ns |
 | Transmit outputs, `func` setup at the duty range, slow | not modelled | met (every `func` setup item passes) | met | met |
 | Core insertion and skew (3.5 and 0.6 ns) | 3.209 and 0.552 ns | 3.629 and 0.542 ns | 3.458 and 0.556 ns | 3.464 and 0.627 ns (miss) |
-| Clock-pin slew, typical (150 ps) and slow (170 ps) | 147.6 and 184 ps | 150.56 and 189 ps (one pin) | 124.01 and 164 ps | within both (clocks 28 of 28) |
-| Port-register skew, worst of both modes | 0.923 ns | 0.982 ns | 0.856 ns | within its budget (clocks 28 of 28) |
+| Clock-pin slew, typical (150 ps) and slow (170 ps) | 147.6 and 184 ps | 150.56 and 189 ps (one pin) | 124.01 and 164 ps | 115 and 152 ps |
+| Port-register skew, worst of both modes | 0.923 ns | 0.982 ns | 0.856 ns | 0.826 ns |
 | Hold buffers, share of cell area | 3.74% | 3.84% | 3.36% | 3.30% |
 | Starting utilization (53%) | 52.9% | 53.2% | 53.6% (miss) | 52.4% |
 | Lowest metal fill window (deck: 25%) | 29.81% (Metal2) | 29.29% (Metal2) | 29.30% (Metal2) | 29.84% (Metal2) |
 | Global route | 0 overflow, 16.85% | 0 overflow, 15.75% | 0 overflow, 15.71% | 0 overflow, 15.65% |
-| Mutants, coverage (chip bench alone) | 26 of 30; 99.3% and 98.2% | 25 of 30; 99.0% and 97.8% | 28 of 30 (24 by the chip bench alone); 98.2% and 96.8% (99.7% and 99.6% with the edge-case entries) | not yet reported; 99.2% and 98.2% |
+| Mutants, coverage (chip bench alone) | 26 of 30; 99.3% and 98.2% | 25 of 30; 99.0% and 97.8% | 28 of 30 (24 by the chip bench alone); 98.2% and 96.8% (99.7% and 99.6% with the edge-case entries) | 28 of 30; 99.2% and 98.2% (99.7% and 99.6% with the edge-case entries) |
 | Payload rate (at least 740 Mbit/s) | 746 Mbit/s | 740 Mbit/s | 746 Mbit/s | 746 Mbit/s (752.0 in `rate_credit`) |
 
 Release 1.6's RTL starts at 53.6% utilization on the fixed die (the floorplan databases of
@@ -124,7 +126,7 @@ Closed:
 
 Open, each with its row in `signoff/pending` or listed here:
 - signoff's `top_layer` item counts the bond-pad ports on TopMetal2; the row starts with
-  'tool:', and `make top_layer` stands in for it (signoff 1.6d, runs 024 to 026, and again in runs 028 and 030: unchanged).
+  'tool:', and `make top_layer` stands in for it (signoff 1.6d, runs 024 to 026, and again in runs 028, 030 and 031: unchanged).
 - Release 1.7 (run 031) misses the core skew target: 0.627 ns with SRAM pins at the slow
   corner against 0.6 ns (`make clock_report`). The last-fix stage gave `command[20]` of port
   B lane 1's transmitter, the only sink of its leaf buffer and 225 um away across an SRAM, a
@@ -151,7 +153,9 @@ Open, each with its row in `signoff/pending` or listed here:
 - Two mutants of the all-module draw survive: the transmit link synchronizer's first stage
   without reset, and the test input of lane b0's receive reset multiplexer. Neither changes
   anything at the pins that the specification defines (reasons in
-  [runs/012_closure.rst](runs/012_closure.rst)).
+  [runs/012_closure.rst](runs/012_closure.rst)). A third, bit 0 of a recorded frame length in
+  port A's `dist`, survived `make function` at 385f477 and is killed by `credit_exact` in run
+  031's whole sign-off.
 - The rewind rests on the quiet time: 512 core cycles (4.34 us at 118 MHz) must exceed the
   time from the ACK of a frame to its commit at the far end plus the age of an FCT when it
   arrives. That bound is argued from the design's own latencies (the 300 ns ACK limit, the
@@ -220,7 +224,7 @@ IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and ORFS from `$FLOW_HOME`.
 | `make synth` | ORFS synthesis into `build/synth` |
 | `make place` | floorplan, power grid, global and detailed placement into `build/pnr` |
 | `make cts` | clock trees, forwarded clock delays, setup and hold repair |
-| `make route` | global routing with diodes, the first detailed route, the repair on its extracted wires (`make eco`) and on the final wires (`make touchup`), each with the whole design routed again, then the clock skew balancing on the final wires (`make balance`) the setup and hold repair on the final wires in up to two rounds (`make timing_eco`) and the last fixes (`make final_eco`: late transmit drive registers one clock tree level up, clock slew buffers that legalization moved far from their driver and loads taken out, a delay cell ahead of a transmit drive branch too far ahead of its clock's mean, SRAM inputs over their slew limit buffered at the pin, far loads of drive-1 and drive-2 cells buffered, early core clock leaves delayed), each with only the changed nets and the clock trunk routed again; the routing check runs after each detailed route |
+| `make route` | global routing with diodes, the first detailed route, the repair on its extracted wires (`make eco`) and on the final wires (`make touchup`), each with the whole design routed again, then the clock skew balancing on the final wires (`make balance`) the setup and hold repair on the final wires in up to two rounds (`make timing_eco`) and the last fixes (`make final_eco`: late transmit drive registers one clock tree level up, clock slew buffers that legalization moved far from their driver and loads taken out, a delay cell ahead of a transmit drive branch too far ahead of its clock's mean, SRAM inputs over their slew limit buffered at the pin, clock sinks over the slow corner's slew limit given a buffer beside them, far loads of drive-1 and drive-2 cells on the worst setup paths and on the transmit output paths buffered, with the scan-out buffers freed, early core clock leaves delayed), each with only the changed nets and the clock trunk routed again; the routing check runs after each detailed route |
 | `make finish` | fill cells, seal ring, metal, Activ and GatPoly fill and GDS |
 | `make signoff` | rebuilds the chip to GDS, then runs the whole `signoff run` and every check of the project's own below, the checks that need only the layout while the sign-off run goes on in the background, with one verdict line (`RUN_NAME`, and `SIGNOFF_FLAGS=--record` for a recorded run) |
 | `make clock_report` | insertion, skew, SRAM read clocks, the slow corner's clock-pin slew and hold-buffer share of every clock at both corners on the extracted wires, into `doc/clocks.rst` |

@@ -9,12 +9,14 @@ clock, an SPI master and four external serializers, one for each lane. The pads,
 link protocol and board timing are specified in the Dulnain-SFR interface specification, and
 the floorplan, clocking and budgets in the Dulnain-SFR specification.
 
-This is release 1.6, laid out from synthesis of its RTL. Its ID register reads 0x53465202
-(version 2). Its layout is run 030, which is not signed off: the sign-off run ends open on
-one item of the sign-off tool that counts the bond-pad ports as routing above Metal5, and
-the starting utilization is 53.6 % against the 53 % target, as the README lists. Timing,
-clock, DRC, LVS, power and IR items pass. Figures in these notes that name an earlier run
-come from earlier layouts.
+This is release 1.7, laid out from synthesis of its RTL. Its ID register reads 0x53465202
+(version 2), as release 1.6's does. Its layout is run 031, which is not signed off: the
+sign-off run ends open on one item of the sign-off tool that counts the bond-pad ports as
+routing above Metal5, and the core clock skew with SRAM pins is 0.627 ns against the 0.6 ns
+target, as the README lists. Timing, clock, DRC, LVS, power and IR items of the sign-off
+pass, with 113.15 mW for the workload and 0.42 % of static IR drop. Figures in these notes
+that name run 030 come from release 1.6's layout, and those that name an earlier run from
+earlier layouts.
 
 
 Supplies and power-up

@@ -64,6 +64,7 @@ ci:
 	$(MAKE) place_global
 	$(MAKE) check-floorplan
 	$(MAKE) early
+	$(MAKE) kit_rules_bad
 
 clean:
 	rm -rf build/*

@@ -805,8 +805,11 @@ Power plan
 ==========
 
 Signals route on Metal1 to Metal5. The core grid has 0.44 um Metal1 rails on every row
-boundary and 6 um TopMetal1 and TopMetal2 stripes of each supply every 75.6 um, with a 14 um
-TopMetal1 and TopMetal2 core ring. Each rail joins each TopMetal1 stripe of its supply through
+boundary and 6 um TopMetal1 and TopMetal2 stripes of each supply every 75.6 um, with a
+TopMetal1 and TopMetal2 core ring of two 13 um lines 5 um apart, 4 um outside the core. The
+ring's lines are wider than 5 um and run the whole side, so the kit's recommended rule TM2.bR
+(5 um beside a line wider than 5 um over a run of more than 50 um) sets their space; the
+earlier ring of two 14 um lines 3 um apart broke it along the north and south sides. Each rail joins each TopMetal1 stripe of its supply through
 one via stack, so a stack collects the current of its rail over 75.6 um. Metal5 straps (3 um
 every 15 um) cross the SRAMs, whose ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins run upright on
 Metal4, and reach up to the TopMetal1 stripes. The eight core supply pads feed the ring, six
@@ -1390,6 +1393,22 @@ mm away, because the timing stage checked the limits before its hold repair and 
 second round only for setup or hold. Each round of the timing stage now places every new
 cell that drives an SRAM input alone beside that pin, and a second round follows while any
 pin stays over its limit on the new extraction.
+
+Antenna diodes at the SRAMs
+---------------------------
+
+A gate joined to its diode or driver only through a higher metal is protected only from that
+metal up, and an SRAM input's wire inside the macro alone takes up to 41 % of the cumulative
+ratio of 200 (the SRAM views give each pin's gate area and the macro's wire up to the pin).
+Release 1.7's layout (run 031) passed ``check_antennas`` and the sign-off DRC, yet on its GDS
+the input ``A_ADDR[1]`` of port A lane 0's replay SRAM read 238 on Metal3 against 200 with
+the macro's wire and gates counted. So every SRAM input that logic drives, and every gate that an SRAM output drives, keeps
+an ``sg13g2_antennanp`` of its own net within 40 um (``flow/macro_diodes.tcl``). The
+global-route stage places them before its first route, and every later stage that changes
+the netlist adds one where a repair split a pin's net after the diodes were placed, as a hold
+buffer in front of an SRAM input does. The project's ``kit_rules`` check runs the kit's
+antenna deck on the final GDS with a diode or driver counted only from the metal that joins
+it, and with the macros' own wire and gates.
 
 ACK latency
 -----------

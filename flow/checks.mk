@@ -63,3 +63,25 @@ power_groups_bad:
 	! $(POWER_GROUPS_ENV) POWER_ACTIVITY=$(CHECK_DIR)/power_groups_bad/fifth.tcl \
 	  POWER_REPORT_DIR=$(CHECK_DIR)/power_groups_bad $(POWER_GROUPS_RUN) > $(CHECK_DIR)/power_groups_fifth.log 2>&1
 	grep "FAIL the activity covers" $(CHECK_DIR)/power_groups_fifth.log
+
+# Kit rules that the sign-off DRC does not show, on the final GDS
+# TM2.bR (TopMetal2 space beside a line wider than 5 um) and the antenna rules with a
+# diode or driver counted only from the metal that joins it, with the SRAMs' own wire
+# and gates. The strict antenna deck takes over half an hour on the chip.
+KIT_RULES_GDS ?= $(SIGNOFF_GDS)
+KIT_RULES_TIMEOUT ?= 5400
+
+.PHONY: kit_rules kit_rules_bad
+
+kit_rules:
+	@mkdir -p $(CHECK_DIR)/kit_rules
+	env $(CHECK_ENV) $(PYTHON_EXE) scripts/kit_rules.py tm2br $(KIT_RULES_GDS) dulnain \
+	  > $(CHECK_DIR)/kit_rules/tm2br.log 2>&1; tm2=$$?; cat $(CHECK_DIR)/kit_rules/tm2br.log; \
+	env $(CHECK_ENV) $(PYTHON_EXE) scripts/kit_rules.py antenna $(KIT_RULES_GDS) dulnain \
+	  $(CHECK_DIR)/kit_rules --timeout $(KIT_RULES_TIMEOUT) > $(CHECK_DIR)/kit_rules/antenna.log 2>&1; \
+	antenna=$$?; cat $(CHECK_DIR)/kit_rules/antenna.log; [ $$tm2 -eq 0 ] && [ $$antenna -eq 0 ]
+
+# Show each failing on a small layout that breaks its rule
+kit_rules_bad:
+	@mkdir -p $(CHECK_DIR)
+	env $(CHECK_ENV) $(PYTHON_EXE) scripts/kit_rules.py bad $(CHECK_DIR)/kit_rules_bad

@@ -33,6 +33,7 @@ read_db $build/$source_db.odb
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] rc.tcl]
 source [file join [file dirname [info script]] eco.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -832,6 +833,7 @@ set moved [relocate_detours $min_detour]
 incr removed [remove_slew_chains]
 set written 0
 if {$split_count + $moved + $removed > 0} {
+  protect_macro_pins balance_cleanup
   eco_route $snapshot 8_3_balance_cleanup "balance: clean-up"
   set written 1
   write_db $build/8_3_balance.odb
@@ -877,6 +879,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$pass_inserted == 0} {
     break
   }
+  protect_macro_pins balance_$pass
   eco_route $snapshot 8_3_balance_$pass "balance: pass $pass"
   set written 1
   write_db $build/8_3_balance.odb

@@ -17,6 +17,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] rc.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] eco.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 source [file join [file dirname [info script]] clock_slew.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -305,6 +306,9 @@ if {[catch {repair_timing -hold -hold_margin 0.04} message]} {
   puts "final_eco: hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports scan_en]
+
+# Diodes beside the SRAM pins whose nets the edits split
+protect_macro_pins final_eco
 
 # Legalize and route the changed nets, then extract the final wires again
 eco_route $snapshot 8_5_final "final_eco"

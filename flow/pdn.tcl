@@ -19,9 +19,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core ring on the top metals
 # The ring sits in the 40 um between the core and the pad cells. It joins the pad
 # ring's own vdd and vss rails at every pad, and those rails carry the current from
-# the eight core supply pads around the die.
+# the eight core supply pads around the die. Its two lines are wider than 5 um and run
+# the whole side, so the kit's recommended rule TM2.bR asks 5 um between them; at 13 um
+# each they fill 4 + 13 + 5 + 13 = 35 um of the gap, as the earlier 14 + 3 + 14 did,
+# and keep 5 um to the pad cells.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 14.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 13.0 -spacings 5.0 \
   -core_offsets 4.0 -connect_to_pads
 
 # Cell rails and top metal mesh

@@ -33,7 +33,7 @@ $(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb flow/cts.tcl flow/corners.tcl f
 	$(call run_stage,6_cts,cts)
 
 $(BUILD_DIR)/7_route_global.odb: export ROUTE_STEP = global
-$(BUILD_DIR)/7_route_global.odb: $(BUILD_DIR)/6_cts.odb flow/route.tcl flow/rc.tcl flow/repair.tcl
+$(BUILD_DIR)/7_route_global.odb: $(BUILD_DIR)/6_cts.odb flow/route.tcl flow/macro_diodes.tcl flow/rc.tcl flow/repair.tcl
 	$(call run_stage,7_route_global,route)
 
 $(BUILD_DIR)/8_1_route_detail.odb: export ROUTE_STEP = detail
@@ -42,18 +42,18 @@ $(BUILD_DIR)/8_1_route_detail.odb: $(BUILD_DIR)/7_route_global.odb
 	$(call check_routing,8_1_route_detail)
 
 $(BUILD_DIR)/8_2_eco.odb: export ROUTE_STEP = eco
-$(BUILD_DIR)/8_2_eco.odb: $(BUILD_DIR)/8_1_route_detail.odb flow/route.tcl flow/scale_spef.py flow/extract.tcl \
+$(BUILD_DIR)/8_2_eco.odb: $(BUILD_DIR)/8_1_route_detail.odb flow/route.tcl flow/macro_diodes.tcl flow/scale_spef.py flow/extract.tcl \
   flow/fwd_chain.tcl flow/clock_slew.tcl flow/txd_window.tcl flow/repair.tcl
 	$(call run_stage,8_2_eco,route)
 	$(call check_routing,8_2_eco)
 
-$(BUILD_DIR)/8_3_touchup.odb: $(BUILD_DIR)/8_2_eco.odb flow/touchup.tcl flow/extract.tcl flow/scale_spef.py \
+$(BUILD_DIR)/8_3_touchup.odb: $(BUILD_DIR)/8_2_eco.odb flow/touchup.tcl flow/macro_diodes.tcl flow/extract.tcl flow/scale_spef.py \
   flow/repair.tcl flow/clock_slew.tcl flow/fwd_chain.tcl flow/txd_window.tcl
 	$(call run_stage,8_3_touchup,touchup)
 	$(call check_routing,8_3_touchup)
 
 # Clock skew balancing on the final wires, routed incrementally
-$(BUILD_DIR)/8_3_balance.odb: $(BUILD_DIR)/8_3_touchup.odb flow/clock_balance.tcl flow/eco.tcl flow/extract.tcl \
+$(BUILD_DIR)/8_3_balance.odb: $(BUILD_DIR)/8_3_touchup.odb flow/clock_balance.tcl flow/macro_diodes.tcl flow/eco.tcl flow/extract.tcl \
   flow/scale_spef.py flow/clock_slew.tcl
 	$(call run_stage,8_3_balance,clock_balance)
 	$(call check_routing,8_3_balance)
@@ -61,7 +61,7 @@ $(BUILD_DIR)/8_3_balance.odb: $(BUILD_DIR)/8_3_touchup.odb flow/clock_balance.tc
 balance: $(BUILD_DIR)/8_3_balance.odb
 
 # Setup and hold repair on the final wires, routed incrementally
-$(BUILD_DIR)/8_4_timing.odb: $(BUILD_DIR)/8_3_balance.odb flow/timing_eco.tcl flow/eco.tcl flow/extract.tcl \
+$(BUILD_DIR)/8_4_timing.odb: $(BUILD_DIR)/8_3_balance.odb flow/timing_eco.tcl flow/macro_diodes.tcl flow/eco.tcl flow/extract.tcl \
   flow/scale_spef.py flow/repair.tcl
 	$(call run_stage,8_4_timing,timing_eco)
 	$(call check_routing,8_4_timing)
@@ -69,7 +69,7 @@ $(BUILD_DIR)/8_4_timing.odb: $(BUILD_DIR)/8_3_balance.odb flow/timing_eco.tcl fl
 timing_eco: $(BUILD_DIR)/8_4_timing.odb
 
 # Late transmit drive registers and far loads of weak drivers, routed incrementally
-$(BUILD_DIR)/8_5_final.odb: $(BUILD_DIR)/8_4_timing.odb flow/final_eco.tcl flow/eco.tcl flow/extract.tcl \
+$(BUILD_DIR)/8_5_final.odb: $(BUILD_DIR)/8_4_timing.odb flow/final_eco.tcl flow/macro_diodes.tcl flow/eco.tcl flow/extract.tcl \
   flow/scale_spef.py flow/repair.tcl flow/shift_outputs.tcl flow/drive_skew.tcl
 	$(call run_stage,8_5_final,final_eco)
 	$(call check_routing,8_5_final)

@@ -13,6 +13,7 @@ if {$step eq "global"} {
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] rc.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
@@ -34,45 +35,7 @@ if {$step eq "global"} {
   set_global_routing_layer_adjustment Metal5 0.15
 
   # Protect the SRAM pins with antenna diodes
-  # The macros' abstracts carry no antenna areas, so the router's checker cannot see
-  # a long wire into an SRAM input or out to a gate that an SRAM drives. Each such
-  # pin gets a diode beside it; tied pins have a tie cell next to them and need none.
-  set diode [[ord::get_db] findMaster sg13g2_antennanp]
-  set diodes 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-        continue
-      }
-      set gates {}
-      if {[$iterm isInputSignal]} {
-        lappend gates $iterm
-      } else {
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal]} {
-            lappend gates $load
-          }
-        }
-      }
-      foreach gate $gates {
-        set box [$gate getBBox]
-        set cell [odb::dbInst_create $block $diode antenna_sram_$diodes]
-        $cell setLocation [$box xCenter] [$box yCenter]
-        $cell setPlacementStatus PLACED
-        [$cell findITerm A] connect $net
-        incr diodes
-      }
-    }
-  }
-  puts "route: $diodes antenna diodes beside SRAM pins"
+  protect_macro_pins route_global
   global_connect
   detailed_placement
   check_placement -verbose
@@ -120,6 +83,7 @@ if {$step eq "global"} {
   foreach net $read_nets {
     unset_dont_touch $net
   }
+  protect_macro_pins route_global_repair
 
   # Legalize and route the repaired nets
   # The incremental router cannot rip up the nets around the repaired ones, and in the
@@ -266,6 +230,7 @@ if {$step eq "global"} {
   foreach net $read_nets {
     unset_dont_touch $net
   }
+  protect_macro_pins route_eco
 
   # Legalize the new and resized cells around the fixed old ones
   set unchanged {}

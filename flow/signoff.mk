@@ -10,7 +10,7 @@ SIGNOFF_FLAGS ?=
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) QT_QPA_PLATFORM=offscreen
 # The first list needs only the layout; the second reads the bench log and the activity
 # of the whole sign-off run
-CHECKS_LAYOUT = scan_shift reset_xsim edge_gatesim clock_report utilization top_layer views_set spares capture_table
+CHECKS_LAYOUT = scan_shift reset_xsim edge_gatesim clock_report utilization top_layer kit_rules views_set spares capture_table
 CHECKS_AFTER_RUN = pad_sheet current_density pad_check power_groups
 CHECKS = signoff_run $(CHECKS_LAYOUT) $(CHECKS_AFTER_RUN)
 

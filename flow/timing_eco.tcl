@@ -23,6 +23,7 @@ source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] rc.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] eco.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
@@ -132,6 +133,7 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   puts "timing_eco: round $round, $at_pins new cells moved beside the SRAM inputs they drive"
+  protect_macro_pins timing_eco_$round
   foreach net $held_nets {
     unset_dont_touch [get_nets $net]
   }

@@ -13,6 +13,7 @@ read_db $build/8_2_eco.odb
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] rc.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}]
@@ -98,6 +99,7 @@ foreach net $read_nets {
 # Size up the drivers that the extraction still shows over their limits
 set sized_count [size_up_over_limits $reports/8_3_limits.rpt touchup]
 puts "touchup: $sized_count drivers over their limits on the extraction sized up or buffered"
+protect_macro_pins touchup
 
 # Legalize the new and resized cells around the fixed old ones
 set unchanged {}

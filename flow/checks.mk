@@ -70,6 +70,7 @@ power_groups_bad:
 # and gates. The strict antenna deck takes over half an hour on the chip.
 KIT_RULES_GDS ?= $(SIGNOFF_GDS)
 KIT_RULES_TIMEOUT ?= 5400
+KIT_RULES_THREADS ?= 4
 
 .PHONY: kit_rules kit_rules_bad
 
@@ -78,7 +79,7 @@ kit_rules:
 	env $(CHECK_ENV) $(PYTHON_EXE) scripts/kit_rules.py tm2br $(KIT_RULES_GDS) dulnain \
 	  > $(CHECK_DIR)/kit_rules/tm2br.log 2>&1; tm2=$$?; cat $(CHECK_DIR)/kit_rules/tm2br.log; \
 	env $(CHECK_ENV) $(PYTHON_EXE) scripts/kit_rules.py antenna $(KIT_RULES_GDS) dulnain \
-	  $(CHECK_DIR)/kit_rules --timeout $(KIT_RULES_TIMEOUT) > $(CHECK_DIR)/kit_rules/antenna.log 2>&1; \
+	  $(CHECK_DIR)/kit_rules --timeout $(KIT_RULES_TIMEOUT) --threads $(KIT_RULES_THREADS) > $(CHECK_DIR)/kit_rules/antenna.log 2>&1; \
 	antenna=$$?; cat $(CHECK_DIR)/kit_rules/antenna.log; [ $$tm2 -eq 0 ] && [ $$antenna -eq 0 ]
 
 # Show each failing on a small layout that breaks its rule

@@ -17,7 +17,7 @@ Two checks, each its own mode:
            a line wider than 5 um.
 
 Usage:
-  $PYTHON_EXE scripts/kit_rules.py antenna GDS TOP WORKDIR [--timeout S]
+  $PYTHON_EXE scripts/kit_rules.py antenna GDS TOP WORKDIR [--timeout S] [--threads N]
   $PYTHON_EXE scripts/kit_rules.py tm2br GDS TOP
   $PYTHON_EXE scripts/kit_rules.py bad WORKDIR     writes the two bad inputs and expects
                                                    each check to fail on its own one
@@ -99,7 +99,7 @@ def read_lyrdb(path):
     return counts, root
 
 
-def antenna(gds, top, workdir, timeout):
+def antenna(gds, top, workdir, timeout, threads=4):
     if not os.path.isfile(gds):
         return fail(f"no GDS {gds}")
     os.makedirs(workdir, exist_ok=True)
@@ -109,7 +109,7 @@ def antenna(gds, top, workdir, timeout):
     if os.path.exists(report):
         os.remove(report)
     command = ["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"topcell={top}",
-               "-rd", f"report={report}", "-rd", f"log={log}"]
+               "-rd", f"report={report}", "-rd", f"log={log}", "-rd", f"threads={threads}"]
     print("kit_rules: " + " ".join(command))
     try:
         result = subprocess.run(command, timeout=timeout, stdout=subprocess.PIPE,
@@ -230,12 +230,17 @@ def bad(workdir):
 def main():
     arguments = sys.argv[1:]
     timeout = 5400
+    threads = 4
     if "--timeout" in arguments:
         index = arguments.index("--timeout")
         timeout = int(arguments[index + 1])
         del arguments[index:index + 2]
+    if "--threads" in arguments:
+        index = arguments.index("--threads")
+        threads = int(arguments[index + 1])
+        del arguments[index:index + 2]
     if arguments[:1] == ["antenna"] and len(arguments) == 4:
-        return antenna(arguments[1], arguments[2], arguments[3], timeout)
+        return antenna(arguments[1], arguments[2], arguments[3], timeout, threads)
     if arguments[:1] == ["tm2br"] and len(arguments) == 3:
         return tm2br(arguments[1], arguments[2])
     if arguments[:1] == ["bad"] and len(arguments) == 2:

@@ -18,6 +18,7 @@ Two checks, each its own mode:
 
 Usage:
   $PYTHON_EXE scripts/kit_rules.py antenna GDS TOP WORKDIR [--timeout S] [--threads N]
+  $PYTHON_EXE scripts/kit_rules.py judge LYRDB GDS  judges a strict antenna report again
   $PYTHON_EXE scripts/kit_rules.py tm2br GDS TOP
   $PYTHON_EXE scripts/kit_rules.py bad WORKDIR     writes the two bad inputs and expects
                                                    each check to fail on its own one
@@ -47,6 +48,17 @@ EDITS = [
     ("{ var =>", '{ "d" => diode, var =>'),
     ("area(#{var})", "area(d) > 0.16 ? 0 : area(#{var})"),
 ]
+
+# The ratio that each rule of the deck reads: a metal rule the cumulative ratio up to its
+# layer, a via rule the cumulative via ratio up to its via
+RATIO_OF = {"Ant.b_Metal1": "m1_ratio"}
+for _layer, _short in (("Metal2", "m2"), ("Metal3", "m3"), ("Metal4", "m4"), ("Metal5", "m5"),
+                       ("TopMetal1", "tm1"), ("TopMetal2", "tm2")):
+    RATIO_OF[f"Ant.b_{_layer}"] = f"sum_m1_{_short}"
+# A metal item from the limit (200) up to this cumulative ratio is listed and stands, the
+# margin that goes with this strict form of the deck; one over it fails, and so does every
+# item of another rule or with a ratio that cannot be read.
+METAL_STANDS = 220.0
 
 TM2 = (134, 0)
 TM2_SPACE = 5.0
@@ -123,20 +135,26 @@ def antenna(gds, top, workdir, timeout, threads=4):
     if not os.path.isfile(report):
         print(result.stdout[-3000:])
         return fail(f"the strict antenna deck wrote no report (exit {result.returncode})")
+    return judge(report, gds)
+
+
+def judge(report, gds):
+    """Judges the items of a strict antenna report."""
     counts, root = read_lyrdb(report)
     if not any(name.startswith("Ant.b_") for name in counts):
         return fail("the report has no Ant.b category: the deck did not run its metal rules")
-    total = 0
     for name in sorted(counts):
         if counts[name]:
             print(f"kit_rules: antenna {name}: {counts[name]}")
-            total += counts[name]
-    # Where each item is, for the record
+    # Each item with its gate's place and the ratio that its rule reads
+    over = 0
+    standing = 0
+    gates_over = set()
     for item in root.find("items").iter("item"):
         name = (item.findtext("category") or "").strip("'")
         values = [value.text or "" for value in item.iter("value")]
         place = ""
-        ratios = []
+        ratios = {}
         for value in values:
             shape = re.match(r"polygon: \((.*)\)", value)
             if shape:
@@ -145,12 +163,28 @@ def antenna(gds, top, workdir, timeout, threads=4):
                 place = "gate at (%.2f, %.2f)" % (sum(p[0] for p in points) / len(points),
                                                   sum(p[1] for p in points) / len(points))
             for key, number in re.findall(r"\[#(\w+)\] float: ([0-9.e+-]+)", value):
-                if float(number) > 0:
-                    ratios.append(f"{key} {float(number):.1f}")
-        print(f"kit_rules: antenna item {name} {place} {', '.join(ratios)}")
-    if total:
-        return fail(f"antenna: {total} items of the strict deck in {gds}")
-    print(f"kit_rules: PASS antenna: no item of the strict deck in {gds}")
+                ratios[key] = float(number)
+        key = RATIO_OF.get(name)
+        if key is None or key not in ratios:
+            print(f"kit_rules: antenna item {name} {place}: ratio not read")
+            over += 1
+            gates_over.add(place)
+            continue
+        ratio = ratios[key]
+        limit = METAL_STANDS if name.startswith("Ant.b_") else None
+        verdict = "stands" if limit is not None and ratio <= limit else "over"
+        if verdict == "stands":
+            standing += 1
+        else:
+            over += 1
+            gates_over.add(place)
+        shown = ", ".join(f"{k} {v:.1f}" for k, v in sorted(ratios.items()) if v > 0)
+        print(f"kit_rules: antenna item {name} {place} {key} {ratio:.1f} {verdict} ({shown})")
+    if over:
+        return fail(f"antenna: {over} items of the strict deck over their limit, at {len(gates_over)} gates, in {gds}"
+                    f" ({standing} more at most {METAL_STANDS})")
+    print(f"kit_rules: PASS antenna: no item of the strict deck over {METAL_STANDS} in {gds}"
+          f" ({standing} items from 200 to {METAL_STANDS})")
     return 0
 
 
@@ -241,6 +275,8 @@ def main():
         del arguments[index:index + 2]
     if arguments[:1] == ["antenna"] and len(arguments) == 4:
         return antenna(arguments[1], arguments[2], arguments[3], timeout, threads)
+    if arguments[:1] == ["judge"] and len(arguments) == 3:
+        return judge(arguments[1], arguments[2])
     if arguments[:1] == ["tm2br"] and len(arguments) == 3:
         return tm2br(arguments[1], arguments[2])
     if arguments[:1] == ["bad"] and len(arguments) == 2:

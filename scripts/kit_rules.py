@@ -114,6 +114,9 @@ def read_lyrdb(path):
 def antenna(gds, top, workdir, timeout, threads=4):
     if not os.path.isfile(gds):
         return fail(f"no GDS {gds}")
+    # KLayout takes a relative report path from the GDS's folder, so every path is absolute
+    gds = os.path.abspath(gds)
+    workdir = os.path.abspath(workdir)
     os.makedirs(workdir, exist_ok=True)
     deck = strict_deck(workdir)
     report = os.path.join(workdir, "antenna_strict.lyrdb")

@@ -256,8 +256,15 @@ def bad(workdir):
     failed = 0
     if tm2br(tm2_gds, "bad") == 0:
         failed += fail("tm2br passed its bad input")
-    if antenna(antenna_gds, "bad", os.path.join(workdir, "antenna_bad"), 900) == 0:
+    antenna_dir = os.path.join(workdir, "antenna_bad")
+    if antenna(antenna_gds, "bad", antenna_dir, 900) == 0:
         failed += fail("antenna passed its bad input")
+    else:
+        # It must fail on the gate's items, not for want of a report
+        report = os.path.join(os.path.abspath(antenna_dir), "antenna_strict.lyrdb")
+        counts = read_lyrdb(report)[0] if os.path.isfile(report) else {}
+        if not counts.get("Ant.b_Metal1"):
+            failed += fail("antenna failed its bad input without an Ant.b_Metal1 item")
     if failed:
         return 1
     print("kit_rules: PASS each check failed on its bad input")

@@ -14,7 +14,12 @@ This is release 1.7, laid out from synthesis of its RTL. Its ID register reads 0
 sign-off run ends open on one item of the sign-off tool that counts the bond-pad ports as
 routing above Metal5, and the core clock skew with SRAM pins is 0.627 ns against the 0.6 ns
 target, as the README lists. Timing, clock, DRC, LVS, power and IR items of the sign-off
-pass, with 113.15 mW for the workload and 0.42 % of static IR drop. Figures in these notes
+pass, with 113.15 mW for the workload and 0.42 % of static IR drop. Its GDS breaks two kit
+rules that the sign-off DRC does not check: the recommended TopMetal2 space TM2.bR at two
+places of the core ring, and the antenna ratio at one SRAM address input (238 on Metal3
+against 200, counted with the macro's own wire and gates). The flow is mended for both, and
+a layout with the mends (run 032) has neither fault but misses timing, so it is not
+released. Figures in these notes
 that name run 030 come from release 1.6's layout, and those that name an earlier run from
 earlier layouts.
 

@@ -60,6 +60,18 @@ again with the build's own limit (83a6640), and every other one passes, `utiliza
 included. Release 1.7 is therefore not signed off: SIGNOFF OPEN on the tool row, as in
 releases 1.2, 1.3 and 1.6, plus the core skew miss.
 
+Release 1.7's layout breaks two kit rules that the sign-off command does not check (see the
+known issues): `dulnain:drc:rule/TM2.bR` at 2 places of the core ring, and an antenna ratio of
+238 on Metal3 against 200 at an SRAM address input. The flow is mended at eba2b1d (a core
+ring of two 13 um lines 5 um apart, and an antenna diode kept beside every SRAM input and
+every gate an SRAM output drives), and the project's `kit_rules` check measures both on the
+final GDS. Run 032 ([runs/032_trial.rst](runs/032_trial.rst)) lays out release 1.7's RTL
+with the mended flow from an empty build folder: its final GDS has no TM2.bR place, LVS
+passes 24 of 24, and the strict antenna deck and the kit's DRC had not finished on it when
+these figures were written. It misses
+setup and port-register skew at port A lane 1's transmitter, so it is a trial and not a
+release; release 1.7 remains run 031's layout until a layout with both mends meets timing.
+
 Release 1.6's layout (run 030, [runs/030_release.rst](runs/030_release.rst)) gave SIGNOFF
 OPEN on the same tool row, with the project's `utilization` check failing at 53.6%. Release
 1.5's layout (run 028) gave SIGNOFF FAIL on slack, clocks and constrained
@@ -124,7 +136,27 @@ Closed:
   integration notes.
 
 
+Known issues: kit rules that the sign-off command does not check, measured on the GDS by the
+project's `kit_rules` (`make kit_rules`; `make kit_rules_bad` shows it failing):
+- `dulnain:drc:rule/TM2.bR`: 2 places on release 1.7's layout (run 031), at (1210.80,
+  343.38) and (1210.80, 2079.60) um, where the core ring's two 14 um TopMetal2 lines run 3 um
+  apart along the north and south sides against 5 um. Mended in the flow at eba2b1d (two 13
+  um lines 5 um apart); run 032's final GDS has none.
+- Antenna, with the macros' own wire and gates and a diode or driver counted only from the
+  metal that joins it: on release 1.7's layout (run 031), `A_ADDR[1]` of
+  `u_core.u_port_a.u_lane0.u_replay.u_mem` (net `net13709`) reads 238 on Metal3 against 200.
+  Mended in the flow at eba2b1d (a diode of its own net within 40 um of every SRAM input and
+  of every gate an SRAM output drives, after each stage that changes the netlist). Run 032's
+  final GDS: the strict deck had not finished when this was written; on its repair stage's
+  database it found no item, and on its first detailed route none at an SRAM pin. Items from 200 to 220 are listed and stand; `kit_rules`
+  fails over 220.
+- Release 1.7 stays on run 031's layout, with both faults, until a layout with the mends
+  meets timing (run 032 does not; see the next list).
+
 Open, each with its row in `signoff/pending` or listed here:
+- Run 032, the layout with both kit-rule mends, misses timing at port A lane 1's transmitter
+  (`func` setup -0.547 ns on the `rx_clk_a1` to `tx_clk_a` crossing, `shift` output setup
+  -0.540 ns at `a1_txd[1]`, `tx_clk_a` port-register skew 1.036 ns against 0.6 ns). Its cause is not traced; the next layout must meet it.
 - signoff's `top_layer` item counts the bond-pad ports on TopMetal2; the row starts with
   'tool:', and `make top_layer` stands in for it (signoff 1.6d, runs 024 to 026, and again in runs 028, 030 and 031: unchanged).
 - Release 1.7 (run 031) misses the core skew target: 0.627 ns with SRAM pins at the slow
@@ -217,7 +249,7 @@ IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and ORFS from `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, floorplan to global placement, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: reference model tests, `signoff run --only lock,design,bench,mutants,coverage`, synthesis, floorplan to global placement, the floorplan and scan check, `signoff run --early` on the placed database, and `make kit_rules_bad` |
 | `make bench` | the chip bench outside signoff |
 | `make unit` | the unit benches |
 | `make model` | the Murphi protocol models |
@@ -231,6 +263,7 @@ IHP SG13G2 kit is read from `$PDK_ROOT/ihp-sg13g2` and ORFS from `$FLOW_HOME`.
 | `make pad_sheet` | pad list and board timing sheet into `doc/pads.rst` |
 | `make views` | hand-off views in `build/pnr/views`, each read back by its tool |
 | `make scan_shift`, `reset_xsim`, `edge_gatesim`, `pad_check`, `utilization`, `current_density`, `top_layer`, `fill_report` | the project's own checks; each has a `_bad` target that shows it failing |
+| `make kit_rules` | kit rules that the sign-off command does not check, on the final GDS: TM2.bR (TopMetal2 space beside lines wider than 5 um) and the kit's antenna deck with diodes and drivers counted only from the metal that joins them, with the macros' own wire and gates (over half an hour; `KIT_RULES_THREADS`, 4); `make kit_rules_bad`, which CI runs, shows both failing |
 | `make power_groups` | the workload's power at the typical corner by group (pads, SRAMs, clock trees, their clock pins, registers, logic, hold and delay cells), from the sign-off run's activity (`make power_groups_bad`) |
 | `make spares`, `capture_table` | the spare cells of the final database (`SPARES_USED` names those that a metal change uses; `make check_floorplan_spares_bad`), and each receive capture flop's distance from its pad, placed and final |
 

@@ -40,8 +40,9 @@ same two places as above) and passes with the new one.
    * - ``kit_rules`` TM2.bR, final GDS with fill
      - PASS: 322 TopMetal2 shapes, 291 wider than 5 um, no space under 5 um beside them
    * - ``kit_rules`` strict antenna deck, final GDS
-     - not finished when this record was written (the first run failed for want of its
-       report, a path fault of the check mended in 4fa36e4; the second started at 07:38)
+     - PASS: no item over 220 and none from 200 to 220 (second run, 07:38 to 08:14 with 8
+       threads; the first run failed for want of its report, a path fault of the check
+       mended in 4fa36e4)
    * - Strict antenna deck on the first detailed route (before the repair stage)
      - 72 items over their limit at the inputs of 7 logic cells (2 more cells from 200 to 220),
        none at an SRAM pin; ``check_antennas``
@@ -49,8 +50,8 @@ same two places as above) and passes with the new one.
    * - Strict antenna deck on the repair stage's database
      - no item
    * - ``signoff run --only decks,routing,antenna,slack,clocks`` on the final database
-     - slack and clocks FAIL, routing OPEN on the ``top_layer`` tool row, antenna and LVS
-       PASS; DRC not finished when this record was written (below)
+     - ``SIGNOFF FAIL dulnain (not signed off): 3 passed; failed: slack, clocks; open:
+       routing``: DRC 3 of 3, LVS 24 of 24 and antenna pass (below)
 
 Diodes beside SRAM pins by stage: 706 before the first global route, 35 after its repair,
 25 in the repair stage, 21 in the touchup stage, 12 in each of the balance stage's two
@@ -110,7 +111,7 @@ From ``signoff run --only decks,routing,antenna,slack,clocks -j 6`` on the final
   registers up to 0.900 ns behind ``tx_clk_a``'s mean and moved
   the eight latest falling-edge ones one tree level up, which was not enough.
 - ``routing`` OPEN, 5 of 6, on the ``top_layer`` tool row only, as in run 031.
-- ``antenna`` PASS 1 of 1 (``check_antennas``), ``lvs`` PASS 24 of 24; ``drc`` had not finished when this record was written.
+- ``antenna`` PASS 1 of 1 (``check_antennas``), ``lvs`` PASS 24 of 24, ``drc`` PASS 3 of 3 (4,314 s).
 
 What went unchecked
 -------------------

@@ -66,9 +66,8 @@ known issues): `dulnain:drc:rule/TM2.bR` at 2 places of the core ring, and an an
 ring of two 13 um lines 5 um apart, and an antenna diode kept beside every SRAM input and
 every gate an SRAM output drives), and the project's `kit_rules` check measures both on the
 final GDS. Run 032 ([runs/032_trial.rst](runs/032_trial.rst)) lays out release 1.7's RTL
-with the mended flow from an empty build folder: its final GDS has no TM2.bR place, LVS
-passes 24 of 24, and the strict antenna deck and the kit's DRC had not finished on it when
-these figures were written. It misses
+with the mended flow from an empty build folder: its final GDS has no TM2.bR place and no
+item of the strict antenna deck, and the kit's DRC (3 of 3) and LVS (24 of 24) pass. It misses
 setup and port-register skew at port A lane 1's transmitter, so it is a trial and not a
 release; release 1.7 remains run 031's layout until a layout with both mends meets timing.
 
@@ -147,8 +146,7 @@ project's `kit_rules` (`make kit_rules`; `make kit_rules_bad` shows it failing):
   `u_core.u_port_a.u_lane0.u_replay.u_mem` (net `net13709`) reads 238 on Metal3 against 200.
   Mended in the flow at eba2b1d (a diode of its own net within 40 um of every SRAM input and
   of every gate an SRAM output drives, after each stage that changes the netlist). Run 032's
-  final GDS: the strict deck had not finished when this was written; on its repair stage's
-  database it found no item, and on its first detailed route none at an SRAM pin. Items from 200 to 220 are listed and stand; `kit_rules`
+  final GDS: no item of the strict deck, none from 200 to 220 either. Items from 200 to 220 are listed and stand; `kit_rules`
   fails over 220.
 - Release 1.7 stays on run 031's layout, with both faults, until a layout with the mends
   meets timing (run 032 does not; see the next list).

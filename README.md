@@ -62,24 +62,22 @@ releases 1.2, 1.3 and 1.6, plus the core skew miss.
 
 Release 1.7's layout breaks two kit rules that the sign-off command does not check (see the
 known issues): `dulnain:drc:rule/TM2.bR` at 2 places of the core ring, and an antenna ratio of
-238 on Metal3 against 200 at an SRAM address input. The flow is mended at eba2b1d (a core
-ring of two 13 um lines 5 um apart, and an antenna diode kept beside every SRAM input and
-every gate an SRAM output drives), and the project's `kit_rules` check measures both on the
-final GDS. Run 032 ([runs/032_trial.rst](runs/032_trial.rst)) lays out release 1.7's RTL
-with the mended flow from an empty build folder: its final GDS has no TM2.bR place and no
-item of the strict antenna deck, and the kit's DRC (3 of 3) and LVS (24 of 24) pass. It missed
-setup and port-register skew at port A lane 1's transmitter. Run 033
-([runs/033_trial.rst](runs/033_trial.rst)) continues run 032 from its last-fix database with
-the new drive stage (a30c34e), which put back a transmit drive chain cell that the touchup
-stage had legalized 245 um from its root and undid a 210 um detour on lane a1's crossing
-path: `signoff run --only slack,clocks,routing,antenna` on its final database passes slack
-36 of 36 (`func` setup +0.079 ns slow, hold +0.042 ns fast) and clocks 28 of 28 (`tx_clk_a`
-port-register skew 0.314 ns), with routing open only on the tool row; DRC 3 of 3, LVS 24 of
-24 and 18 further sign-off groups pass in runs of their own (power 113.01 mW, IR drop 0.42%), the project's `kit_rules` passes
-(TM2.bR, and no item of the strict antenna deck) and its `clock_report` passes (core skew
-0.524 ns with SRAM pins). The whole sign-off as one run, its function groups and the
-project's other checks have not been run on run 033, so release 1.7 remains run 031's
-layout.
+238 on Metal3 against 200 at an SRAM address input. The flow is mended (a core ring of two 13
+um lines 5 um apart, and an antenna diode kept beside every SRAM input and every gate an SRAM
+output drives), and the project's `kit_rules` check measures both on the final GDS.
+
+The layout with both mends is run 034 ([runs/034_trial.rst](runs/034_trial.rst)): `make synth
+cts finish NUM_CORES=8` at 40e6e83 into an empty build folder. Every stage figure repeats runs
+032 and 033, and its routed picture is byte for byte run 033's. On its final database and GDS,
+in sign-off runs of their own: slack 36 of 36 (`func` setup +0.079 / +2.625 / +2.698 ns slow,
+typical, fast; `shift` output setup +0.481 ns; hold +0.042 ns fast), clocks 28 of 28
+(`tx_clk_a` port-register skew 0.314 ns), antenna pass, routing open on the `top_layer` tool
+row alone; bench 21 of 21, coverage and mutants (28 of 30) on its synthesized netlist. The
+project's `kit_rules` TM2.bR, `clock_report` (core skew 0.524 ns with SRAM pins),
+`utilization` (52.4%), `top_layer`, `spares`, `capture_table`, `scan_shift`, `reset_xsim` and
+`views_set` pass; the record lists what was still running. The whole `signoff run` as one run has not
+run on it (its function and gate-level groups alone take about two hours, and the build about
+five and a half), so release 1.7 remains run 031's layout.
 
 Release 1.6's layout (run 030, [runs/030_release.rst](runs/030_release.rst)) gave SIGNOFF
 OPEN on the same tool row, with the project's `utilization` check failing at 53.6%. Release
@@ -150,25 +148,23 @@ project's `kit_rules` (`make kit_rules`; `make kit_rules_bad` shows it failing):
 - `dulnain:drc:rule/TM2.bR`: 2 places on release 1.7's layout (run 031), at (1210.80,
   343.38) and (1210.80, 2079.60) um, where the core ring's two 14 um TopMetal2 lines run 3 um
   apart along the north and south sides against 5 um. Mended in the flow at eba2b1d (two 13
-  um lines 5 um apart); the final GDS of runs 032 and 033 has none.
+  um lines 5 um apart); the final GDS of run 034 has none.
 - Antenna, with the macros' own wire and gates and a diode or driver counted only from the
   metal that joins it: on release 1.7's layout (run 031), `A_ADDR[1]` of
   `u_core.u_port_a.u_lane0.u_replay.u_mem` (net `net13709`) reads 238 on Metal3 against 200.
   Mended in the flow at eba2b1d (a diode of its own net within 40 um of every SRAM input and
   of every gate an SRAM output drives, after each stage that changes the netlist). The final GDS
-  of runs 032 and 033: no item of the strict deck, none from 200 to 220 either. Items from 200 to 220 are listed and stand; `kit_rules`
-  fails over 220.
+  of run 034: no TM2.bR place; the strict antenna deck's result is in the run record. Items from 200 to 220 are listed and stand; `kit_rules` fails over 220.
 - Release 1.7 stays on run 031's layout, with both faults, until a layout with the mends
-  passes the whole sign-off (run 033 meets timing; see the next list).
+  passes the whole sign-off as one run and every project check (run 034; see the next list).
 
 Open, each with its row in `signoff/pending` or listed here:
-- Run 033, the layout with both kit-rule mends and the drive stage, passes slack and clocks
-  (`func` setup +0.079 ns, the thinnest margin of any layout here) but has had only a partial
-  sign-off (see the run record for what ran); the whole `signoff run` and the project's
-  checks must pass on it, or on a layout from an empty build folder at a30c34e or later,
-  before it can be release 1.8's layout. The drive stage's path mends are pattern rules
-  found on this one layout (a detour, buffer ramps, weak gates); how they serve another
-  placement is not known.
+- Run 034, the layout with both kit-rule mends and the drive stage, has passed the sign-off
+  groups and project checks that its record lists, in runs of their own, but not the whole `signoff
+  run` as one run, which must pass on it, with every project check, before it can be release
+  1.8's layout. Its `func` setup margin is +0.079 ns, the thinnest of any layout here. The
+  drive stage's path mends are pattern rules found on this one placement (a detour, buffer
+  ramps, weak gates); how they serve another placement is not known.
 - The flow's stages from the touchup stage on end worse on lane a1's crossing paths with the
   SRAM pin diodes than without (run 032's touchup stage -3.052 ns against run 031's
   -1.600 ns); the cause is not traced.

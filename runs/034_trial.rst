@@ -77,16 +77,26 @@ and documents).
   reset, and the test input of lane b0's receive reset multiplexer), control 95.0%; faults
   not applicable; record PASS 3 of 3; gatesim 12 of 13, its final-netlist item an error for
   want of the final database, which did not exist yet (run again below). Payload 746 Mbit/s.
-- Still running when this record was written: ``--only decks``, ``--only gatesim`` and
-  ``--only equiv,crossings,sdc,constrained,exceptions,electrical,placement,macros,grid,structure,size,corners,parasitics,frozen,rebuilt,levels,power,ir,lock,rtl,design,goals``.
+- ``--only equiv,crossings,sdc,constrained,exceptions,electrical,placement,macros,grid,structure,size,corners,parasitics,frozen,rebuilt,levels,power,ir,lock,rtl,design,goals -j 3``:
+  18 passed (equiv 7 of 7, crossings 20 of 20, sdc 28 of 28, constrained 19 of 19,
+  exceptions 3 of 3, electrical 19 of 19, placement 3 of 3, macros 11 of 11, grid 11 of 11,
+  structure 7 of 7, size 2 of 2, corners 12 of 12, parasitics 3 of 3, power 9 of 9 at
+  113.01 mW, ir 2 of 2 at 0.42% (5.0 mV), rtl 7 of 7, lock 2 of 2, design 14 of 14); frozen,
+  rebuilt and levels not applicable; ``goals`` an error, 1 of 2: its payload goal reads the
+  bench group's figure, which that run did not hold (the bench run above measured 746
+  Mbit/s against at least 740). Only the whole run judges it.
+- ``--only decks -j 4``: ``lvs`` PASS 24 of 24 (1,567 s); ``drc`` PASS 3 of 3 (4,548 s).
+- ``--only gatesim -j 2``: PASS 24 of 24 (2,792 s), the chip bench on the synthesized and the
+  final netlist.
 
 Project checks
 --------------
 
 Each ran on the final database or GDS (``make CHECK CLOCK_DB=build/pnr/final.odb``):
 
-- ``kit_rules``: TM2.bR PASS (322 TopMetal2 shapes, 291 wider than 5 um, no space under
-  5 um beside them); strict antenna deck still running (below).
+- ``kit_rules`` PASS: TM2.bR (322 TopMetal2 shapes, 291 wider than 5 um, no space under
+  5 um beside them) and the strict antenna deck (no item over 220, none from 200 to 220; 3
+  threads, about 45 minutes).
 - ``clock_report`` PASS (report written to the build folder; ``doc/clocks.rst`` stays
   release 1.7's): core insertion 3.372 ns against 3.5 ns, core skew with SRAM pins
   0.524 ns against 0.6 ns, receive-lane skew 0.428 ns against 0.5 ns, hold buffers 1,570,
@@ -94,18 +104,25 @@ Each ran on the final database or GDS (``make CHECK CLOCK_DB=build/pnr/final.odb
 - ``utilization`` PASS (starting utilization 52.4%, within 51 to 53%); ``top_layer`` PASS
   (no signal or clock wire above Metal5); ``spares`` PASS (84 of 84 spare flops held, 8
   checks); ``capture_table`` PASS.
-
 - ``scan_shift`` PASS (every chain shifts its pattern in order); ``reset_xsim`` PASS (no
   output pad pin X or Z in or after reset); ``views_set`` PASS (every hand-off view reads
   back).
-- Still running when this record was written: the strict antenna deck of ``kit_rules`` and
-  ``edge_gatesim``. Not yet run: ``pad_sheet``, ``current_density``, ``pad_check`` and
-  ``power_groups``, which read the whole sign-off run's bench log and activity.
+- ``pad_check`` PASS (76 pad cells and 76 bond pads; the ring matches the pad list and
+  sheet); ``current_density`` PASS at both corners (worst static VSS drop from the pads
+  10.54 mV, 0.98%); ``power_groups`` PASS; ``pad_sheet`` PASS (ACK latency 12.24 lane cycles
+  on lane b0 against 15). These read the bench log and the activity of the whole sign-off
+  run; here they read those of the runs of their own above (bench log of the function
+  groups' run, activity of the power group's run), and wrote their reports to the build
+  folder, so ``doc/pads.rst`` stays release 1.7's.
+- ``edge_gatesim`` PASS: every edge-case test of the first sign-off entry (eleven) on the
+  final netlist, from all ones and three random starts.
 
 What went unchecked
 -------------------
 
-The whole ``signoff run`` has not run on this layout as one run: the build took five and a
-half hours with 8 threads and the function and gate-level groups alone about two hours, which
-did not fit in the time left. Until it passes, with every project check, release 1.7 stays
+Every sign-off group has passed on this layout in a run of its own, except ``goals``, whose
+payload goal only the whole run can judge, and ``routing``, open on the tool row alone. The
+whole ``signoff run`` has not run on it as one run: the build took five and a half hours with
+8 threads, and the function groups' run about two hours (its mutant build alone almost two),
+which did not fit in the time left. Until it passes, with every project check, release 1.7 stays
 on run 031's layout.

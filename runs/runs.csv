@@ -32,4 +32,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 031,6bc3120,GDS and whole sign-off,+0.289,0,+0.009,0,0,798040,"release 1.7 (credit rewind) from synthesis; floorplan 52.4% with shared tie cells; attempts 1 and 2 stopped on the unregistered empty flag, long tie nets and a clock buffer at an SRAM origin; attempt 3 from the tree stage at 7747d43, last-fix stage run again at 7fe5c82 (scan-out wire of link_slot0[9], crossing -0.368 ns) and at 6bc3120 (transmit output far loads: shift -0.619, func -0.202 ns; clock sink 157 ps typical); whole signoff: SIGNOFF OPEN, 27 passed, slack 36 of 36 (func +0.289/+0.812/+0.974 ns, shift +0.285 ns, hold +0.009 ns fast), clocks 28 of 28, DRC 3 of 3, LVS 24 of 24, mutants 28 of 30, power 113.15 mW, IR 0.42%, open routing top_layer (tool row); clock_report core skew 0.627 ns with SRAM pins (miss, 0.6); edge_gatesim passes at 83a6640"
 032,eba2b1d,GDS and partial sign-off,-0.547,-3.175,+0.039,0,0,,"trial of the kit-rule mends on release 1.7 RTL from an empty build folder: core ring 13 um lines 5 um apart (TM2.bR), antenna diodes kept beside SRAM pins after every stage; kit_rules TM2.bR pass on the final GDS, strict antenna deck no item; DRC 3 of 3; signoff --only decks,routing,antenna,slack,clocks: LVS 24 of 24, antenna pass, routing open on top_layer (tool row), slack FAIL (func -0.547 ns rx_clk_a1 to tx_clk_a crossing, shift output -0.540 ns a1_txd[1]), clocks FAIL (tx_clk_a port skew 1.036 ns, scan_clk 1.601 ns); not a release"
 033,a30c34e,drive stage and GDS from run 032 and partial sign-off,+0.079,0,+0.042,0,,,"run 032 continued from its last-fix database by the new drive stage (port A transmit drive chain cell 245 um from its root put back, 8 drive registers back on their leaves, a detour cell pair moved 210 um back to its drivers and loads, 7 ramp buffers removed, 1 weak gate buffered) and the finish stage; signoff --only slack,clocks,routing,antenna: slack 36 of 36 (func +0.079 ns slow, hold +0.042 ns fast, shift output +0.481 ns), clocks 28 of 28 (tx_clk_a port skew 0.314 ns, scan_clk 0.635 ns), antenna pass, routing open on top_layer (tool row); DRC 3 of 3, LVS 24 of 24, 18 more groups pass (power 113.01 mW, IR 0.42%); kit_rules pass (TM2.bR, strict antenna no item); clock_report pass (core skew 0.524 ns); whole signoff not run; not a release"
-034,40e6e83,GDS from an empty build folder and partial sign-off,+0.079,0,+0.042,0,,,"release 1.7 RTL with both kit-rule mends and the drive stage: make synth cts finish NUM_CORES=8 at 40e6e83 into an empty build folder; every stage figure equals runs 032 and 033 and the routed picture is run 033's byte for byte; signoff --only slack,clocks,routing,antenna: slack 36 of 36 (func +0.079/+2.625/+2.698 ns, shift output +0.481 ns, hold +0.042 ns fast), clocks 28 of 28 (tx_clk_a 0.314 ns, scan_clk 0.635 ns), antenna pass, routing open on top_layer (tool row); bench 21 of 21, coverage, mutants 28 of 30 on its synthesized netlist; kit_rules TM2.bR pass; clock_report pass (core skew 0.524 ns); utilization 52.4%, top_layer, spares, capture_table, scan_shift, reset_xsim, views_set pass; whole signoff not run; not a release"
+034,40e6e83,GDS from an empty build folder and partial sign-off,+0.079,0,+0.042,0,,,"release 1.7 RTL with both kit-rule mends and the drive stage: make synth cts finish NUM_CORES=8 at 40e6e83 into an empty build folder; every stage figure equals runs 032 and 033 and the routed picture is run 033's byte for byte; signoff --only slack,clocks,routing,antenna: slack 36 of 36 (func +0.079/+2.625/+2.698 ns, shift output +0.481 ns, hold +0.042 ns fast), clocks 28 of 28 (tx_clk_a 0.314 ns, scan_clk 0.635 ns), antenna pass, routing open on top_layer (tool row); bench 21 of 21, coverage, mutants 28 of 30 on its synthesized netlist; kit_rules TM2.bR pass; clock_report pass (core skew 0.524 ns); utilization 52.4%, top_layer, spares, capture_table, scan_shift, reset_xsim, views_set pass; in further runs of their own: 18 groups (power 113.01 mW, IR 0.42%), DRC 3 of 3, LVS 24 of 24, gatesim 24 of 24 pass, goals judged only by a whole run; kit_rules strict antenna no item, pad_check, current_density, power_groups, pad_sheet, edge_gatesim pass; whole signoff as one run not run; not a release"

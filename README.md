@@ -72,12 +72,14 @@ cts finish NUM_CORES=8` at 40e6e83 into an empty build folder. Every stage figur
 in sign-off runs of their own: slack 36 of 36 (`func` setup +0.079 / +2.625 / +2.698 ns slow,
 typical, fast; `shift` output setup +0.481 ns; hold +0.042 ns fast), clocks 28 of 28
 (`tx_clk_a` port-register skew 0.314 ns), antenna pass, routing open on the `top_layer` tool
-row alone; bench 21 of 21, coverage and mutants (28 of 30) on its synthesized netlist. The
-project's `kit_rules` TM2.bR, `clock_report` (core skew 0.524 ns with SRAM pins),
-`utilization` (52.4%), `top_layer`, `spares`, `capture_table`, `scan_shift`, `reset_xsim` and
-`views_set` pass; the record lists what was still running. The whole `signoff run` as one run has not
-run on it (its function and gate-level groups alone take about two hours, and the build about
-five and a half), so release 1.7 remains run 031's layout.
+row alone; bench 21 of 21, coverage and mutants (28 of 30) on its synthesized netlist; LVS 24
+of 24, 18 further groups (power 113.01 mW, IR drop 0.42%), DRC 3 of 3 and gate-level 24 of 24; `goals` is judged only by a whole run. Every project check
+that has run on it passes: `kit_rules` (no TM2.bR place, no item of the strict antenna deck),
+`clock_report` (core skew 0.524 ns with SRAM pins), `utilization` (52.4%), `top_layer`,
+`spares`, `capture_table`, `scan_shift`, `reset_xsim`, `views_set`, `pad_check`,
+`current_density`, `power_groups`, `pad_sheet` and `edge_gatesim`. The whole `signoff run` as one run
+has not run on it (its function and gate-level groups alone take about two hours, and the
+build five and a half), so release 1.7 remains run 031's layout.
 
 Release 1.6's layout (run 030, [runs/030_release.rst](runs/030_release.rst)) gave SIGNOFF
 OPEN on the same tool row, with the project's `utilization` check failing at 53.6%. Release
@@ -154,7 +156,7 @@ project's `kit_rules` (`make kit_rules`; `make kit_rules_bad` shows it failing):
   `u_core.u_port_a.u_lane0.u_replay.u_mem` (net `net13709`) reads 238 on Metal3 against 200.
   Mended in the flow at eba2b1d (a diode of its own net within 40 um of every SRAM input and
   of every gate an SRAM output drives, after each stage that changes the netlist). The final GDS
-  of run 034: no TM2.bR place; the strict antenna deck's result is in the run record. Items from 200 to 220 are listed and stand; `kit_rules` fails over 220.
+  of run 034: no item of the strict deck, none from 200 to 220 either. Items from 200 to 220 are listed and stand; `kit_rules` fails over 220.
 - Release 1.7 stays on run 031's layout, with both faults, until a layout with the mends
   passes the whole sign-off as one run and every project check (run 034; see the next list).
 
